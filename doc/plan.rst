@@ -1,0 +1,430 @@
+=================================
+Panel-link transmitter: plan
+=================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The transmitter takes eight 30-bit pixels per 74.25 MHz cycle from the input receiver, holds two UHD lines in 16
+two-port SRAMs and sends each line to twelve source drivers over twelve links at 127.5 MHz. What is seen at the ports
+and registers is given in the interface specification.
+
+The design has two levels. The top (``panel_tx``) holds the line buffer, the crossbar, the timing generator, the
+ring node, the memory BIST and the test clocking. The link partition (``link_partition``) is hardened once and placed
+four times in orientation R0 (``u_part0`` to ``u_part3``). Its size is set by ``LINKS_PER_PARTITION`` in the design
+package (3 planned, 2 to 4 accepted), because a hardened block is instantiated without parameter overrides. All
+figures below are for 3.
+
+The units of the top are listed below. SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers stand
+behind wrappers, and only the wrappers instantiate kit cells.
+
+=============================  ============  ===========================================================
+Unit                           Clock         Function
+=============================  ============  ===========================================================
+``pixel_input``                pixel         Input registers, column counter, line toggle, frame and
+                                             complete flags
+``line_write``                 pixel         Eight pixels to eight banks, A ports, pixel side of BIST
+                                             entry
+``line_bank`` (16)             pixel, core   SRAM wrapper, bank output register, BIST signature
+``line_read``                  core          Read schedule of the twelve column groups
+``crossbar``                   core          Two register stages from 16 banks to 12 links
+``partition_port_register``    core          Strobe, metadata and pixel words beside each partition
+``timing_generator``           core          Line strobe, line metadata, free run
+``ring_node``                  ring, core    Ring frames and the handshake into the core
+``control_registers``          core          Top registers and the partition register master
+``mbist_controller``           core          BIST entry and exit, march, signature compare
+``scan_phase``                 core          Shift phase, five root clock gates, test-mode reset bypass
+=============================  ============  ===========================================================
+
+Each partition holds three lanes and one register block. A lane is built from the units below.
+
+=====================  ==============================================================================
+Unit                   Function
+=====================  ==============================================================================
+``pixel_gearbox``      Word FIFO, 30-bit pixels to 16 bits per cycle (8 pixels in 15 cycles)
+``packet_arbiter``     Line-start, payload, control and configuration packets, idle, training patterns
+``link_scrambler``     16-bit LFSR, 16 steps a cycle
+``symbol_encoder``     Two 8b/10b symbols per cycle with clock-transition bits
+``link_training``      Lock synchronizer and training states
+=====================  ==============================================================================
+
+Throughput and line timing
+==========================
+
+The input delivers 594 Mpixel/s with 4,400 pixel times a line, so a line lasts 7.407 us, which is 944.4 core cycles.
+Each link sends two symbols a cycle, 16 payload bits. A column group of 320 pixels holds 9,600 bits and therefore
+takes 600 cycles, 64% of the line. The line schedule of the interface specification (line start, idle, payload,
+control and configuration packets) ends at t0 + 614, so 615 cycles of the line are scheduled and the rest is idle.
+
+The strobe spacing bounds follow from these figures. The minimum spacing of 800 cycles lies above the 615 scheduled
+cycles and the 600-cycle read, so a new strobe never cuts a line on the links or overlaps a read. It also lies below
+the shortest spacing of complete lines (480 valid pixel cycles, 824 core cycles). The free-run timeout of 1,100
+cycles lies above the longest normal spacing (946 cycles, one line plus the synchronizer's uncertainty), so the
+timing generator never runs free in normal traffic.
+
+At 2 links per partition each link carries 480 pixels in 900 cycles, and the schedule would need 915 cycles. The
+minimum strobe spacing would then have to rise above 915 cycles, which leaves too little margin below the 944-cycle
+line, so the line schedule is laid out for 3.
+
+Line buffer
+===========
+
+Mapping
+-------
+
+Pixel x of a line belongs to column group g = x / 320 at offset o = x mod 320. It is stored in bank (o + g) mod 16
+at address 256 p + 20 g + o / 16, where p is the line parity, as the word {2'b00, pixel}. Each half of a bank holds
+240 words of its 256.
+
+A write cycle brings eight pixels x = 8 c to 8 c + 7. Since 320 is a multiple of 8 they share one group and have eight
+consecutive offsets, so they fall into eight distinct banks. At read step i all twelve links read offset i of their
+own group, so link g reads bank (i + g) mod 16, and for g = 0 to 11 the twelve banks are distinct. Writes use port A
+and reads port B, and within one line period they use opposite halves.
+
+Read schedule
+-------------
+
+After a strobe s of a valid line, step i (i = 0 to 319) is issued in cycle s + 1 + floor(15 i / 8). This gives 8
+steps every 15 cycles, which is the rate at which a link consumes 30-bit pixels at 16 bits a cycle, and the last
+step is issued at s + 599. The crossbar rotates the bank outputs so that link g receives bank (i + g) mod 16.
+
+The read pipeline is listed below.
+
+=========================  ===================================================
+Cycle after the strobe     Register
+=========================  ===================================================
+1 + floor(15 i / 8)        Address and B_MEN of step i
+2 + floor(15 i / 8)        SRAM read on B_CLK
+3 + floor(15 i / 8)        Bank output register at B_DOUT
+4 + floor(15 i / 8)        Crossbar stage 1
+5 + floor(15 i / 8)        Crossbar stage 2
+6 + floor(15 i / 8)        Register beside the partition
+7 + floor(15 i / 8)        Partition input register
+=========================  ===================================================
+
+The payload leaves the packet arbiter 13 cycles after the strobe and needs the first bit of word i, stream bit 30 i,
+floor(30 i / 16) cycles later. Since 30 i / 16 = 15 i / 8, every word is in the partition's input register exactly 6
+cycles before it is needed, so the gearbox never runs empty and holds only a few words.
+
+Half ownership
+--------------
+
+Line N is written into half N mod 2 while line N - 1 is read from the other half. The read of line N - 1 starts at
+the strobe of marker N and ends 600 cycles later. Line N + 1 writes into the same half from marker N + 1, which
+follows marker N by at least 480 pixel cycles (824 core cycles) when line N is complete. The strobe comes at most 9
+cycles after its marker, so the read ends at least 215 cycles before the first write of line N + 1. A line shorter
+than 360 pixel cycles can break this margin, and the interface specification states what is then sent. The 800-cycle
+minimum strobe spacing keeps a second read from starting while the first runs.
+
+Line-start path
+===============
+
+The first symbol of a line must reach every link port in the same cycle, at most 7 cycles after the strobe. The
+path has the fixed depth listed below, one cycle inside the limit.
+
+=====  ================================  ==================================
+Cycle  Register                          Place
+=====  ================================  ==================================
+0      Line strobe                       ``timing_generator``
+1      Strobe copy, one per partition    Top, beside the partition's top edge
+2      Input register                    Partition top edge
+3      Packet header                     ``packet_arbiter``
+4      Scrambler output                  ``link_scrambler``
+5      Both disparity versions           ``symbol_encoder``
+6      Symbol pair, port register        Partition bottom edge
+=====  ================================  ==================================
+
+The encoder computes both disparity versions of each symbol and its disparity flip in cycle 5. In cycle 6 it selects
+symbol 0 with RD and symbol 1 with RD xor flip0, and registers RD xor flip0 xor flip1. The flip of a code group does
+not depend on the disparity that chose it, so the chain is two XOR gates deep. The payload path has no such bound,
+because reads start at the strobe and the 10 cycles before the payload cover its latency.
+
+Clocks, resets and modes
+========================
+
+The clocks are listed below. Names are those of the ports and of the SDC.
+
+=============  ===========  ==========  ===========================================================
+Clock          Frequency    Period      Relation
+=============  ===========  ==========  ===========================================================
+``core_clk``   127.5 MHz    7.843 ns    Main clock. Test clock at 80 MHz (12.5 ns) in scan modes
+``pixel_clk``  74.25 MHz    13.468 ns   Asynchronous. Pixel data crosses only through the SRAMs
+``ring_clk``   12.5 MHz     80 ns       Asynchronous. Register access by four-phase handshake
+=============  ===========  ==========  ===========================================================
+
+The crossings between the domains are listed below. Every one goes through a synchronizer wrapper, and the SRAMs
+carry the pixel data.
+
+===================================  ==================  =============================================
+Signal                               Direction           Crossing
+===================================  ==================  =============================================
+Line toggle                          pixel to core       Three flops, flags held stable beside it
+Pixel reset                          pixel to core       Two flops, arrives before the toggle
+BIST request and acknowledge         core and pixel      Two flops each way, four-phase
+Register request and acknowledge     ring and core       Two flops each way, four-phase, data held
+Core reset                           core to ring        Two flops
+Lock                                 port to core        Two flops in each lane
+===================================  ==================  =============================================
+
+Each domain has its own reset, asserted asynchronously and released through two flops. A reset must be long enough
+for every synchronizer and handshake that it clears. The core reset therefore lasts at least 4 ring cycles, so that
+the ring side sees it and ends a pending access. In test mode every reset comes straight from its port through a mux.
+
+The modes of each level are listed below.
+
+===========  =============  ===========  ========  ==============  ===========================================
+Mode         ``test_mode``  ``scan_en``  Top       Partition       Clocks at the registers
+===========  =============  ===========  ========  ==============  ===========================================
+``func``     0              0            yes       yes             Core, pixel and ring clocks
+``bist``     0              0            yes       as ``func``     As ``func``, SRAM BIST pins on core clock
+``capture``  1              0            yes       yes             All five roots at phase 0, 20 MHz
+``shift``    1              1            yes       yes             Root k at phase k, 20 MHz
+===========  =============  ===========  ========  ==============  ===========================================
+
+Shift stagger
+-------------
+
+In scan modes the tester drives ``core_clk`` at 80 MHz. ``scan_phase`` counts the test cycles modulo four and opens
+one of five root clock gates in the top: the top's own root and one root for each partition. Only the phase is
+registered. The enables are decoded from the phase and ``scan_en`` ahead of the gate latches, so a change of
+``scan_en`` while ``core_clk`` is stopped low takes effect at the next pulse. The pixel and ring roots are switched to
+the top's root by clock muxes in test mode.
+
+Each root is a generated clock of ``core_clk`` with the edges listed below. Edges {2 k + 1, 2 k + 2, 2 k + 9} give a
+rise at 12.5 k ns, a fall 6.25 ns later and a period of 50 ns.
+
+===================  =============  ========================  ======================
+Root                 Shift phase    Edges of ``core_clk``     Rise in the frame
+===================  =============  ========================  ======================
+``clk_top``          0              {1, 2, 9}                 0 ns
+``clk_part[0]``      0              {1, 2, 9}                 0 ns
+``clk_part[1]``      1              {3, 4, 11}                12.5 ns
+``clk_part[2]``      2              {5, 6, 13}                25 ns
+``clk_part[3]``      3              {7, 8, 15}                37.5 ns
+===================  =============  ========================  ======================
+
+In capture every root uses the edges of phase 0. Partition 3 shifts last, 12.5 ns before the next frame, so the
+tester leaves one frame without pulses between the last shift and the capture.
+
+Timing budgets
+==============
+
+SRAM read and clock lead
+------------------------
+
+The SRAM read access at the slow corner is 6.56 to 6.70 ns. The read path budget is listed below.
+
+=========================================  ==========
+Item                                       Time
+=========================================  ==========
+Clock period                               7.843 ns
+SRAM access, slow corner                   6.70 ns
+Late derate, 5% of the access              0.33 ns
+Setup uncertainty                          0.235 ns
+Scan flop setup                            0.32 ns
+Left for wire                              0.26 ns
+=========================================  ==========
+
+Nothing but wire may therefore stand between B_DOUT and the bank output register. At the inputs the SRAM needs
+0.88 ns of hold on the address and 1.00 to 1.03 ns on the data at the slow corner (0.36 to 0.40 ns fast), while a
+scan flop's clock-to-output is only 0.36 ns slow and 0.15 ns fast.
+
+Every SRAM clock pin (A_CLK, B_CLK and both BIST clocks) therefore leads the registers that launch its inputs and
+capture its outputs by about 1.0 ns at the slow corner, which becomes about 0.5 ns at the fast corner. The effect of
+the lead is listed below.
+
+==========================================  ===============  ===================================
+Path                                        Slow corner      Fast corner
+==========================================  ===============  ===================================
+Read access to bank output register, setup  about 1.2 ns     safe (2.35 ns minimum access)
+Bank output register, hold                  safe             safe (2.35 ns minimum access)
+SRAM address and data inputs, hold          about 0.2 ns     about 0.15 ns
+SRAM inputs, setup                          safe             safe (the pins' setup is -0.74 ns)
+==========================================  ===============  ===================================
+
+The lead is a clock-tree target on the core and pixel trees at both corners. If the tree cannot hold it within
+0.15 ns, the SRAM inputs are launched from falling-edge registers instead.
+
+Hold buffers
+------------
+
+Hold buffers may take at most 2% of each level's standard-cell area, macros excluded. At about 20 um2 a cell the
+partition's 25,000 cells give about 0.50 mm2 and a budget of about 10,000 um2, and the top's 22,000 cells about
+8,800 um2 (estimates until the first synthesis). Padding the 1,568 live SRAM data and address pins with delay cells
+(16.3 um2 each) would take about 25,600 um2, about three times the top's budget, which is why the clock lead is used.
+The hold-buffer area is measured on each level's final layout.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. Its bounding box is W by H with W = 2.4 H, and the upper-right notch (0.4 W by 0.45 H) is left
+to the input receiver's PHY. The upper arm (0.6 W by 0.45 H) holds the SRAMs, and its height sets the outline, as
+derived below.
+
+=====================================================  =============
+Item                                                   Size
+=====================================================  =============
+SRAM rows, 4 x 219.77 um                               879.1 um
+Bank channels, 2 x 110 um                              220 um
+Gap between rows 2 and 3                               20 um
+Margins, 2 x 10 um                                     20 um
+Arm height, 0.45 H                                     1,139.1 um
+H                                                      2,531 um
+W = 2.4 H                                              6,075 um
+Notch, 0.4 W by 0.45 H                                 2,430 um by 1,139 um
+Arm width, 0.6 W                                       3,645 um
+=====================================================  =============
+
+The final outline follows from the measured areas at RTL freeze.
+
+Upper arm
+---------
+
+The SRAMs (685.49 by 219.77 um, pins on the bottom edge) stand in four columns and four rows. Rows 1 and 2 face their
+pins into a shared bank channel, and so do rows 3 and 4 (R0 above, MX below), while rows 2 and 3 stand back to back.
+The bank channels hold the per-bank logic. Four columns take 2,742 um of the arm's 3,645 um, which leaves three
+vertical channels of about 280 um between the columns with 30 um margins. The vertical channels carry the read data
+down on Metal2 and Metal4. The pixel words (at least 256 wires, since any pixel can land in any bank) run from the
+notch side to the left on Metal5 over the SRAM rows, which block only Metal1 to Metal4, so the channels keep their
+Metal3 for local wiring.
+
+Lower band
+----------
+
+The lower band (0.55 H, 1,392 um, full width) holds the four partitions in a row along the bottom edge, with a 30 um
+margin at each end and 40 um channels between them. Each partition can then be (6,075 - 60 - 120) / 4 = 1,474 um
+wide, and 1,470 um is planned. At 68% utilization the partition's 0.50 mm2 of cells need 0.735 mm2, so it is about
+500 um tall (an estimate until the first synthesis). That leaves a strip of about 860 um above the partitions for the
+crossbar under the arm, the timing generator, the partition port registers and the ring node at the left edge.
+
+Partitions 2 and 3 lie past the notch's corner, so the crossbar runs up to about 4 mm to reach them. Each of its two
+stages and the register beside the partition covers about one cycle of wire. Every partition data port is driven by,
+or drives, a register within about 100 um of the boundary. Each partition holds its three lanes side by side, with
+inputs on the top edge and link pins below, so the data flows straight down.
+
+The top has rows only where it places logic (the strip, the bank channels and the vertical channels), because the
+run time of the sign-off decks follows the row area.
+
+Pins
+----
+
+The pin sides are listed below.
+
+=======================================================  ===============================================
+Ports                                                    Edge
+=======================================================  ===============================================
+``pix_*``, ``pixel_clk``, ``pixel_rst_n``                Notch, inner vertical edge
+``link_data``, ``link_lock``                             Bottom, in driver order
+``ring_*``, ``test_mode``, ``scan_*``                    Left
+``core_clk``, ``core_rst_n``                             Bottom, channel between partitions 1 and 2
+Partition ``clk``, ``rst_n``                             Partition top edge, centre
+Partition ``line_*``, ``reg_*``, ``xbar_*``              Partition top edge, pixel words above each lane
+Partition ``link_data``, ``link_lock``                   Partition bottom edge, lane order
+Partition test ports                                     Partition top edge, left end
+=======================================================  ===============================================
+
+Power
+=====
+
+Layers
+------
+
+The layers of each level are listed below.
+
+===========  ======================  ============================================================
+Level        Signals                 Power grid
+===========  ======================  ============================================================
+Partition    Metal1 to Metal4        Metal5 straps, vertical, via stacks to every rail of their net
+Top          Metal1 to Metal5        TopMetal1 (vertical) and TopMetal2 (horizontal)
+===========  ======================  ============================================================
+
+Metal5 and the Metal1 rails are both horizontal, and no other layer may carry the partition's grid. The Metal5 straps
+therefore run vertically (Metal5's non-preferred direction, which no partition signal uses), cross every rail and
+join each rail of their own net by a via stack. These straps are the partition's supply pins. The top's grid reaches
+the cell rails, the SRAMs' Metal4 supply pins and the partitions' Metal5 straps by via stacks.
+
+Supply taps
+-----------
+
+Each rail gets five TopMetal2 taps from the chip ring: three on the left edge and two on the left half of the bottom
+edge. The notch side has none, because its supply belongs to the PHY. Partition 3 is farthest from the taps, so wide
+TopMetal2 straps in the lower band carry its current. Lines wider than 5 um that run side by side for over 50 um keep
+5 um apart (the kit's TM2.bR).
+
+IR drop
+-------
+
+The limit is 2% per rail at 1.25 times the heavier of two loads, full-rate traffic and staggered shift. Static drop
+scales with the load, so the limit is 2% / 1.25 = 1.6% at the workload's own load. The drops of the two levels add,
+and the limit is shared as listed below.
+
+===========  ==========================
+Level        Static IR drop at the load
+===========  ==========================
+Top          1.0%
+Partition    0.6%
+Total        1.6%
+===========  ==========================
+
+Test
+====
+
+Scan
+----
+
+Every flop is a scan flop except the phase counter of ``scan_phase``, which is cleared while ``test_mode`` is low.
+Chains never leave their level or their shift phase and never end on a synchronizer's first stage. They are balanced
+within one flop and hold at most 1,000 flops. The flops are swapped after the floorplan and the chains are stitched by
+location after the first global placement. The chain plan is listed below.
+
+===========  ======  ================================  ================================
+Level        Chains  Scan port bits                    Capacity at 1,000 flops a chain
+===========  ======  ================================  ================================
+Top          8       [7:0]                             8,000 flops
+Partition k  4       [8 + 4 k + 3 : 8 + 4 k]           4,000 flops
+===========  ======  ================================  ================================
+
+The flop counts are checked against this capacity after the first synthesis.
+
+Memory BIST
+-----------
+
+The BIST follows the march of the reference document (Demenkovets and Levantsevich, experiment description) over
+four backgrounds, 0x00000000, 0xFFFFFFFF, a checkerboard and its inverse, which lie at least 16 bits apart in every
+word. Solid backgrounds alone leave equal values in neighbouring words and hide half of the coupling faults between
+them, which the checkerboards expose. The signature polynomial x^16 + x^12 + x^3 + x + 1 is primitive, whereas the
+reference's x^16 + x^12 + x^3 + 1 has order 32,767. All 16 banks on both ports would draw about 150 mW against about
+39 mW in traffic, so the banks are tested four at a time (about 38 mW). The procedure is given in the interface
+specification.
+
+Sign-off set-up
+===============
+
+Each level has a configuration in signoff/ that includes its locked limits: ``panel_tx`` with modes ``func``,
+``bist``, ``capture`` and ``shift``, and ``link_partition`` with ``func``, ``capture`` and ``shift``. The project's own
+scripts measure the shift load's IR drop, flat timing across the levels, the hold-buffer area, the partition's
+utilization, clock-tree slew and the TopMetal2 spacing.
+
+Risks
+=====
+
+The main risks and their plans are listed below.
+
+===========================================  ===================================================================
+Risk                                         Plan
+===========================================  ===================================================================
+SRAM read access fills 85% of the period     Bank output register at the pins, SRAM clock lead of about 1.0 ns
+Hold at 1,568 live SRAM input pins           Tied pins, SRAM clock lead, falling-edge launch as the fallback
+BIST enable change during an access          Handshake with the pixel domain, A_CLK gated, enables low around
+                                             the change
+Crossbar to partitions 2 and 3               Two crossbar stages and a register beside each partition
+Partition 3 far from the taps, shifts last   Wide TopMetal2 straps in the lower band, shift-load IR run, hold in
+                                             shift at both corners
+Die set by the SRAM arm, not by the logic    Rows only where logic is placed
+===========================================  ===================================================================
