@@ -1,0 +1,27 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchronizer with test-mode bypass
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  // Asynchronous assert, two-flop release
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Port reset drives the flops directly in test mode
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule
