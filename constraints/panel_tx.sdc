@@ -1,0 +1,196 @@
+# =============================================================================
+# panel_tx.sdc
+# Timing constraints of the transmitter top, every mode
+# =============================================================================
+
+# Sign-off names the mode; the layout flow, which names none, times the
+# functional clocks with scan_en left free, so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+set scan_mode [expr {$mode in {capture shift}}]
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# Output pins of the five root clock gates in the shift-phase sequencer
+set root_gates {
+    top   u_scan_phase.u_gate_top.u_cell
+    part0 u_scan_phase.g_part_gate\[0\].u_gate.u_cell
+    part1 u_scan_phase.g_part_gate\[1\].u_gate.u_cell
+    part2 u_scan_phase.g_part_gate\[2\].u_gate.u_cell
+    part3 u_scan_phase.g_part_gate\[3\].u_gate.u_cell
+}
+
+if {$scan_mode} {
+    # The tester drives core_clk at 80 MHz in both scan modes
+    create_clock -name core_clk -period 12.500 [get_ports core_clk]
+
+    # Each root pulses once in four test clock cycles (50 ns). In shift, root k
+    # takes cycle k (top with partition 0); in capture, all take cycle 0.
+    foreach {root cell} $root_gates {
+        set phase 0
+        if {$mode eq "shift" && [string match part* $root]} {
+            set phase [string index $root end]
+        }
+        set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]]
+        # Root clock: a generated clock on the gate's output, as the stagger sets it
+        create_generated_clock -name clk_$root -source [get_ports core_clk] -edges $edges [get_pins $cell/GCLK]
+    }
+} else {
+    create_clock -name core_clk -period 7.843 [get_ports core_clk]
+    create_clock -name pixel_clk -period 13.468 [get_ports pixel_clk]
+    create_clock -name ring_clk -period 80.000 [get_ports ring_clk]
+}
+set_clock_uncertainty -setup 0.235 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Test control
+# -----------------------------------------------------------------------------
+
+switch $mode {
+    func -
+    bist {
+        # Functional and BIST modes: test clocking, reset bypass and SRAM hold-off off
+        set_case_analysis 0 [get_ports test_mode]
+        # Functional and BIST modes: flops capture their functional inputs
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    capture {
+        # Capture mode: root gates, clock muxes and reset bypass in test position
+        set_case_analysis 1 [get_ports test_mode]
+        # Capture mode: flops capture their functional inputs
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Shift mode: root gates, clock muxes and reset bypass in test position
+        set_case_analysis 1 [get_ports test_mode]
+        # Shift mode: flops take the chain's previous bit
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    default {
+        # Layout flow: functional clocking, scan_en free so shift paths are repaired too
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Port environment
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings (functional and BIST modes)
+# -----------------------------------------------------------------------------
+
+# Pixel data crosses only through the SRAMs. The line toggle, its held flags,
+# the BIST handshake and the ring handshake cross through synchronizers or are
+# held stable by a handshake, so each needs only a bounded wire, not a phase.
+if {!$scan_mode} {
+    foreach {from to} {pixel_clk core_clk core_clk pixel_clk ring_clk core_clk core_clk ring_clk} {
+        # Crossing: bound the wire to the synchronizer or holding register
+        set_max_delay -ignore_clock_latency 7.843 -from [get_clocks $from] -to [get_clocks $to]
+        # Crossing: asynchronous clocks have no hold relation
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Pixel input
+# -----------------------------------------------------------------------------
+
+# In the scan modes every data port is driven and read by the tester on the
+# test clock, so the ports below are timed against core_clk there.
+if {$scan_mode} {
+    set tester [list -clock core_clk]
+    set_input_delay {*}$tester -max 3.000 [get_ports {pix_*}]
+    set_input_delay {*}$tester -min 0.200 [get_ports {pix_*}]
+} else {
+    set outside [at_mean_arrival pixel_clk]
+    set_input_delay {*}$outside -max 5.400 [get_ports {pix_*}]
+    set_input_delay {*}$outside -min 0.000 [get_ports {pix_*}]
+}
+
+# -----------------------------------------------------------------------------
+# Links
+# -----------------------------------------------------------------------------
+
+if {$scan_mode} {
+    set_output_delay {*}$tester -max 3.000 [get_ports {link_data[*]}]
+    set_output_delay {*}$tester -min 0.000 [get_ports {link_data[*]}]
+} else {
+    set outside [at_mean_arrival core_clk]
+    set_output_delay {*}$outside -max 3.100 [get_ports {link_data[*]}]
+    set_output_delay {*}$outside -min 0.000 [get_ports {link_data[*]}]
+}
+
+# Lock inputs are asynchronous by protocol; the partitions synchronize them.
+set_max_delay -ignore_clock_latency 4.000 -from [get_ports {link_lock[*]}]
+# Lock inputs: no hold relation to any clock exists
+set_false_path -hold -from [get_ports {link_lock[*]}]
+
+# -----------------------------------------------------------------------------
+# Register ring
+# -----------------------------------------------------------------------------
+
+if {$scan_mode} {
+    set_input_delay {*}$tester -max 3.000 [get_ports {ring_in_*}]
+    set_input_delay {*}$tester -min 0.200 [get_ports {ring_in_*}]
+    set_output_delay {*}$tester -max 3.000 [get_ports {ring_out_*}]
+    set_output_delay {*}$tester -min 0.000 [get_ports {ring_out_*}]
+} else {
+    set outside [at_mean_arrival ring_clk]
+    set_input_delay {*}$outside -max 40.000 [get_ports {ring_in_*}]
+    set_input_delay {*}$outside -min 0.000 [get_ports {ring_in_*}]
+    set_output_delay {*}$outside -max 40.000 [get_ports {ring_out_*}]
+    set_output_delay {*}$outside -min 0.000 [get_ports {ring_out_*}]
+}
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# Each reset port is asserted asynchronously and released through a
+# synchronizer in its own domain (in test mode, straight through the bypass).
+set reset_ports [get_ports {core_rst_n pixel_rst_n ring_rst_n}]
+if {$scan_mode} {
+    # Resets in test mode: the tester holds them across whole frames
+    set_max_delay -ignore_clock_latency 20.000 -from $reset_ports
+} else {
+    # Resets: bound the wire to the synchronizers
+    set_max_delay -ignore_clock_latency 4.000 -from $reset_ports
+}
+# Resets: an asynchronous assertion has no hold relation
+set_false_path -hold -from $reset_ports
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# The tester drives and reads the chains on the test clock at the left edge
+if {$scan_mode} {
+    set outside $tester
+} else {
+    set outside [at_mean_arrival core_clk]
+}
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 3.000 $scan_inputs
+set_input_delay {*}$outside -min 0.200 $scan_inputs
+set_output_delay {*}$outside -max 3.000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[*]}]

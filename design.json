@@ -1,0 +1,121 @@
+{
+  "top": "panel_tx",
+  "files": [
+    "rtl/panel_tx_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/link_registers.sv",
+    "rtl/link_training.sv",
+    "rtl/pixel_gearbox.sv",
+    "rtl/packet_arbiter.sv",
+    "rtl/link_scrambler.sv",
+    "rtl/symbol_encoder.sv",
+    "rtl/link_lane.sv",
+    "rtl/link_partition.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/scan_phase.sv",
+    "rtl/pixel_input.sv",
+    "rtl/line_write.sv",
+    "rtl/line_bank.sv",
+    "rtl/line_read.sv",
+    "rtl/crossbar.sv",
+    "rtl/partition_port_register.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/timing_generator.sv",
+    "rtl/control_registers.sv",
+    "rtl/ring_node.sv",
+    "rtl/panel_tx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "pixel_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pixel_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "panel_tx_tb",
+    "files": [
+      "tb/panel_tx_tb_pkg.sv",
+      "tb/sram_2p_512x32_check_model.sv",
+      "tb/clock_reset_driver.sv",
+      "tb/pixel_source.sv",
+      "tb/ring_master.sv",
+      "tb/lock_driver.sv",
+      "tb/link_monitor.sv",
+      "tb/line_scoreboard.sv",
+      "tb/panel_tx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_pixel",
+      "+test=reset_ring",
+      "+test=reset_all_random",
+      "+test=lock_loss",
+      "+test=bist_traffic",
+      "+test=bist_core_reset",
+      "+test=frames",
+      "+test=input_stop",
+      "+test=ring_access",
+      "+test=first_cycle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/panel_tx_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/panel_tx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "D. V. Demenkovets, V. A. Levantsevich, Evaluation of the efficiency of controlled memory tests with a given Hamming distance (the memory BIST's march and backgrounds)"
+    ]
+  }
+}

@@ -1,0 +1,75 @@
+# =============================================================================
+# link_partition.toml
+# Sign-off configuration of the hardened link partition
+# =============================================================================
+
+include = "signoff/link_partition.limits.toml"
+design  = "designs/link_partition.json"
+patience = 2
+
+[files]
+synth = "build/partition/synth/link_partition.v"
+def   = "build/partition/final/link_partition.def"
+gds   = "build/partition/final/link_partition.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/link_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/link_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/link_partition.sdc"]
+
+# -----------------------------------------------------------------------------
+# Test logic added after synthesis
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["link_lock"]
+reason = "lock inputs of the source drivers are asynchronous by protocol"
+
+# -----------------------------------------------------------------------------
+# Port budgets (the partition's own, from the top's placement)
+# -----------------------------------------------------------------------------
+
+# Line control, pixel words and reset come from top registers beside the
+# partition's top edge; outputs leave for the top's registers and pins.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.2, 2.5]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# The register master and the tester sit at the top's left edge
+[[timing.port]]
+name     = "reg_*"
+input_ns = [0.2, 3.0]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name     = "scan_*"
+input_ns = [0.2, 3.0]
+
+[[timing.port]]
+name      = "link_data*"
+output_ns = [0.0, 3.4]

@@ -1,0 +1,68 @@
+# =============================================================================
+# panel_tx.toml
+# Sign-off configuration of the transmitter top
+# =============================================================================
+
+include  = "signoff/panel_tx.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/panel_tx.v"
+def   = "build/top/final/panel_tx.def"
+gds   = "build/top/final/panel_tx.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/panel_tx.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/panel_tx.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/panel_tx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/panel_tx.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The bench's model of the SRAM also flags accesses next to a BIST enable change
+[[macro]]
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_2p_512x32_check_model.sv"]
+
+[[macro]]
+name = "link_partition"
+lef  = "build/partition/final/link_partition.lef"
+gds  = "build/partition/final/link_partition.gds"
+lib  = { slow = "build/partition/final/link_partition_slow.lib", typical = "build/partition/final/link_partition_typ.lib", fast = "build/partition/final/link_partition_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Test logic added after synthesis
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "pixel_rst_n", "ring_rst_n"]
+modes  = ["func", "bist"]
+reason = "each reset port is asserted asynchronously and released through its domain's synchronizer"
