@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# =============================================================================
+# equivalence.sh
+# Placed or routed netlist against the RTL
+# =============================================================================
+#
+# Environment: EQUIV_TOP, EQUIV_RTL (files), EQUIV_NETLIST, EQUIV_HINTS (the
+# synthesis stages), EQUIV_DIR, EQUIV_CLOCKS, EQUIV_LIB. Scan outputs leave
+# both designs and scan_en is held low, so the proof is of the function.
+set -euo pipefail
+
+# The checker refuses paths through symbolic links and inputs in its own folder
+work=$(realpath -m "$EQUIV_DIR")
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$work"
+
+# Reference from the RTL
+gatesyn ref --top "$EQUIV_TOP" --lib "$EQUIV_LIB" --remove-port scan_out \
+    --findings in/ref.findings -o in/ref.v $EQUIV_RTL
+
+# Netlist without its scan outputs
+python3 - "$EQUIV_NETLIST" in/net.v <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\n\s*scan_out,", "\n", text)
+text = re.sub(r",\s*\n\s*scan_out\);", ");", text)
+text = re.sub(r"output\s+\[(\d+):0\]\s+scan_out;", r"wire [\1:0] scan_out;", text)
+open(sys.argv[2], "w").write(text)
+PYTHON
+cp -r "$EQUIV_HINTS" in/stages
+
+clocks=$(echo $EQUIV_CLOCKS | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
+cat > job.yaml <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$EQUIV_TOP'
+verilog_design2_top: '$EQUIV_TOP'
+liberty_files: ['$EQUIV_LIB']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: ${EQUIV_THREADS:-4}
+budget_wall_s: ${EQUIV_WALL:-1800}
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+# Only exit 0 is a proof
+eqcheck --config job.yaml
