@@ -1,0 +1,242 @@
+# =============================================================================
+# Makefile
+# Build of the panel-link transmitter, level by level
+# =============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(PROJECT_ROOT)/tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := $(PROJECT_ROOT)/build
+
+.PHONY: all
+all: partition
+
+# Inputs of a stage are judged by content, not by date: the stamp of a stage
+# is rewritten only when the hash of its inputs and settings changes.
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+PACKAGE_RTL := rtl/panel_tx_pkg.sv
+
+PARTITION_RTL := $(PACKAGE_RTL) \
+    rtl/synchronizer.sv \
+    rtl/link_scrambler.sv \
+    rtl/symbol_encoder.sv \
+    rtl/packet_arbiter.sv \
+    rtl/pixel_gearbox.sv \
+    rtl/link_training.sv \
+    rtl/link_lane.sv \
+    rtl/link_registers.sv \
+    rtl/link_partition.sv
+
+# Every module of the design, the package first
+ALL_RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/*.sv)))
+
+# =============================================================================
+# Link partition
+# =============================================================================
+
+PARTITION        := $(BUILD)/partition
+PARTITION_CONFIG := $(PROJECT_ROOT)/flow/partition/config.mk
+PARTITION_SDC    := constraints/link_partition.sdc
+PARTITION_NET    := $(call synth_netlist,partition,link_partition)
+PARTITION_ORFS   := $(PARTITION)/orfs/results/ihp-sg13g2/link_partition/base
+PARTITION_LOGS   := $(PARTITION)/orfs/logs/ihp-sg13g2/link_partition/base
+
+# The flow's own make, one step at a time; its dates are not used
+ORFS_PARTITION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PARTITION_CONFIG)
+
+# A script of our own in the flow's environment: $(call partition_run,SCRIPT,LOG)
+partition_run = $(ORFS_PARTITION) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+FLOORPLAN_SCRIPTS := \
+    flow/common/tracks.tcl \
+    flow/common/fastroute.tcl \
+    flow/common/scan_cells.tcl \
+    flow/common/scan_swap.tcl \
+    flow/partition/pins.tcl \
+    flow/partition/pdn.tcl \
+    flow/partition/pdn_done.tcl
+
+PLACE_SCRIPTS := \
+    flow/common/scan_cells.tcl \
+    flow/common/scan_stitch.tcl \
+    flow/common/report_timing.tcl
+
+.PHONY: partition partition-synth partition-floorplan partition-place partition-abstract
+partition: partition-abstract
+partition-synth: $(PARTITION)/size.txt
+partition-floorplan: $(PARTITION)/floorplan.def
+partition-place: $(PARTITION)/placed.def
+partition-abstract: $(PARTITION)/link_partition.lef \
+    $(PARTITION)/link_partition_slow.lib $(PARTITION)/link_partition_fast.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/synth: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOOL_THREADS))
+
+$(PARTITION_NET): $(PARTITION)/stamps/synth
+	@mkdir -p $(dir $@) $(PARTITION_LOGS)
+	SYNTH_TOP=link_partition \
+	SYNTH_RTL="$(addprefix $(PROJECT_ROOT)/,$(PARTITION_RTL))" \
+	SYNTH_SDC=$(PROJECT_ROOT)/$(PARTITION_SDC) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(PARTITION)/synth/reports \
+	$(SYNTH_CMD) 2>&1 | tee $(PARTITION_LOGS)/synth.log
+
+# Outline at the specification's utilization, for this floorplan and the top's
+$(PARTITION)/stamps/size: $(PARTITION_NET) flow/partition/size.tcl flow/common/scan_cells.tcl \
+    $(PARTITION_CONFIG) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/size.txt: $(PARTITION)/stamps/size
+	SIZE_TXT=$@ SIZE_MK=$(PARTITION)/floorplan.mk \
+	    $(call partition_run,flow/partition/size.tcl,size)
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline, pins, scan swap, grid
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/floorplan: $(PARTITION_NET) $(PARTITION)/size.txt $(PARTITION_SDC) \
+    $(PARTITION_CONFIG) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(PARTITION)/floorplan.mk,)
+
+$(PARTITION)/floorplan.def: $(PARTITION)/stamps/floorplan
+	@mkdir -p $(PARTITION_ORFS) $(PARTITION_LOGS)
+	rm -f $(PARTITION_ORFS)/[1-6]_*
+	cp $(PARTITION_NET) $(PARTITION_ORFS)/1_2_yosys.v
+	cp $(PARTITION_SDC) $(PARTITION_ORFS)/1_2_yosys.sdc
+	$(ORFS_PARTITION) do-1_synth do-floorplan 2>&1 | tee $(PARTITION_LOGS)/floorplan.log
+	STAGE_DB=$(PARTITION_ORFS)/2_floorplan.odb STAGE_DEF=$@ \
+	    $(call partition_run,flow/common/write_def.tcl,floorplan_def)
+
+# -----------------------------------------------------------------------------
+# Placement: first placement, scan stitch, placement, timing repair
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/place: $(PARTITION)/floorplan.def $(PARTITION_CONFIG) $(PLACE_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/placed.def: $(PARTITION)/stamps/place
+	rm -f $(PARTITION_ORFS)/[3-6]_*
+	$(ORFS_PARTITION) do-place do-3_6_place_repair_timing 2>&1 | tee $(PARTITION_LOGS)/place.log
+	cp $(PARTITION_ORFS)/3_6_place_repair_timing.odb $(PARTITION_ORFS)/3_place.odb
+	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
+	    $(call partition_run,flow/common/write_def.tcl,placed_def)
+	@mkdir -p $(PARTITION)/reports
+	REPORT_DB=$(PARTITION_ORFS)/3_place.odb \
+	    $(call partition_run,flow/common/report_timing.tcl,place_timing) > $(PARTITION)/reports/place_timing.txt
+
+# -----------------------------------------------------------------------------
+# Abstract for the top
+# -----------------------------------------------------------------------------
+
+# A timing view takes its ports' drivers from the top, so the SDC's own
+# driving cells are left out of it.
+$(PARTITION)/abstract/view.sdc: $(PARTITION_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(PARTITION)/stamps/abstract: $(PARTITION)/placed.def $(PARTITION)/abstract/view.sdc \
+    flow/common/abstract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/link_partition.lef: $(PARTITION)/stamps/abstract
+	ABSTRACT_DB=$(PARTITION_ORFS)/3_place.odb ABSTRACT_VIEW=lef ABSTRACT_OUT=$@ \
+	    $(call partition_run,flow/common/abstract.tcl,abstract_lef)
+
+# Each corner's view in a session of its own
+$(PARTITION)/link_partition_%.lib: $(PARTITION)/stamps/abstract
+	ABSTRACT_DB=$(PARTITION_ORFS)/3_place.odb ABSTRACT_VIEW=$* ABSTRACT_OUT=$@ \
+	ABSTRACT_SDC=$(PARTITION)/abstract/view.sdc \
+	    $(call partition_run,flow/common/abstract.tcl,abstract_$*)
+
+# -----------------------------------------------------------------------------
+# Checks of the placed partition
+# -----------------------------------------------------------------------------
+
+# Floorplan, pin, layer and scan targets held against the placed layouts:
+# check-floorplan-partition, check-floorplan-top and their fault runs
+include $(PROJECT_ROOT)/flow/common/checks.mk
+
+# Sign-off's constraint checks on the placed layout
+.PHONY: partition-early
+partition-early: $(PARTITION)/placed.def
+	signoff run signoff/link_partition.toml --early $<
+
+CI_TARGETS := partition-place partition-abstract check-floorplan-partition partition-early \
+    partition-equivalence
+
+# =============================================================================
+# Top level
+# =============================================================================
+
+# The top's synthesis, floorplan and placement are defined in its own
+# include, which uses the partition's abstract above and may add its own
+# targets to CI_TARGETS.
+-include $(PROJECT_ROOT)/flow/top/top.mk
+
+# =============================================================================
+# Simulation and equivalence
+# =============================================================================
+
+# The kit's models of the cells and SRAM that the wrappers instantiate
+KIT_MODELS := \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# No control output may be unknown after reset
+FOUR_STATE_TOP ?= four_state_tb
+
+.PHONY: four-state
+four-state: tests/four_state_tb.sv
+	@mkdir -p $(BUILD)/sim
+	cd $(BUILD)/sim && $(SIM4_CMD) --top $(FOUR_STATE_TOP) \
+	    $(addprefix $(SIM4_LIBRARY) ,$(KIT_MODELS)) \
+	    $(addprefix $(PROJECT_ROOT)/,$(ALL_RTL)) $(PROJECT_ROOT)/tests/four_state_tb.sv \
+	    2>&1 | tee four_state.log
+
+# Placed netlist, scan stitched, against the partition's RTL
+.PHONY: partition-equivalence
+partition-equivalence: $(PARTITION)/placed.def
+	EQUIV_TOP=link_partition \
+	EQUIV_RTL="$(addprefix $(PROJECT_ROOT)/,$(PARTITION_RTL))" \
+	EQUIV_NETLIST=$(PARTITION)/placed.v \
+	EQUIV_HINTS=$(call synth_hints,partition) \
+	EQUIV_DIR=$(PARTITION)/equivalence \
+	EQUIV_CLOCKS=clk \
+	EQUIV_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(EQUIV_CMD) 2>&1 | tee $(PARTITION_LOGS)/equivalence.log
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: ci
+ci: $(CI_TARGETS)
+
+.PHONY: clean-partition
+clean-partition:
+	rm -rf $(PARTITION)
