@@ -58,6 +58,9 @@ PARTITION_SDC    := constraints/link_partition.sdc
 PARTITION_NET    := $(call synth_netlist,partition,link_partition)
 PARTITION_ORFS   := $(PARTITION)/orfs/results/ihp-sg13g2/link_partition/base
 PARTITION_LOGS   := $(PARTITION)/orfs/logs/ihp-sg13g2/link_partition/base
+PARTITION_ORFS_REPORTS := $(PARTITION)/orfs/reports/ihp-sg13g2/link_partition/base
+PARTITION_FINAL  := $(PARTITION)/final
+PARTITION_CORNERS := slow typ fast
 
 # The flow's own make, one step at a time; its dates are not used
 ORFS_PARTITION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -65,6 +68,13 @@ ORFS_PARTITION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A script of our own in the flow's environment: $(call partition_run,SCRIPT,LOG)
 partition_run = $(ORFS_PARTITION) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# Timing and area of a stage: $(call partition_report,DB,PARASITICS,NAME)
+define partition_report
+@mkdir -p $(PARTITION)/reports
+REPORT_DB=$(PARTITION_ORFS)/$(1) REPORT_PARASITICS=$(2) \
+    $(call partition_run,flow/common/report_timing.tcl,$(3)_timing) > $(PARTITION)/reports/$(3)_timing.txt
+endef
 
 FLOORPLAN_SCRIPTS := \
     flow/common/tracks.tcl \
@@ -80,13 +90,20 @@ PLACE_SCRIPTS := \
     flow/common/scan_stitch.tcl \
     flow/common/report_timing.tcl
 
-.PHONY: partition partition-synth partition-floorplan partition-place partition-abstract
-partition: partition-abstract
+.PHONY: partition partition-synth partition-floorplan partition-place partition-abstract \
+    partition-cts partition-grt partition-route partition-final partition-views
+partition: partition-abstract partition-views
 partition-synth: $(PARTITION)/size.txt
 partition-floorplan: $(PARTITION)/floorplan.def
 partition-place: $(PARTITION)/placed.def
 partition-abstract: $(PARTITION)/link_partition.lef \
     $(PARTITION)/link_partition_slow.lib $(PARTITION)/link_partition_fast.lib
+partition-cts: $(PARTITION)/cts.def
+partition-grt: $(PARTITION)/grt.def
+partition-route: $(PARTITION)/routed.def
+partition-final: $(PARTITION_FINAL)/link_partition.def
+partition-views: $(PARTITION_FINAL)/link_partition.lef \
+    $(addprefix $(PARTITION_FINAL)/link_partition_,$(addsuffix .lib,$(PARTITION_CORNERS)))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -144,8 +161,93 @@ $(PARTITION)/placed.def: $(PARTITION)/stamps/place
 	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
 	    $(call partition_run,flow/common/write_def.tcl,placed_def)
 	@mkdir -p $(PARTITION)/reports
-	REPORT_DB=$(PARTITION_ORFS)/3_place.odb \
-	    $(call partition_run,flow/common/report_timing.tcl,place_timing) > $(PARTITION)/reports/place_timing.txt
+	$(call partition_report,3_place.odb,placement,place)
+
+# -----------------------------------------------------------------------------
+# Clock tree: tree, SDC again on the built tree, timing repair
+# -----------------------------------------------------------------------------
+
+CTS_SCRIPTS := \
+    flow/partition/cts.mk \
+    flow/common/post_cts.tcl
+
+$(PARTITION)/stamps/cts: $(PARTITION)/placed.def $(PARTITION_SDC) $(CTS_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/cts.def: $(PARTITION)/stamps/cts
+	rm -f $(PARTITION_ORFS)/[4-6]_* $(PARTITION_ORFS)/route.guide
+	$(ORFS_PARTITION) do-cts 2>&1 | tee $(PARTITION_LOGS)/cts.log
+	STAGE_DB=$(PARTITION_ORFS)/4_cts.odb STAGE_DEF=$@ \
+	    $(call partition_run,flow/common/write_def.tcl,cts_def)
+	$(call partition_report,4_cts.odb,cts,cts)
+
+# -----------------------------------------------------------------------------
+# Global routing, repair on its parasitics, antenna repair
+# -----------------------------------------------------------------------------
+
+ROUTE_SCRIPTS := \
+    flow/partition/route.mk \
+    flow/common/fastroute.tcl \
+    flow/common/grt_layers.tcl
+
+$(PARTITION)/stamps/grt: $(PARTITION)/cts.def $(ROUTE_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/grt.def: $(PARTITION)/stamps/grt
+	rm -f $(PARTITION_ORFS)/[5-6]_* $(PARTITION_ORFS)/route.guide
+	$(ORFS_PARTITION) do-5_1_grt 2>&1 | tee $(PARTITION_LOGS)/grt.log
+	STAGE_DB=$(PARTITION_ORFS)/5_1_grt.odb STAGE_DEF=$@ \
+	    $(call partition_run,flow/common/write_def.tcl,grt_def)
+	$(call partition_report,5_1_grt.odb,global_routing,grt)
+	grep -E '^\[INFO GRT-0096\]|^Total|overflow' $(PARTITION_LOGS)/5_1_grt.log \
+	    > $(PARTITION)/reports/grt_overflow.txt || true
+
+# -----------------------------------------------------------------------------
+# Detailed routing, antenna repair, fill cells
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/route: $(PARTITION)/grt.def FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+PARTITION_ROUTE_LOG ?= $(PARTITION_LOGS)/5_2_route.log
+PARTITION_ROUTE_DRC ?= $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
+
+# The router's count after its last pass and the markers of its report must
+# both be zero; a log without the count fails.
+# $(call router_check,LOG,REPORT)
+define router_check
+@last=$$(grep -oE 'Number of violations = [0-9]+' $(1) | tail -n 1 | grep -oE '[0-9]+' || true); \
+    markers=$$(grep -c '^violation type' $(2) || true); \
+    echo "router violations: $${last:-unread}, markers in its report: $${markers:-unread}"; \
+    test -n "$$last" && test "$$last" -eq 0 && test -n "$$markers" && test "$$markers" -eq 0
+endef
+
+$(PARTITION)/routed.def: $(PARTITION)/stamps/route
+	rm -f $(PARTITION_ORFS)/5_[23]_* $(PARTITION_ORFS)/5_route.* $(PARTITION_ORFS)/6_*
+	$(ORFS_PARTITION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    2>&1 | tee $(PARTITION_LOGS)/route.log
+	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
+	STAGE_DB=$(PARTITION_ORFS)/5_route.odb STAGE_DEF=$@ \
+	    $(call partition_run,flow/common/write_def.tcl,routed_def)
+
+# -----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/final: $(PARTITION)/routed.def FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+# The flow writes the DEF ahead of extraction, which drops the router's
+# patches, and the GDS is merged from that DEF.
+$(PARTITION_FINAL)/link_partition.def: $(PARTITION)/stamps/final
+	@mkdir -p $(PARTITION_FINAL)
+	rm -f $(PARTITION_ORFS)/6_* $(PARTITION_FINAL)/link_partition.*
+	$(ORFS_PARTITION) do-finish 2>&1 | tee $(PARTITION_LOGS)/final.log
+	$(ORFS_PARTITION) do-gds 2>&1 | tee $(PARTITION_LOGS)/gds.log
+	cp $(PARTITION_ORFS)/6_final.gds $(PARTITION_FINAL)/link_partition.gds
+	cp $(PARTITION_ORFS)/6_final.v $(PARTITION_FINAL)/link_partition.v
+	$(call partition_report,6_final.odb,extraction,final)
+	cp $(PARTITION_ORFS)/6_final.def $@
 
 # -----------------------------------------------------------------------------
 # Abstract for the top
@@ -172,6 +274,25 @@ $(PARTITION)/link_partition_%.lib: $(PARTITION)/stamps/abstract
 	    $(call partition_run,flow/common/abstract.tcl,abstract_$*)
 
 # -----------------------------------------------------------------------------
+# Hand-off views of the routed partition
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/views: $(PARTITION_FINAL)/link_partition.def $(PARTITION)/abstract/view.sdc \
+    flow/common/abstract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION_FINAL)/link_partition.lef: $(PARTITION)/stamps/views
+	ABSTRACT_DB=$(PARTITION_ORFS)/6_final.odb ABSTRACT_VIEW=lef ABSTRACT_OUT=$@ \
+	    $(call partition_run,flow/common/abstract.tcl,final_lef)
+
+# Each corner's view in a session of its own, with the routed parasitics and
+# the built tree's latency
+$(PARTITION_FINAL)/link_partition_%.lib: $(PARTITION)/stamps/views
+	ABSTRACT_DB=$(PARTITION_ORFS)/6_final.odb ABSTRACT_VIEW=$* ABSTRACT_OUT=$@ \
+	ABSTRACT_SDC=$(PARTITION)/abstract/view.sdc ABSTRACT_PARASITICS=extraction \
+	    $(call partition_run,flow/common/abstract.tcl,final_$*)
+
+# -----------------------------------------------------------------------------
 # Checks of the placed partition
 # -----------------------------------------------------------------------------
 
@@ -184,8 +305,24 @@ include $(PROJECT_ROOT)/flow/common/checks.mk
 partition-early: $(PARTITION)/placed.def
 	signoff run signoff/link_partition.toml --early $<
 
+# The routed partition: no router violation, and no negative slack at
+# either corner unless the pending list holds the partition's slack
+PARTITION_TIMING ?= $(PARTITION)/reports/final_timing.txt
+
+.PHONY: partition-route-check
+partition-route-check: $(PARTITION_FINAL)/link_partition.def
+	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
+	@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(PARTITION_TIMING)); \
+	    count=$$(echo $$slacks | wc -w); \
+	    echo "$(notdir $(PARTITION_TIMING)): worst slacks" $$slacks; \
+	    if [ "$$count" -ne 4 ]; then echo "FAIL  expected 4 slacks, read $$count"; exit 1; fi; \
+	    negative=$$(echo $$slacks | tr ' ' '\n' | awk '$$1 < 0' | wc -l); \
+	    if [ "$$negative" -eq 0 ]; then echo "PASS  slack"; \
+	    elif grep -qs '^link_partition:slack' signoff/pending; then echo "OPEN  slack, pending"; \
+	    else echo "FAIL  $$negative negative slacks"; exit 1; fi
+
 CI_TARGETS := partition-place partition-abstract check-floorplan-partition partition-early \
-    partition-equivalence
+    partition-route partition-final partition-route-check partition-views partition-equivalence
 
 # =============================================================================
 # Top level
@@ -218,17 +355,20 @@ four-state: tests/four_state_tb.sv
 	    $(addprefix $(PROJECT_ROOT)/,$(ALL_RTL)) $(PROJECT_ROOT)/tests/four_state_tb.sv \
 	    2>&1 | tee four_state.log
 
-# Placed netlist, scan stitched, against the partition's RTL
+# Final netlist, scan stitched and routed, against the partition's RTL
 .PHONY: partition-equivalence
-partition-equivalence: $(PARTITION)/placed.def
+partition-equivalence: $(PARTITION_FINAL)/link_partition.def
 	EQUIV_TOP=link_partition \
 	EQUIV_RTL="$(addprefix $(PROJECT_ROOT)/,$(PARTITION_RTL))" \
-	EQUIV_NETLIST=$(PARTITION)/placed.v \
+	EQUIV_NETLIST=$(PARTITION_FINAL)/link_partition.v \
 	EQUIV_HINTS=$(call synth_hints,partition) \
 	EQUIV_DIR=$(PARTITION)/equivalence \
 	EQUIV_CLOCKS=clk \
 	EQUIV_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(EQUIV_CMD) 2>&1 | tee $(PARTITION_LOGS)/equivalence.log
+
+include $(PROJECT_ROOT)/tests/tests.mk
+include $(PROJECT_ROOT)/tests/scan.mk
 
 # =============================================================================
 # Continuous integration

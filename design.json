@@ -99,7 +99,8 @@
   "spec": "doc/interface.rst",
   "model": "model/panel_tx_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "link_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,30 @@
+# =============================================================================
+# tests.mk
+# Reference-model checks and sign-off's function checks
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Reference model
+# -----------------------------------------------------------------------------
+
+.PHONY: model-checks
+model-checks:
+	python3 tests/model_selftest.py
+	python3 tests/check_polynomial.py
+	python3 tests/gen_cases.py --check
+	python3 tests/bist_fault_injection.py
+
+# -----------------------------------------------------------------------------
+# Function checks of each level (bench on the RTL, design description, lock)
+# -----------------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function-partition function-top
+function-partition:
+	signoff run signoff/link_partition.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/link_partition.function
+
+function-top:
+	signoff run signoff/panel_tx.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/panel_tx.function
+
+CI_TARGETS += model-checks function-top function-partition scan-sim-partition scan-sim-faults-partition
