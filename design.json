@@ -86,7 +86,7 @@
       "+test=reset_core",
       "+test=reset_pixel",
       "+test=reset_ring",
-      "+test=reset_all_random",
+      "+test=reset_all_random +seed=5 +verilator+rand+reset+2",
       "+test=lock_loss",
       "+test=bist_traffic",
       "+test=bist_core_reset",
