@@ -119,13 +119,21 @@ module pixel_input
     if (!rst_n) begin
       marker_seen_q <= 1'b0;
       line_toggle   <= 1'b0;
-      line_frame    <= 1'b0;
       line_complete <= 1'b0;
     end else if (line_start_q) begin
       marker_seen_q <= 1'b1;
       line_toggle   <= ~line_toggle;
-      line_frame    <= frame_start_q;
       line_complete <= marker_seen_q & line_full;
+    end
+  end
+
+  // The frame flag has no reset. A pixel reset can fall while the marker's
+  // toggle is still crossing, and the core then samples the flag after the
+  // reset; clearing it there would lose the frame start of a line already
+  // marked. The core reads it only after a toggle change, which writes it.
+  always_ff @(posedge clk) begin
+    if (line_start_q) begin
+      line_frame <= frame_start_q;
     end
   end
 
