@@ -160,7 +160,6 @@ $(PARTITION)/placed.def: $(PARTITION)/stamps/place
 	cp $(PARTITION_ORFS)/3_6_place_repair_timing.odb $(PARTITION_ORFS)/3_place.odb
 	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
 	    $(call partition_run,flow/common/write_def.tcl,placed_def)
-	@mkdir -p $(PARTITION)/reports
 	$(call partition_report,3_place.odb,placement,place)
 
 # -----------------------------------------------------------------------------
@@ -193,14 +192,24 @@ ROUTE_SCRIPTS := \
 $(PARTITION)/stamps/grt: $(PARTITION)/cts.def $(ROUTE_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
+PARTITION_GRT_LOG ?= $(PARTITION_LOGS)/5_1_grt.log
+
+# Detailed routing starts only from a global route without overflow: the
+# last column of the final congestion report's total must be zero.
+# $(call overflow_check,LOG)
+define overflow_check
+@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {total = $$NF} END {print total}' $(1)); \
+    echo "global route overflow: $${overflow:-unread}"; \
+    test -n "$$overflow" && test "$$overflow" -eq 0
+endef
+
 $(PARTITION)/grt.def: $(PARTITION)/stamps/grt
 	rm -f $(PARTITION_ORFS)/[5-6]_* $(PARTITION_ORFS)/route.guide
 	$(ORFS_PARTITION) do-5_1_grt 2>&1 | tee $(PARTITION_LOGS)/grt.log
+	$(call overflow_check,$(PARTITION_GRT_LOG))
 	STAGE_DB=$(PARTITION_ORFS)/5_1_grt.odb STAGE_DEF=$@ \
 	    $(call partition_run,flow/common/write_def.tcl,grt_def)
 	$(call partition_report,5_1_grt.odb,global_routing,grt)
-	grep -E '^\[INFO GRT-0096\]|^Total|overflow' $(PARTITION_LOGS)/5_1_grt.log \
-	    > $(PARTITION)/reports/grt_overflow.txt || true
 
 # -----------------------------------------------------------------------------
 # Detailed routing, antenna repair, fill cells
@@ -305,12 +314,14 @@ include $(PROJECT_ROOT)/flow/common/checks.mk
 partition-early: $(PARTITION)/placed.def
 	signoff run signoff/link_partition.toml --early $<
 
-# The routed partition: no router violation, and no negative slack at
-# either corner unless the pending list holds the partition's slack
+# The routed partition: no global route overflow, no router violation, and
+# no negative slack at either corner unless the pending list holds the
+# partition's slack
 PARTITION_TIMING ?= $(PARTITION)/reports/final_timing.txt
 
 .PHONY: partition-route-check
 partition-route-check: $(PARTITION_FINAL)/link_partition.def
+	$(call overflow_check,$(PARTITION_GRT_LOG))
 	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
 	@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(PARTITION_TIMING)); \
 	    count=$$(echo $$slacks | wc -w); \

@@ -73,3 +73,14 @@ input_ns = [0.2, 3.0]
 [[timing.port]]
 name      = "link_data*"
 output_ns = [0.0, 3.4]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# A pixel word holds its 30-bit pixel in bits 29:0 and zeros above it, and the
+# partition has no test-mode logic of its own (the top bypasses its resets).
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "xbar_data[30]", "xbar_data[31]", "xbar_data[62]", "xbar_data[63]", "xbar_data[94]", "xbar_data[95]"]
+reason = "bits 31:30 of each pixel word are zero by the interface, and test_mode only acts in the top"

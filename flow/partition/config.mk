@@ -37,6 +37,7 @@ export GDS_FILES      = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES  = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # -----------------------------------------------------------------------------
@@ -86,19 +87,10 @@ export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 0.05
 
 # -----------------------------------------------------------------------------
-# Clock tree
+# Later stages
 # -----------------------------------------------------------------------------
 
-# The kit's fan-out limit of 8 binds the tree's leaves too
-export CTS_CLUSTER_SIZE = 8
-
-# Timing is repaired after the SDC has been read on the built tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-
-# No decap cells, which break the kit's Metal1 rules
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Each stage after placement keeps its settings in a file of its own, so that
+# a change there restarts the flow from that stage.
+include $(PROJECT_ROOT)/flow/partition/cts.mk
+include $(PROJECT_ROOT)/flow/partition/route.mk
