@@ -3,10 +3,12 @@
 # Line buffer mapping and read schedule
 # =============================================================================
 
-LINKS = 12
+LINKS_PER_PARTITION = 4
+LINKS = 4 * LINKS_PER_PARTITION
 BANKS = 16
-GROUP_PIXELS = 320
-ACTIVE_PIXELS = LINKS * GROUP_PIXELS
+ACTIVE_PIXELS = 3840
+GROUP_PIXELS = ACTIVE_PIXELS // LINKS
+WORDS_PER_GROUP = GROUP_PIXELS // BANKS
 PIXELS_PER_CYCLE = 8
 HALF_WORDS = 256
 PIXEL_MASK = (1 << 30) - 1
@@ -15,7 +17,7 @@ PIXEL_MASK = (1 << 30) - 1
 def bank_address(x, parity):
     """Bank and word address of pixel x of a line of the given parity."""
     group, offset = divmod(x, GROUP_PIXELS)
-    return (offset + group) % BANKS, HALF_WORDS * parity + 20 * group + offset // 16
+    return (offset + group) % BANKS, HALF_WORDS * parity + WORDS_PER_GROUP * group + offset // 16
 
 
 def pixel_word(pixel):
@@ -33,7 +35,7 @@ def read_step(step, parity):
     for bank in range(BANKS):
         group = (bank - step) % BANKS
         if group < LINKS:
-            reads[bank] = (HALF_WORDS * parity + 20 * group + step // 16, group)
+            reads[bank] = (HALF_WORDS * parity + WORDS_PER_GROUP * group + step // 16, group)
     return reads
 
 
@@ -62,7 +64,7 @@ def check_mapping():
             if len(banks) != PIXELS_PER_CYCLE:
                 errors.append(f"write cycle {cycle} parity {parity}: bank collision")
 
-        # reads, one word a bank a step, link g gets pixel 320 g + i
+        # reads, one word a bank a step, link g gets pixel GROUP_PIXELS g + i
         for step in range(GROUP_PIXELS):
             reads = read_step(step, parity)
             links = sorted(group for _, group in reads.values())

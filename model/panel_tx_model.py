@@ -52,7 +52,7 @@ class LinkError(ValueError):
 # =============================================================================
 
 def pack_pixels(pixels):
-    """Payload byte pairs of 320 pixels, pixel j bit b at stream bit 30 j + b."""
+    """Payload byte pairs of a group's pixels, pixel j bit b at stream bit 30 j + b."""
     if len(pixels) != GROUP_PIXELS:
         raise ValueError(f"{len(pixels)} pixels, expected {GROUP_PIXELS}")
     stream = 0
@@ -84,7 +84,7 @@ def data(byte):
 
 
 def line_characters(line):
-    """Unscrambled characters of cycles t0 .. t0+614, as (control, byte) pairs."""
+    """Unscrambled characters of cycles t0 to the line's last packet cycle, as (control, byte) pairs."""
     config = list(line.config.to_bytes(4, "big"))
     crc = crc16_ccitt(config)
 
@@ -121,7 +121,7 @@ def encode_pairs(pairs, rd):
 
 
 def encode_line(line, rd=RD_NEGATIVE):
-    """Link words of cycles t0 .. t0+614 and the running disparity after them."""
+    """Link words of cycles t0 to the last packet cycle and the running disparity after them."""
     return encode_pairs(scramble(line_characters(line)), rd)
 
 

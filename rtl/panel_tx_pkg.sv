@@ -6,7 +6,7 @@
 package panel_tx_pkg;
 
   // Sizing parameter of the hardened link partition (2 to 4 accepted)
-  localparam int LINKS_PER_PARTITION = 3;
+  localparam int LINKS_PER_PARTITION = 4;
 
   // Levels and links
   localparam int PARTITIONS          = 4;

@@ -82,5 +82,5 @@ output_ns = [0.0, 3.4]
 # partition has no test-mode logic of its own (the top bypasses its resets).
 [[allow]]
 what   = "unread_input"
-names  = ["test_mode", "xbar_data[30]", "xbar_data[31]", "xbar_data[62]", "xbar_data[63]", "xbar_data[94]", "xbar_data[95]"]
+names  = ["test_mode", "xbar_data[30]", "xbar_data[31]", "xbar_data[62]", "xbar_data[63]", "xbar_data[94]", "xbar_data[95]", "xbar_data[126]", "xbar_data[127]"]
 reason = "bits 31:30 of each pixel word are zero by the interface, and test_mode only acts in the top"

@@ -22,14 +22,15 @@ WORDS_PER_ROW = 8
 PIXEL_RULE = "pixel x of line number n = {n[11:0], x[11:0], x[5:0] ^ n[5:0]}, x = 0 .. 3839"
 
 LINE_FORMAT = """\
-Link words of one line, cycles t0 to t0+614, for every link and both running
-disparities at t0. Link g carries pixels x = 320 g .. 320 g + 319, and on a
-valid line {pixel_rule}.
-Each block holds 615 words of 24 bits in hex, eight to a row, and block
-k = 12 rd + g starts at word address 615 k (the @ row ahead of it), where
+Link words of one line, cycles t0 to t0+{last}, for every link and both running
+disparities at t0. Link g carries pixels x = {group} g .. {group} g + {group_last}, and on a
+valid line {{pixel_rule}}.
+Each block holds {words} words of 24 bits in hex, eight to a row, and block
+k = {links} rd + g starts at word address {words} k (the @ row ahead of it), where
 rd = 0 is negative and rd = 1 positive. The comment ahead of each block gives
 the RD after the line. The file reads with $readmemh into a memory of
-24 x 615 words."""
+{blocks} x {words} words.""".format(last=LINE_CYCLES - 1, group=GROUP_PIXELS, group_last=GROUP_PIXELS - 1,
+                                   words=LINE_CYCLES, links=LINKS, blocks=2 * LINKS)
 
 EQUALIZATION_FORMAT = """\
 Link words of the equalization pattern of link_training for EQ_CYCLES = {cycles},

@@ -154,7 +154,7 @@ def check_line_round_trip():
 
 def check_decoder_rejects():
     failures = []
-    line = Line(list(range(320)), parity=0, frame_start=0, line_number=7, config=0xCAFE0001)
+    line = Line(list(range(line_buffer.GROUP_PIXELS)), parity=0, frame_start=0, line_number=7, config=0xCAFE0001)
     words, _ = encode_line(line)
     wrong_rd = decode_words(words[:1])[1] ^ 1
 
