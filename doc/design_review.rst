@@ -12,6 +12,12 @@ The plan was reviewed twice, each time from the requirements and the plan alone,
 it. Every finding below held for the plan, and the plan and the interface specification were corrected. F1 to F7 are
 the serious findings of the first review and L1 to L9 its lesser ones. S1 to S4 come from the second review.
 
+Both reviews worked the plan at three links per partition. After the first synthesis the plan moved to four links,
+the top of the accepted range. The findings and their fixes do not depend on the link count, and their figures
+still hold at four links. The padding of F3 is still about three times the top's hold-buffer budget (about 25,600
+against 8,900 um2), and the traffic load of F7 is unchanged, because every line still reads 3,840 words from the
+banks, now over 450 cycles on sixteen links. The change to four links has not had a review of its own.
+
 The findings are listed below with the test or run that covers each. A test marked planned does not exist yet. Of the
 tests named, only the BIST fault-injection simulation has been run, and it runs on a bit-level model of the march,
 not on the RTL.

@@ -8,14 +8,14 @@ Panel-link transmitter: interface
 Design
 ======
 
-The panel-link transmitter (``panel_tx``) takes UHD video from the input receiver and sends each line to twelve
-source drivers over twelve serial links. Each line of 3,840 pixels is held in a banked line buffer and split into
-twelve column groups of 320 pixels. Link n carries pixels x = 320 n to 320 n + 319 of every line. Each link sends two
-12-bit symbols (16 payload bits) per core cycle to its serializer, so the 9,600 bits of a column group take 600
+The panel-link transmitter (``panel_tx``) takes UHD video from the input receiver and sends each line to sixteen
+source drivers over sixteen serial links. Each line of 3,840 pixels is held in a banked line buffer and split into
+sixteen column groups of 240 pixels. Link n carries pixels x = 240 n to 240 n + 239 of every line. Each link sends two
+12-bit symbols (16 payload bits) per core cycle to its serializer, so the 7,200 bits of a column group take 450
 cycles. The registers, among them those of link training and of the memory BIST, are reached over a register ring.
 
 The top holds the line buffer, the crossbar, the timing generator, the ring node and the memory BIST. Four instances
-of ``link_partition`` (``u_part0`` to ``u_part3``) each drive three links. Partition k, lane l drives link 3 k + l.
+of ``link_partition`` (``u_part0`` to ``u_part3``) each drive four links. Partition k, lane l drives link 4 k + l.
 
 Unless stated otherwise, a cycle is a core cycle and all signals are sampled on the rising edge of their clock.
 
@@ -61,8 +61,8 @@ Port                    Dir    Width  Clock    Function
 ``pix_valid``           in     1      pixel    The cycle carries eight active pixels
 ``pix_line_start``      in     1      pixel    Line marker, one cycle at the start of every line
 ``pix_frame_start``     in     1      pixel    First line of a frame, high together with the marker
-``link_data``           out    288    core     Link n in bits [24 n + 23 : 24 n], section 6
-``link_lock``           in     12     async    Lock of source driver n on bit n
+``link_data``           out    384    core     Link n in bits [24 n + 23 : 24 n], section 6
+``link_lock``           in     16     async    Lock of source driver n on bit n
 ``ring_clk``            in     1               Ring clock
 ``ring_rst_n``          in     1      async    Ring reset
 ``ring_in_data``        in     8      ring     Ring byte from the previous node
@@ -187,16 +187,16 @@ t0                   K27.7               flags               Line start, flags =
 t0 + 1               number[7:0]         {4'b0,              Line number
                                          number[11:8]}
 t0 + 2 to t0 + 9     K28.5               K28.5               Idle
-t0 + 10 to t0 + 609  payload             payload             Pixels, K28.5 on a blank line
-t0 + 610             K28.2               CONTROL[7:0]        Control packet
-t0 + 611             K28.3               CONFIG[31:24]       Configuration packet
-t0 + 612             CONFIG[23:16]       CONFIG[15:8]
-t0 + 613             CONFIG[7:0]         crc[15:8]
-t0 + 614             crc[7:0]            K28.5
-after t0 + 614       K28.5               K28.5               Idle until the next t0
+t0 + 10 to t0 + 459  payload             payload             Pixels, K28.5 on a blank line
+t0 + 460             K28.2               CONTROL[7:0]        Control packet
+t0 + 461             K28.3               CONFIG[31:24]       Configuration packet
+t0 + 462             CONFIG[23:16]       CONFIG[15:8]
+t0 + 463             CONFIG[7:0]         crc[15:8]
+t0 + 464             crc[7:0]            K28.5
+after t0 + 464       K28.5               K28.5               Idle until the next t0
 ===================  ==================  ==================  ==============================================
 
-The payload is the bit stream of the line's 320 pixels on that link, with bit b of pixel j (x = 320 n + j) at stream
+The payload is the bit stream of the line's 240 pixels on that link, with bit b of pixel j (x = 240 n + j) at stream
 bit 30 j + b. Cycle t0 + 10 + c carries stream bits 16 c to 16 c + 7 in symbol 0 (stream bit 16 c in byte bit 0) and
 stream bits 16 c + 8 to 16 c + 15 in symbol 1.
 
@@ -316,9 +316,9 @@ Address       Name              Type  Reset    Fields
                                                background of the last run on bank n (n = 0 to 15)
 ============  ================  ====  =======  =================================================================
 
-Each partition holds one register set per lane at a = 16 l + r (lane l < 3), so register r of link n is at ring
-address 0x0100 (n / 3 + 1) + 16 (n mod 3) + r (for example link 4's CONFIG at 0x0210). The partition registers are
-listed below. They are reset by the core reset.
+Each partition holds one register set per lane at a = 16 l + r (lane l < 4), so register r of link n is at ring
+address 0x0100 (n / 4 + 1) + 16 (n mod 4) + r (for example link 6's CONFIG at 0x0220 and link 15's STATUS at
+0x0433). The partition registers are listed below. They are reset by the core reset.
 
 ===  ==========  ====  =======  =======================================================================
 r    Name        Type  Reset    Fields
@@ -418,7 +418,7 @@ Core reset during the BIST                  The BIST ends, BIST_STATUS reads 0. 
 Lock lost mid-line                          The lane cuts the line (section 7). Other lanes are not affected
 Marker under 800 cycles after a strobe      Dropped (section 5.1). The line that ended at it is never sent and
                                             the next line is blank
-Line shorter than 360 pixel cycles          The line before it, if valid, can carry pixels of the line after it
+Line shorter than 270 pixel cycles          The line before it, if valid, can carry pixels of the line after it
                                             in its payload, because that line's writes reach the half being read.
                                             Flags, line number and packets are not affected
 Input stopped and restarted                 Free run (section 5.1). The first marker after the restart is dropped
@@ -467,7 +467,7 @@ Port                    Dir    Width  Function
 ``line_frame_start``    in     1      frame_start of the line, valid with ``line_strobe``
 ``line_parity``         in     1      parity of the line, valid with ``line_strobe``
 ``line_valid``          in     1      1 for a line with payload, 0 for a blank line, valid with ``line_strobe``
-``xbar_data``           in     96     Pixel word of lane l in bits [32 l + 31 : 32 l], {2'b00, pixel}
+``xbar_data``           in     128    Pixel word of lane l in bits [32 l + 31 : 32 l], {2'b00, pixel}
 ``xbar_valid``          in     1      ``xbar_data`` holds one word for each lane
 ``reg_request``         in     1      Register access request, held until ``reg_ready``
 ``reg_write``           in     1      1 for a write, held with the request
@@ -475,8 +475,8 @@ Port                    Dir    Width  Function
 ``reg_write_data``      in     32     Write data, held with the request
 ``reg_read_data``       out    32     Read data, valid while ``reg_ready`` is high
 ``reg_ready``           out    1      One-cycle acknowledge of the request
-``link_data``           out    72     Link of lane l in bits [24 l + 23 : 24 l]
-``link_lock``           in     3      Lock of lane l on bit l, asynchronous
+``link_data``           out    96     Link of lane l in bits [24 l + 23 : 24 l]
+``link_lock``           in     4      Lock of lane l on bit l, asynchronous
 ``test_mode``           in     1      Scan test mode
 ``scan_en``             in     1      Scan shift enable
 ``scan_in``             in     4      Scan chain inputs
@@ -484,7 +484,7 @@ Port                    Dir    Width  Function
 ======================  =====  =====  ========================================================================
 
 Let L be the cycle in which ``line_strobe`` is high at the partition's port (cycle 1 after the top's strobe). The
-first symbol of the line leaves ``link_data`` in cycle L + 5. On a valid line the 320 words of each lane arrive in
+first symbol of the line leaves ``link_data`` in cycle L + 5. On a valid line the 240 words of each lane arrive in
 order, word j (pixel j) with ``xbar_valid`` high in cycle L + 5 + floor(15 j / 8). A blank line brings no words. The
 partition gives no backpressure and counts the line number itself from ``line_frame_start`` as in section 5.2.
 

@@ -9,14 +9,14 @@ Design
 ======
 
 The transmitter takes eight 30-bit pixels per 74.25 MHz cycle from the input receiver, holds two UHD lines in 16
-two-port SRAMs and sends each line to twelve source drivers over twelve links at 127.5 MHz. What is seen at the ports
-and registers is given in the interface specification.
+two-port SRAMs and sends each line to sixteen source drivers of 720 channels over sixteen links at 127.5 MHz. What is
+seen at the ports and registers is given in the interface specification.
 
 The design has two levels. The top (``panel_tx``) holds the line buffer, the crossbar, the timing generator, the
 ring node, the memory BIST and the test clocking. The link partition (``link_partition``) is hardened once and placed
 four times in orientation R0 (``u_part0`` to ``u_part3``). Its size is set by ``LINKS_PER_PARTITION`` in the design
-package (3 planned, 2 to 4 accepted), because a hardened block is instantiated without parameter overrides. All
-figures below are for 3.
+package (2 to 4 accepted), because a hardened block is instantiated without parameter overrides. It is set to 4 for
+the reason given in section 2.1, and all figures below are for 4.
 
 The units of the top are listed below. SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers stand
 behind wrappers, and only the wrappers instantiate kit cells.
@@ -29,8 +29,8 @@ Unit                           Clock         Function
 ``line_write``                 pixel         Eight pixels to eight banks, A ports, pixel side of BIST
                                              entry
 ``line_bank`` (16)             pixel, core   SRAM wrapper, bank output register, BIST signature
-``line_read``                  core          Read schedule of the twelve column groups
-``crossbar``                   core          Two register stages from 16 banks to 12 links
+``line_read``                  core          Read schedule of the sixteen column groups
+``crossbar``                   core          Two register stages from 16 banks to 16 links
 ``partition_port_register``    core          Strobe, metadata and pixel words beside each partition
 ``timing_generator``           core          Line strobe, line metadata, free run
 ``ring_node``                  ring, core    Ring frames and the handshake into the core
@@ -39,7 +39,7 @@ Unit                           Clock         Function
 ``scan_phase``                 core          Shift phase, five root clock gates, test-mode reset bypass
 =============================  ============  ===========================================================
 
-Each partition holds three lanes and one register block. A lane is built from the units below.
+Each partition holds four lanes and one register block. A lane is built from the units below.
 
 =====================  ==============================================================================
 Unit                   Function
@@ -55,19 +55,28 @@ Throughput and line timing
 ==========================
 
 The input delivers 594 Mpixel/s with 4,400 pixel times a line, so a line lasts 7.407 us, which is 944.4 core cycles.
-Each link sends two symbols a cycle, 16 payload bits. A column group of 320 pixels holds 9,600 bits and therefore
-takes 600 cycles, 64% of the line. The line schedule of the interface specification (line start, idle, payload,
-control and configuration packets) ends at t0 + 614, so 615 cycles of the line are scheduled and the rest is idle.
+Each link sends two symbols a cycle, 16 payload bits. A column group of 240 pixels holds 7,200 bits and therefore
+takes 450 cycles, 48% of the line. The line schedule of the interface specification (line start, idle, payload,
+control and configuration packets) ends at t0 + 464, so 465 cycles of the line are scheduled and the rest is idle.
 
-The strobe spacing bounds follow from these figures. The minimum spacing of 800 cycles lies above the 615 scheduled
-cycles and the 600-cycle read, so a new strobe never cuts a line on the links or overlaps a read. It also lies below
+The requirements state the throughput for three links a partition, 320 pixels a link in 600 of the line's 944
+cycles. With four links a partition, each link sends 240 pixels in 450 of the line's 944 cycles.
+
+The strobe spacing bounds follow from these figures. The minimum spacing of 800 cycles lies above the 465 scheduled
+cycles and the 450-cycle read, so a new strobe never cuts a line on the links or overlaps a read. It also lies below
 the shortest spacing of complete lines (480 valid pixel cycles, 824 core cycles). The free-run timeout of 1,100
 cycles lies above the longest normal spacing (946 cycles, one line plus the synchronizer's uncertainty), so the
 timing generator never runs free in normal traffic.
 
-At 2 links per partition each link carries 480 pixels in 900 cycles, and the schedule would need 915 cycles. The
-minimum strobe spacing would then have to rise above 915 cycles, which leaves too little margin below the 944-cycle
-line, so the line schedule is laid out for 3.
+Links per partition
+-------------------
+
+The link count was set from the first synthesis. At three links the partition took 5,278 cells and the top 17,895,
+against the requirements' estimates of 25,000 cells a partition and 22,000 in the top. Four links, the top of the
+accepted range, come nearest those estimates, although the four-link partition still synthesizes to only 6,942 cells
+(section 7.3). Two links would move further from them and would also strain the line schedule. Each link would then
+carry 480 pixels in 900 cycles and the schedule would need 915 cycles, so the minimum strobe spacing would have to
+rise above 915 cycles, too close to the 944-cycle line.
 
 Line buffer
 ===========
@@ -75,21 +84,21 @@ Line buffer
 Mapping
 -------
 
-Pixel x of a line belongs to column group g = x / 320 at offset o = x mod 320. It is stored in bank (o + g) mod 16
-at address 256 p + 20 g + o / 16, where p is the line parity, as the word {2'b00, pixel}. Each half of a bank holds
-240 words of its 256.
+Pixel x of a line belongs to column group g = x / 240 at offset o = x mod 240. It is stored in bank (o + g) mod 16
+at address 256 p + 15 g + o / 16, where p is the line parity, as the word {2'b00, pixel}. A group takes 15 words of
+each bank, so each half of a bank holds 240 words of its 256.
 
-A write cycle brings eight pixels x = 8 c to 8 c + 7. Since 320 is a multiple of 8 they share one group and have eight
-consecutive offsets, so they fall into eight distinct banks. At read step i all twelve links read offset i of their
-own group, so link g reads bank (i + g) mod 16, and for g = 0 to 11 the twelve banks are distinct. Writes use port A
-and reads port B, and within one line period they use opposite halves.
+A write cycle brings eight pixels x = 8 c to 8 c + 7. Since 240 is a multiple of 8 they share one group and have eight
+consecutive offsets, so they fall into eight distinct banks. At read step i all sixteen links read offset i of their
+own group, so link g reads bank (i + g) mod 16. For g = 0 to 15 these are the sixteen banks, each once, so every bank
+is read at every step. Writes use port A and reads port B, and within one line period they use opposite halves.
 
 Read schedule
 -------------
 
-After a strobe s of a valid line, step i (i = 0 to 319) is issued in cycle s + 1 + floor(15 i / 8). This gives 8
+After a strobe s of a valid line, step i (i = 0 to 239) is issued in cycle s + 1 + floor(15 i / 8). This gives 8
 steps every 15 cycles, which is the rate at which a link consumes 30-bit pixels at 16 bits a cycle, and the last
-step is issued at s + 599. The crossbar rotates the bank outputs so that link g receives bank (i + g) mod 16.
+step is issued at s + 449. The crossbar rotates the bank outputs so that link g receives bank (i + g) mod 16.
 
 The read pipeline is listed below.
 
@@ -113,11 +122,12 @@ Half ownership
 --------------
 
 Line N is written into half N mod 2 while line N - 1 is read from the other half. The read of line N - 1 starts at
-the strobe of marker N and ends 600 cycles later. Line N + 1 writes into the same half from marker N + 1, which
+the strobe of marker N and ends 450 cycles later. Line N + 1 writes into the same half from marker N + 1, which
 follows marker N by at least 480 pixel cycles (824 core cycles) when line N is complete. The strobe comes at most 9
-cycles after its marker, so the read ends at least 215 cycles before the first write of line N + 1. A line shorter
-than 360 pixel cycles can break this margin, and the interface specification states what is then sent. The 800-cycle
-minimum strobe spacing keeps a second read from starting while the first runs.
+cycles after its marker, so the read ends at least 365 cycles before the first write of line N + 1. The read ends at
+most 459 core cycles (267.3 pixel cycles) after marker N, so a line shorter than 270 pixel cycles can break this
+margin, and the interface specification states what is then sent. The 800-cycle minimum strobe spacing keeps a second
+read from starting while the first runs.
 
 Line-start path
 ===============
@@ -251,11 +261,12 @@ The lead is a clock-tree target on the core and pixel trees at both corners. If 
 Hold buffers
 ------------
 
-Hold buffers may take at most 2% of each level's standard-cell area, macros excluded. At about 20 um2 a cell the
-partition's 25,000 cells give about 0.50 mm2 and a budget of about 10,000 um2, and the top's 22,000 cells about
-8,800 um2 (estimates until the first synthesis). Padding the 1,568 live SRAM data and address pins with delay cells
-(16.3 um2 each) would take about 25,600 um2, about three times the top's budget, which is why the clock lead is used.
-The hold-buffer area is measured on each level's final layout.
+Hold buffers may take at most 2% of each level's standard-cell area, macros excluded. The partition's 0.179 mm2 of
+cells (section 7.3) give a budget of about 3,600 um2. The top took 0.43 mm2 with scan flops in the first synthesis at
+three links, and four links add about 260 flops in the crossbar's second stage and the partition port registers, so
+its budget is about 8,900 um2. Padding the 1,568 live SRAM data and address pins with delay cells (16.3 um2 each)
+would take about 25,600 um2, about three times the top's budget, which is why the clock lead is used. The hold-buffer
+area is measured on each level's final layout.
 
 Floorplan
 =========
@@ -299,14 +310,30 @@ Lower band
 
 The lower band (0.55 H, 1,392 um, full width) holds the four partitions in a row along the bottom edge, with a 30 um
 margin at each end and 40 um channels between them. Each partition can then be (6,075 - 60 - 120) / 4 = 1,474 um
-wide, and 1,470 um is planned. At 68% utilization the partition's 0.50 mm2 of cells need 0.735 mm2, so it is about
-500 um tall (an estimate until the first synthesis). That leaves a strip of about 860 um above the partitions for the
-crossbar under the arm, the timing generator, the partition port registers and the ring node at the left edge.
+wide, and 1,470 um is planned. Its height follows from the synthesized cell area at 68% utilization, with every flop
+counted at the size of its scan flop. The first synthesis at four links gives the outline derived below.
 
-Partitions 2 and 3 lie past the notch's corner, so the crossbar runs up to about 4 mm to reach them. Each of its two
-stages and the register beside the partition covers about one cycle of wire. Every partition data port is driven by,
-or drives, a register within about 100 um of the boundary. Each partition holds its three lanes side by side, with
-inputs on the top edge and link pins below, so the data flows straight down.
+=====================================================  ========================
+Item                                                   Size
+=====================================================  ========================
+Cells after synthesis                                  6,942
+Cell area after synthesis                              0.150 mm2
+Cell area with scan flops                              0.179 mm2
+Core at 68% utilization                                0.263 mm2
+Core width, 3,022 sites of 0.48 um                     1,450.56 um
+Core height, 48 rows of 3.78 um                        181.44 um
+Outline, with 9.60 um and 7.56 um margins              1,469.76 um by 196.56 um
+=====================================================  ========================
+
+Placement with the clock tree brings the partition to about 8,500 cells in the same outline. The outline is derived
+again from every synthesis. That leaves a strip of about 1,165 um above the partitions for the crossbar under the
+arm, the timing generator, the partition port registers and the ring node at the left edge.
+
+Partitions 2 and 3 lie past the notch's corner, so the crossbar's 512 wires (16 links of 32 bits) run up to about
+4 mm to reach them. Each of its two stages and the register beside the partition covers about one cycle of wire.
+Every partition data port is driven by, or drives, a register within about 100 um of the boundary. Each partition
+holds its four lanes side by side (about 367 um each), with inputs on the top edge and link pins below, so the data
+flows straight down.
 
 The top has rows only where it places logic (the strip, the bank channels and the vertical channels), because the
 run time of the sign-off decks follows the row area.
@@ -390,7 +417,8 @@ Top          8       [7:0]                             8,000 flops
 Partition k  4       [8 + 4 k + 3 : 8 + 4 k]           4,000 flops
 ===========  ======  ================================  ================================
 
-The flop counts are checked against this capacity after the first synthesis.
+The first synthesis gives the partition 1,989 flops, about 500 a chain. The top had 4,874 flops at three links, and
+four links add about 260, so its chains hold about 640 flops each. The scan ports stay at 24 bits.
 
 Memory BIST
 -----------
@@ -423,7 +451,7 @@ SRAM read access fills 85% of the period     Bank output register at the pins, S
 Hold at 1,568 live SRAM input pins           Tied pins, SRAM clock lead, falling-edge launch as the fallback
 BIST enable change during an access          Handshake with the pixel domain, A_CLK gated, enables low around
                                              the change
-Crossbar to partitions 2 and 3               Two crossbar stages and a register beside each partition
+512-bit crossbar to partitions 2 and 3       Two crossbar stages and a register beside each partition
 Partition 3 far from the taps, shifts last   Wide TopMetal2 straps in the lower band, shift-load IR run, hold in
                                              shift at both corners
 Die set by the SRAM arm, not by the logic    Rows only where logic is placed
