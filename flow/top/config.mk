@@ -1,0 +1,96 @@
+# =============================================================================
+# config.mk
+# Layout flow settings of the top
+# =============================================================================
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# The layout tool (OPENROAD_EXE) and the synthesized netlist come from here
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = panel_tx
+export DESIGN_NICKNAME     = panel_tx
+export PLATFORM            = ihp-sg13g2
+export WORK_HOME           = $(PROJECT_ROOT)/build/top
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/panel_tx.sdc
+export FLOW_COMMON         = $(PROJECT_ROOT)/flow/common
+export SYNTH_NETLIST_FILES = $(call synth_netlist,top,panel_tx)
+export NUM_CORES           = $(TOOL_THREADS)
+export OR_SEED             = 1
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+TOP_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM       = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The partition's abstract, from its own flow
+export SRAM_LEF       = $(TOP_SRAM_VIEWS)/lef/$(TOP_SRAM).lef
+export PARTITION_LEF ?= $(PROJECT_ROOT)/build/partition/link_partition.lef
+PARTITION_SLOW_LIB   ?= $(PROJECT_ROOT)/build/partition/link_partition_slow.lib
+PARTITION_FAST_LIB   ?= $(PROJECT_ROOT)/build/partition/link_partition_fast.lib
+PARTITION_GDS        ?= $(PROJECT_ROOT)/build/partition/link_partition.gds
+
+export ADDITIONAL_LEFS      = $(SRAM_LEF) $(PARTITION_LEF)
+export ADDITIONAL_GDS       = $(TOP_SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(wildcard $(PARTITION_GDS))
+export ADDITIONAL_SLOW_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(PARTITION_FAST_LIB)
+export ADDITIONAL_TYP_LIBS  = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline and core are the L of outline.tcl, with the notch at the upper right
+export DIE_AREA  = $(shell tclsh $(TOP_FLOW)/outline.tcl die)
+export CORE_AREA = $(shell tclsh $(TOP_FLOW)/outline.tcl core)
+
+# Rows, macros and pins are placed by the hooks, so no pad views are loaded
+export FOOTPRINT_TCL         = $(TOP_FLOW)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export IO_CONSTRAINTS        = $(TOP_FLOW)/pins.tcl
+export MAKE_TRACKS           = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL         = $(TOP_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+
+# The floorplan's own timing repair would run on wire-load estimates before
+# any placement (79 ns of negative slack on the reset net alone); the
+# synthesis buffers are removed instead and placement buffers anew.
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan flip-flops replace the plain ones before the grid is built, and the
+# banks' registers get their fences after that
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/bank_fences.tcl
+
+# The grid, then the supply taps as block pins
+export PDN_TCL      = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_taps.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The strip above the partitions is sized at this density (outline.tcl)
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# The top's own eight chains are stitched by location after the first global
+# placement. The partitions' chains pass straight through to their ports.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS     = 8
+export SCAN_MAX_LENGTH = 1000
+export SCAN_BAND_ROWS  = 4
+
+# Setup repair on the placed design, hold left to the clock tree
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl

@@ -1,0 +1,24 @@
+# =============================================================================
+# picture.tcl
+# Layout picture of the top from its DEF
+# =============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Whole die with cells, macros and pins, without the supply straps, which
+# would hide the cells. The display controls work only inside the viewer's
+# window, so the picture is taken there.
+set picture_commands {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Tracks/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution 2.0 $::env(LAYOUT_PICTURE)
+}
+gui::show $picture_commands false
