@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the layout and sign-off runs
+.. ===========================================================================
+
+Runs
+====
+
+Each run that decided something is listed below with its stage and figures,
+and has a short record beside this file. Setup is the worst slack at the slow
+corner and hold the worst at the fast corner, in ns. Overflow is the global
+route's, DRC the router's violation count, and area the standard-cell area.
+runs/signoff.csv holds the figures that sign-off's record check compares.
+
+====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
+Run   Level and change                Commit      Stage reached  Setup     TNS          Hold            Overflow   DRC    Area (um2)
+====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
+01    Both levels, first synthesis    08202de     synthesis      -         -            -               -          -      114,090 /
+                                                                                                                          358,923
+02    Partition, three links          e9943d0     sign-off       +2.65     0            +0.066          0          0      141,768
+03    Partition, four links           9d7f450     sign-off PASS  +2.647    0            +0.112          0          0      192,671
+04    Top, three links                3e8f928     placement      +0.116    0            not timed       3,527      -      514,898
+====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
+
+The records:
+
+- 01_first_synthesis.rst: cell counts against the estimates, and four links
+  per partition.
+- 02_partition_three_links.rst: Metal3 adjustment that cleared the global
+  route overflow.
+- 03_partition_four_links.rst: the partition's sign-off.
+- 04_top_three_links.rst: the top's first placement, bank fences.
+- 05_bench_pixel_reset.rst: the frame flag lost in a pixel reset.
