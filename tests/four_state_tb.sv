@@ -20,8 +20,8 @@ module four_state_tb;
   logic         pix_valid;
   logic         pix_line_start;
   logic         pix_frame_start;
-  wire  [287:0] link_data;
-  logic [11:0]  link_lock;
+  wire  [383:0] link_data;
+  logic [15:0]  link_lock;
   logic         ring_clk;
   logic         ring_rst_n;
   logic [7:0]   ring_in_data;
@@ -178,7 +178,7 @@ module four_state_tb;
     if (errors == 0 && checked > 3000)
       $display("FOUR STATE PASS: %0d cycles checked", checked);
     else
-      $display("FOUR STATE FAIL: %0d errors", errors);
+      $error("FOUR STATE FAIL: %0d errors in %0d cycles checked", errors, checked);
     $finish;
   end
 
