@@ -84,3 +84,14 @@ output_ns = [0.0, 3.4]
 what   = "unread_input"
 names  = ["test_mode", "xbar_data[30]", "xbar_data[31]", "xbar_data[62]", "xbar_data[63]", "xbar_data[94]", "xbar_data[95]", "xbar_data[126]", "xbar_data[127]"]
 reason = "bits 31:30 of each pixel word are zero by the interface, and test_mode only acts in the top"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The traffic load is taken over the payload window of a line in steady
+# traffic, where every bank is read and every lane sends pixels; the line's
+# average would understate it by about 1.6 times.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"

@@ -66,3 +66,14 @@ scheme = "reset"
 from   = ["core_rst_n", "pixel_rst_n", "ring_rst_n"]
 modes  = ["func", "bist"]
 reason = "each reset port is asserted asynchronously and released through its domain's synchronizer"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The traffic load is taken over the payload window of a line in steady
+# traffic, where every bank is read and every lane sends pixels; the line's
+# average would understate it by about 1.6 times.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"

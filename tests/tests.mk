@@ -15,10 +15,10 @@ model-checks:
 	python3 tests/bist_fault_injection.py
 
 # -----------------------------------------------------------------------------
-# Function checks of each level (bench on the RTL, design description, lock)
+# Function checks of each level (lock, design description, bench, coverage, mutants)
 # -----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-partition function-top
 function-partition:
