@@ -14,102 +14,145 @@ the serious findings of the first review and L1 to L9 its lesser ones. S1 to S4 
 
 Both reviews worked the plan at three links per partition. After the first synthesis the plan moved to four links,
 the top of the accepted range. The findings and their fixes do not depend on the link count, and their figures
-still hold at four links. The padding of F3 is still about three times the top's hold-buffer budget (about 25,600
-against 8,900 um2), and the traffic load of F7 is unchanged, because every line still reads 3,840 words from the
-banks, now over 450 cycles on sixteen links. The change to four links has not had a review of its own.
+still hold at four links. The padding of F3, for example, is still about three times the top's hold-buffer budget
+(about 25,600 against 8,900 um2). The change to four links was then reviewed on its own, in the same way, and R1 to
+R4 are its findings. That review found no high fault. R1 raises the traffic load that F7 is measured against to
+about 62 mW in the payload window, so the BIST's 38 mW stays well below it.
 
-The findings are listed below with the test or run that covers each. A test marked planned does not exist yet. Of the
-tests named, only the BIST fault-injection simulation has been run, and it runs on a bit-level model of the march,
-not on the RTL.
+The twelve testbench runs (workload, reset_core, reset_pixel, reset_ring, reset_all_random, lock_loss, bist_traffic,
+bist_core_reset, frames, input_stop, ring_access and first_cycle) pass on the RTL in the bench check of sign-off.
+Run bist_core_reset is repeated with a stuck bit in the SRAM model, and the BIST reports that bank as failing. Run
+frames compares every link's words with the reference model's vectors. Run first_cycle ends with capture and shift
+on the 80 MHz test clock and checks that the outputs of each root change only after its own phase. The checking SRAM
+model flags any access and any macro clock edge within one cycle of a BIST enable change, and counts the banks
+accessed on each edge.
 
-===  ========================================  ========  ========================================  ====================================
+The BIST fault-injection simulation runs on a bit-level model of the march, not on the RTL. The scan shift simulation
+has run on the partition's placed and routed netlists and on a stand-in of the top, but not yet on the top's final
+netlist. The partition passes a full sign-off (timing in every mode at both corners, power grid, IR drop, DRC and
+LVS). The top has not yet been routed or signed off, so every run that needs its layout is marked planned.
+
+The findings are listed below with the test or run that covers each.
+
+===  ========================================  ========  ========================================  ==========================================
 ID   Failing case                              Severity  Fix or reason for none                    Test or run
-===  ========================================  ========  ========================================  ====================================
+===  ========================================  ========  ========================================  ==========================================
 F1   Raising A_BIST_EN while the pixel port    High      An entry handshake with the pixel domain  Testbench runs bist_traffic and
-     writes switches the macro's clock and               holds A_MEN low and gates A_CLK before    bist_core_reset with the checking
-     pins mid-access and can write a mix of              the BIST enables change, with every       SRAM model (planned)
+     writes switches the macro's clock and               holds A_MEN low and gates A_CLK before    bist_core_reset with the checking SRAM
+     pins mid-access and can write a mix of              the BIST enables change, with every       model (pass on the RTL)
      pixel and BIST data. Static timing sees             enable low for one cycle of each clock
      no arc on the enable.                               around the change. Exit runs in reverse,
                                                          and the links send blank lines around
                                                          the BIST.
-F2   In shift the phase counter loads scan     High      Phase counter outside the chains,         Scan shift simulation on the final
-     data, so the roots pulse in the wrong               cleared while test_mode is low. In test   netlist with the root pulse pattern
-     phases, and a 0 shifted into a reset                mode every reset comes from its port      checked (planned)
-     synchronizer clears the design                      through a mux.
-     mid-shift.
-F3   SRAM input hold (up to 1.03 ns slow)      High      SRAM clock pins lead their registers by   Hold-buffer area script on each
-     exceeds a scan flop's clock-to-output,              about 1.0 ns slow and 0.5 ns fast,        level's final layout, SRAM clock
-     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      lead read from the sign-off timing
-     times the top's hold-buffer budget.                 budget taken on standard-cell area.       run at both corners (planned)
-F4   The frame flag and parity of line N go    Medium    Metadata latched at one strobe and sent   Testbench runs frames and input_stop
-     out with line N - 1, so each frame                  with the next, markers on every line,     (planned)
+F2   In shift the phase counter loads scan     High      Phase counter outside the chains,         Scan shift simulation with the root pulse
+     data, so the roots pulse in the wrong               cleared while test_mode is low. In test   pattern checked, run on the partition's
+     phases, and a 0 shifted into a reset                mode every reset comes from its port      placed and routed netlists and on a
+     synchronizer clears the design                      through a mux.                            stand-in of the top. On the top's final
+     mid-shift.                                                                                    netlist (planned, needs the top's layout)
+F3   SRAM input hold (up to 1.03 ns slow)      High      SRAM clock pins lead their registers by   The partition's final layout holds no hold
+     exceeds a scan flop's clock-to-output,              about 1.0 ns slow and 0.5 ns fast,        buffer. Hold-buffer area script on the
+     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      top's final layout, SRAM clock lead read
+     times the top's hold-buffer budget.                 budget taken on standard-cell area.       from the top's sign-off timing at both
+                                                                                                   corners (planned, needs the top's layout)
+F4   The frame flag and parity of line N go    Medium    Metadata latched at one strobe and sent   Testbench runs frames and input_stop (pass
+     out with line N - 1, so each frame                  with the next, markers on every line,     on the RTL)
      starts one line early. Markers only on              free run only after 1,100 cycles without
      active lines and a short free-run                   a marker.
      timeout would double strobes.
 F5   With solid backgrounds neighbouring       Medium    Two of the four backgrounds are           BIST fault-injection simulation on a
-     words always hold equal bits, so half of            checkerboards that invert on alternate    bit-level model of the march (4,784
-     the coupling faults between adjacent                words.                                    of 4,784 neighbour coupling faults
-     words are never sensitized.                                                                   found, 50% with the solid
-                                                                                                   backgrounds alone, fault-free run
-                                                                                                   passes)
-F6   Metal5 straps parallel to the Metal1      Medium    Metal5 straps run vertically across the   Partition grid check in sign-off
-     rails leave every rail of the partition             rails with a via stack to each rail of    (planned)
-     an island until the top's grid lands on             their net.
+     words always hold equal bits, so half of            checkerboards that invert on alternate    bit-level model of the march (4,784 of
+     the coupling faults between adjacent                words.                                    4,784 neighbour coupling faults found, 50%
+     words are never sensitized.                                                                   with the solid backgrounds alone,
+                                                                                                   fault-free run passes)
+F6   Metal5 straps parallel to the Metal1      Medium    Metal5 straps run vertically across the   Partition grid check in sign-off (passes).
+     rails leave every rail of the partition             rails with a via stack to each rail of    Grid check of the top (planned, needs the
+     an island until the top's grid lands on             their net.                                top's layout)
      it.
-F7   All 16 banks on both ports draw about     Medium    Banks tested four at a time.              SRAM access count per cycle in
-     150 mW in BIST against about 39 mW in                                                         testbench run bist_traffic (planned)
-     traffic, which neither IR load covers.
-L1   A marker soon after a free-run strobe     Low       Minimum strobe spacing of 800 cycles,     Testbench run input_stop (planned)
-     cuts the line on the links or lets a                later markers dropped, outcome of short
+F7   All 16 banks on both ports draw about     Medium    Banks tested four at a time.              Active banks counted on every edge by the
+     150 mW in BIST against about 39 mW in                                                         checking SRAM model in testbench run
+     traffic, which neither IR load covers.                                                        bist_traffic, at most four (passes on the
+                                                                                                   RTL)
+L1   A marker soon after a free-run strobe     Low       Minimum strobe spacing of 800 cycles,     Testbench run input_stop (passes on the
+     cuts the line on the links or lets a                later markers dropped, outcome of short   RTL)
      write overrun the read.                             lines specified.
-L2   The bank channels would need about 400    Low       Pixel words routed on Metal5 over the     Global and detailed routing of the
-     horizontal tracks at the notch end for              SRAM rows.                                top in the CI flow (planned)
-     the pixel words.
-L3   Partition 3's last shift pulse comes      Low       The tester leaves one frame without       Scan shift simulation on the final
-     only 12.5 ns before the capture pulse.              pulses before the capture.                netlist, hold in capture and shift
-                                                                                                   at both corners in sign-off
-                                                                                                   (planned)
-L4   In capture the pixel and ring roots hang  Low       None in the logic. The paths are timed    Capture-mode timing at both corners
-     behind muxes from the phase-0 root, so              in capture mode and their hold cells      in sign-off, hold-buffer area script
-     their crossings become timed paths with             count against the budget.                 (planned)
+L2   The bank channels would need about 400    Low       Pixel words routed on Metal5 over the     Global and detailed routing of the top in
+     horizontal tracks at the notch end for              SRAM rows.                                the CI flow (planned, the top is not yet
+     the pixel words.                                                                              routed)
+L3   Partition 3's last shift pulse comes      Low       The tester leaves one frame without       Scan shift simulation with a pulse-free
+     only 12.5 ns before the capture pulse.              pulses before the capture.                frame before the capture, run on the
+                                                                                                   partition's placed and routed netlists and
+                                                                                                   on a stand-in of the top. Hold in capture
+                                                                                                   and shift at both corners in the
+                                                                                                   partition's sign-off (passes). Both on the
+                                                                                                   top's final netlist (planned, needs the
+                                                                                                   top's layout)
+L4   In capture the pixel and ring roots hang  Low       None in the logic. The paths are timed    Capture-mode timing at both corners in the
+     behind muxes from the phase-0 root, so              in capture mode and their hold cells      top's sign-off, hold-buffer area script on
+     their crossings become timed paths with             count against the budget.                 the top (planned, needs the top's layout)
      the muxes' skew.
-L5   A pixel reset alone returns the line      Low       Settled with case S3.                     Testbench run reset_pixel (planned)
-     toggle to 0, which the core takes as a
+L5   A pixel reset alone returns the line      Low       Settled with case S3.                     Testbench run reset_pixel (passes on the
+     toggle to 0, which the core takes as a                                                        RTL)
      marker mid-line.
-L6   A ring write during a configuration       Low       CONFIG and CONTROL are copied at the      Testbench run ring_access, CRC
-     packet can mix old and new bytes under a            line start.                               checked on every line (planned)
+L6   A ring write during a configuration       Low       CONFIG and CONTROL are copied at the      Testbench run ring_access, CRC checked on
+     packet can mix old and new bytes under a            line start.                               every line (passes on the RTL)
      valid CRC.
-L7   The ring has no ready, so an access       Low       Status 2 (no answer) while the core is    Testbench runs reset_core and
-     while the core is in reset needs a                  in reset.                                 first_cycle (planned)
+L7   The ring has no ready, so an access       Low       Status 2 (no answer) while the core is    Testbench runs reset_core and first_cycle
+     while the core is in reset needs a                  in reset.                                 (pass on the RTL)
      defined refusal.
-L8   An asynchronous reset edge on an SRAM     Low       SRAM-facing enables clear synchronously   Setup and hold at the SRAM pins in
-     enable can fall in the macro's setup                from a reset synchronized to their own    sign-off, since the clear is a timed
-     window and cause a stray write.                     clock.                                    path (planned)
-L9   Two figures of the plan were wrong, the   Low       Corrected to 2.35 ns and 0.40 ns.         Fast-corner timing in sign-off
-     fast-corner minimum access and the                                                            (planned)
-     fast-corner data hold.
-S1   Blanking lines write nothing, so the      High      A complete flag crosses with the toggle,  Testbench runs frames and reset_core
-     links resend the last two active lines              and only a complete line is sent with     (planned)
+L8   An asynchronous reset edge on an SRAM     Low       SRAM-facing enables clear synchronously   Setup and hold at the SRAM pins in the
+     enable can fall in the macro's setup                from a reset synchronized to their own    top's sign-off, since the clear is a timed
+     window and cause a stray write.                     clock.                                    path (planned, needs the top's layout)
+L9   Two figures of the plan were wrong, the   Low       Corrected to 2.35 ns and 0.40 ns.         Fast-corner timing at the SRAM pins in the
+     fast-corner minimum access and the                                                            top's sign-off (planned, needs the top's
+     fast-corner data hold.                                                                        layout)
+S1   Blanking lines write nothing, so the      High      A complete flag crosses with the toggle,  Testbench runs frames and reset_core (pass
+     links resend the last two active lines              and only a complete line is sent with     on the RTL)
      as valid pixels through the whole                   line_valid set. Other lines are sent
      vertical blanking, and the first line               blank.
      after a core reset reads a half that was
      never written.
-S2   After the pulse-free frame the            High      Only the phase is registered. The root    Scan shift simulation on the final
-     registered root enables still hold the              enables are decoded from phase and        netlist through load, capture and
-     shift stagger, so only the top and                  scan_en ahead of the gate latches, and    unload (planned)
-     partition 0 capture, and partitions 1 to            scan_en changes only with core_clk
-     3 unload misaligned data.                           stopped low after a whole frame.
-S3   A reset of the core or of the pixel       Medium    A core reset loads the synchronized       Testbench runs reset_core,
-     domain alone makes the core see a toggle            toggle as the reference before edge       reset_pixel and reset_all_random
-     change and issue a strobe mid-line, so              detection. The pixel reset is             (planned)
+S2   After the pulse-free frame the            High      Only the phase is registered. The root    Scan shift simulation through load, a
+     registered root enables still hold the              enables are decoded from phase and        pulse-free frame, capture and unload, run
+     shift stagger, so only the top and                  scan_en ahead of the gate latches, and    on the partition's placed and routed
+     partition 0 capture, and partitions 1 to            scan_en changes only with core_clk        netlists and on a stand-in of the top. On
+     3 unload misaligned data.                           stopped low after a whole frame.          the top's final netlist (planned, needs
+                                                                                                   the top's layout)
+S3   A reset of the core or of the pixel       Medium    A core reset loads the synchronized       Testbench runs reset_core, reset_pixel and
+     domain alone makes the core see a toggle            toggle as the reference before edge       reset_all_random (pass on the RTL)
+     change and issue a strobe mid-line, so              detection. The pixel reset is
      the real marker is dropped.                         synchronized into the core and reloads
                                                          the reference while it is low, and the
                                                          toggle path is one flop longer so the
                                                          reset arrives first.
 S4   A core reset shorter than a ring cycle    Medium    Four-phase handshake. The core reset is   Testbench runs reset_all_random and
-     can hide an acknowledge, so a level                 synchronized into the ring domain and     first_cycle (planned)
+     can hide an acknowledge, so a level                 synchronized into the ring domain and     first_cycle (pass on the RTL)
      handshake repeats a write such as a BIST            ends a pending access with status 2, the
      start, and a toggle handshake can report            core waits for the request to fall once
      a write that was never performed.                   after its reset, and core_rst_n lasts at
                                                          least 4 ring cycles.
-===  ========================================  ========  ========================================  ====================================
+R1   The plan takes the traffic load as the    Medium    The traffic load is the mean over the     Power and IR checks of each level's
+     line's average (about 39 mW of SRAM                 payload window of a line in steady        sign-off on the workload run's window
+     power). Every bank is read in 8 of 15               traffic. The workload run prints the      (partition passes, top planned, needs the
+     cycles only during the 450-cycle payload            window, and the power and IR checks of    top's layout)
+     window, where the SRAMs draw about 62 mW            sign-off count only the activity inside
+     (1.6 times the average). The window                 it. The partition draws 14.8 mW in the
+     lasts about 3.5 us, far longer than the             window against 10.4 mW over the whole
+     grid's time constant, so its drop is                run, and its IR drop is 0.053% (0.6%
+     static.                                             allowed).
+R2   In BIST a bank under test is accessed on  Low       None in the design. The requirements      None. No IR map is made for the BIST
+     both ports every cycle, so one group's              bind the IR limit to the traffic and
+     part of the arm draws about 38 mW                   staggered shift loads, and the BIST runs
+     against about 16 mW there in traffic.               with 1.2 ns of read slack. Kept as a
+     Neither IR load of the requirements                 known weakness.
+     covers this.
+R3   The partition outline is sized at         Low       The plan states that 68% is the           Utilization item of the floorplan check on
+     exactly 68% for the synthesized cells,              floorplan figure on the synthesized       the placed partition in CI
+     while the placed cells fill 70.8% of the            cells, which the floorplan check holds
+     core and the final layout 73.2%.                    within 2 points. The placed and final
+                                                         figures are reported beside it.
+R4   The plan gives the crossbar's wire as up  Low       Figure corrected in the plan. The three   Placement and sign-off timing of the top
+     to about 4 mm, but from a bank in column            register hops from the bank output        (planned, needs the top's layout)
+     1 of the upper channel to link 15 at                register to the register beside the
+     partition 3 it is about 7.5 mm                      partition each cover about 2.5 mm in a
+     Manhattan.                                          cycle.
+===  ========================================  ========  ========================================  ==========================================

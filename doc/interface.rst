@@ -337,6 +337,12 @@ stops its writes and switches the SRAMs to their BIST ports, with no SRAM access
 an enable change. The banks are then tested in four groups of four (banks 4 q to 4 q + 3 together). When the last
 group is done the SRAMs return to the pixel and core ports in reverse order, and busy falls with done set.
 
+The SRAM clocks behave as follows around every BIST enable change, whether at entry, at exit or when a core reset
+ends the BIST. The pixel-side clock (A_CLK) is stopped from at least one pixel cycle before an A_BIST_EN change until at least
+one pixel cycle after it. On port B the functional and BIST clocks are both the core clock, so B_CLK keeps running.
+No access and no B_CLK edge other than the one that launches the change comes within one core cycle of a B_BIST_EN
+change.
+
 Each bank goes through four backgrounds in the order 0x00000000, 0xFFFFFFFF, the checkerboard C (0x55555555 on even
 word addresses and 0xAAAAAAAA on odd ones) and the inverse of C. For each background a, with a' its inverse:
 

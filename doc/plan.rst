@@ -325,15 +325,18 @@ Core height, 48 rows of 3.78 um                        181.44 um
 Outline, with 9.60 um and 7.56 um margins              1,469.76 um by 196.56 um
 =====================================================  ========================
 
-Placement with the clock tree brings the partition to about 8,500 cells in the same outline. The outline is derived
-again from every synthesis. That leaves a strip of about 1,165 um above the partitions for the crossbar under the
-arm, the timing generator, the partition port registers and the ring node at the left edge.
+The 68% is the floorplan figure, taken on the synthesized cells, and the floorplan check holds it within 2 points.
+Placement and repair add buffers and resize cells, so the placed cells fill 70.8% of the core, and the final layout
+with its clock tree fills 73.2% (about 8,500 cells). Both figures are reported beside the floorplan figure. The
+outline is derived again from every synthesis. It leaves a strip of about 1,165 um above the partitions for the
+crossbar under the arm, the timing generator, the partition port registers and the ring node at the left edge.
 
-Partitions 2 and 3 lie past the notch's corner, so the crossbar's 512 wires (16 links of 32 bits) run up to about
-4 mm to reach them. Each of its two stages and the register beside the partition covers about one cycle of wire.
-Every partition data port is driven by, or drives, a register within about 100 um of the boundary. Each partition
-holds its four lanes side by side (about 367 um each), with inputs on the top edge and link pins below, so the data
-flows straight down.
+Partitions 2 and 3 lie past the notch's corner, so the crossbar's 512 wires (16 links of 32 bits) run far to reach
+them. The longest path, from a bank in column 1 of the upper channel to link 15 at partition 3, is about 7.5 mm
+Manhattan. It has three register hops after the bank output register (the two crossbar stages and the register beside
+the partition), so each hop covers about 2.5 mm of wire in a cycle. Every partition data port is driven by, or
+drives, a register within about 100 um of the boundary. Each partition holds its four lanes side by side (about
+367 um each), with inputs on the top edge and link pins below, so the data flows straight down.
 
 The top has rows only where it places logic (the strip, the bank channels and the vertical channels), because the
 run time of the sign-off decks follows the row area.
@@ -399,6 +402,12 @@ Partition    0.6%
 Total        1.6%
 ===========  ==========================
 
+The traffic load is the mean over the payload window of a line in steady traffic, not over the whole line. Every bank
+is read in 8 of 15 cycles only during the 450-cycle window, where the SRAMs draw about 62 mW against about 39 mW on
+average over the line. The window lasts about 3.5 us, far longer than the grid's time constant, so its drop is
+static. The workload run prints the window's start and end (``window_start_ns`` and ``window_end_ns``), and the power
+and IR checks of both levels count only the activity inside it.
+
 Test
 ====
 
@@ -423,13 +432,15 @@ four links add about 260, so its chains hold about 640 flops each. The scan port
 Memory BIST
 -----------
 
-The BIST follows the march of the reference document (Demenkovets and Levantsevich, experiment description) over
-four backgrounds, 0x00000000, 0xFFFFFFFF, a checkerboard and its inverse, which lie at least 16 bits apart in every
-word. Solid backgrounds alone leave equal values in neighbouring words and hide half of the coupling faults between
-them, which the checkerboards expose. The signature polynomial x^16 + x^12 + x^3 + x + 1 is primitive, whereas the
+The BIST follows the march of the reference document (Demenkovets and Levantsevich, experiment description) over four
+backgrounds, 0x00000000, 0xFFFFFFFF, a checkerboard and its inverse, which lie at least 16 bits apart in every word.
+Solid backgrounds alone leave equal values in neighbouring words and hide half of the coupling faults between them,
+which the checkerboards expose. The signature polynomial x^16 + x^12 + x^3 + x + 1 is primitive, whereas the
 reference's x^16 + x^12 + x^3 + 1 has order 32,767. All 16 banks on both ports would draw about 150 mW against about
-39 mW in traffic, so the banks are tested four at a time (about 38 mW). The procedure is given in the interface
-specification.
+62 mW in the payload window of traffic, so the banks are tested four at a time (about 38 mW). Those 38 mW still fall
+in one group's part of the arm, where traffic draws about 16 mW. Neither IR load of the requirements covers this
+case, and no IR map is made for the BIST. It is accepted because the requirements bind the IR limit to the two loads
+and the BIST's reads keep about 1.2 ns of slack. The procedure is given in the interface specification.
 
 Sign-off set-up
 ===============
