@@ -115,13 +115,7 @@ if {!$scan_mode} {
 # Pixel input
 # -----------------------------------------------------------------------------
 
-# In the scan modes every data port is driven and read by the tester on the
-# test clock, so the ports below are timed against core_clk there.
-if {$scan_mode} {
-    set tester [list -clock core_clk]
-    set_input_delay {*}$tester -max 3.000 [get_ports {pix_*}]
-    set_input_delay {*}$tester -min 0.200 [get_ports {pix_*}]
-} else {
+if {!$scan_mode} {
     set outside [at_mean_arrival pixel_clk]
     set_input_delay {*}$outside -max 5.400 [get_ports {pix_*}]
     set_input_delay {*}$outside -min 0.000 [get_ports {pix_*}]
@@ -131,10 +125,7 @@ if {$scan_mode} {
 # Links
 # -----------------------------------------------------------------------------
 
-if {$scan_mode} {
-    set_output_delay {*}$tester -max 3.000 [get_ports {link_data[*]}]
-    set_output_delay {*}$tester -min 0.000 [get_ports {link_data[*]}]
-} else {
+if {!$scan_mode} {
     set outside [at_mean_arrival core_clk]
     set_output_delay {*}$outside -max 3.100 [get_ports {link_data[*]}]
     set_output_delay {*}$outside -min 0.000 [get_ports {link_data[*]}]
@@ -149,12 +140,7 @@ set_false_path -hold -from [get_ports {link_lock[*]}]
 # Register ring
 # -----------------------------------------------------------------------------
 
-if {$scan_mode} {
-    set_input_delay {*}$tester -max 3.000 [get_ports {ring_in_*}]
-    set_input_delay {*}$tester -min 0.200 [get_ports {ring_in_*}]
-    set_output_delay {*}$tester -max 3.000 [get_ports {ring_out_*}]
-    set_output_delay {*}$tester -min 0.000 [get_ports {ring_out_*}]
-} else {
+if {!$scan_mode} {
     set outside [at_mean_arrival ring_clk]
     set_input_delay {*}$outside -max 40.000 [get_ports {ring_in_*}]
     set_input_delay {*}$outside -min 0.000 [get_ports {ring_in_*}]
@@ -183,14 +169,62 @@ set_false_path -hold -from $reset_ports
 # Scan
 # -----------------------------------------------------------------------------
 
-# The tester drives and reads the chains on the test clock at the left edge
-if {$scan_mode} {
-    set outside $tester
-} else {
-    set outside [at_mean_arrival core_clk]
+# Ports NAME[FIRST] to NAME[LAST]
+proc port_bits {name first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return [get_ports $names]
 }
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 3.000 $scan_inputs
-set_input_delay {*}$outside -min 0.200 $scan_inputs
-set_output_delay {*}$outside -max 3.000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[*]}]
+
+if {$scan_mode} {
+    # The tester applies every input 25 ns after the edge of the root that
+    # captures it, halfway through the 50 ns frame, and strobes every output
+    # 20 ns before the next edge of the root that launches it. In capture
+    # every root has the same edges.
+    #
+    # Bits 7:0 of the scan ports are the top's own chains, bits 8+4k to
+    # 11+4k partition k's, and partition k drives link_data[96k+95:96k].
+    set outside [at_mean_arrival clk_top]
+    set top_inputs  [concat [get_ports {pix_* ring_in_*}] [port_bits scan_in 0 7]]
+    set top_outputs [concat [get_ports {ring_out_*}] [port_bits scan_out 0 7]]
+    set_input_delay {*}$outside -max 25.000 $top_inputs
+    set_input_delay {*}$outside -min 25.000 $top_inputs
+    set_output_delay {*}$outside -max 20.000 $top_outputs
+    set_output_delay {*}$outside -min 20.000 $top_outputs
+    foreach k {0 1 2 3} {
+        set outside [at_mean_arrival clk_part$k]
+        set inputs  [port_bits scan_in [expr {8 + 4 * $k}] [expr {11 + 4 * $k}]]
+        set outputs [concat [port_bits link_data [expr {96 * $k}] [expr {96 * $k + 95}]] \
+                            [port_bits scan_out [expr {8 + 4 * $k}] [expr {11 + 4 * $k}]]]
+        set_input_delay {*}$outside -max 25.000 $inputs
+        set_input_delay {*}$outside -min 25.000 $inputs
+        set_output_delay {*}$outside -max 20.000 $outputs
+        set_output_delay {*}$outside -min 20.000 $outputs
+    }
+} else {
+    # Functional timing of the scan ports from the left edge
+    set outside [at_mean_arrival core_clk]
+    set scan_inputs [get_ports {scan_en scan_in[*]}]
+    set_input_delay {*}$outside -max 3.000 $scan_inputs
+    set_input_delay {*}$outside -min 0.200 $scan_inputs
+    set_output_delay {*}$outside -max 3.000 [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[*]}]
+
+    # Outside shift the chains carry no data: scan_in reaches only the scan
+    # inputs of flops whose select scan_en holds at 0, which the kit's
+    # Liberty does not make conditional, and the tester reads scan_out only
+    # in shift. Shift mode times both.
+    set_false_path -from [get_ports {scan_in[*]}]
+    # Scan outputs: read by the tester in shift mode only
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
+if {$mode eq "flow"} {
+    # Layout flow only: scan_en is free here, so it would be timed into the
+    # pixel and ring registers as a crossing from the core clock. Every
+    # sign-off mode holds scan_en by case analysis, and in the scan modes
+    # those registers run on the top's root.
+    set_false_path -from [get_ports scan_en] -to [get_clocks {pixel_clk ring_clk}]
+}

@@ -48,6 +48,24 @@ gds  = "build/partition/final/link_partition.gds"
 lib  = { slow = "build/partition/final/link_partition_slow.lib", typical = "build/partition/final/link_partition_typ.lib", fast = "build/partition/final/link_partition_fast.lib" }
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the specification's (drivers and loads of every port,
+# and the tester's timing in the scan modes)
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# In capture and shift the tester applies inputs halfway through the 50 ns
+# frame and strobes outputs 20 ns before the next root edge.
+[[timing.port]]
+name      = "*"
+modes     = ["capture", "shift"]
+input_ns  = [25.0, 25.0]
+output_ns = [20.0, 20.0]
+
+# -----------------------------------------------------------------------------
 # Test logic added after synthesis
 # -----------------------------------------------------------------------------
 
