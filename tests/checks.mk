@@ -1,0 +1,209 @@
+# =============================================================================
+# checks.mk
+# Own sign-off checks beside the sign-off command, and their faults
+# =============================================================================
+
+OWN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OWN_BUILD   := $(OWN_ROOT)/build/own_checks
+OWN_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_THREADS := 2
+
+OWN_OPENROAD ?= openroad
+OWN_STA      ?= sta
+OWN_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# Final layouts of each level, the DEF before its clock tree, and the
+# netlist, parasitics and workload power that sign-off writes from them
+OWN_SIGNOFF := $(OWN_ROOT)/build/signoff
+
+OWN_PARTITION_DEF       ?= $(OWN_ROOT)/build/partition/final/link_partition.def
+OWN_PARTITION_REFERENCE ?= $(OWN_ROOT)/build/partition/placed.def
+OWN_PARTITION_NETLIST   ?= $(OWN_SIGNOFF)/link_partition/layout/final.v
+OWN_PARTITION_SPEF      ?= $(OWN_SIGNOFF)/link_partition/parasitics
+OWN_PARTITION_POWER     ?= $(OWN_SIGNOFF)/link_partition/power/instances.tsv
+OWN_PARTITION_LEF       ?= $(OWN_ROOT)/build/partition/final/link_partition.lef
+
+OWN_TOP_DEF       ?= $(OWN_ROOT)/build/top/final/panel_tx.def
+OWN_TOP_GDS       ?= $(OWN_ROOT)/build/top/final/panel_tx.gds
+OWN_TOP_REFERENCE ?= $(OWN_ROOT)/build/top/placed.def
+OWN_TOP_NETLIST   ?= $(OWN_SIGNOFF)/panel_tx/layout/final.v
+OWN_TOP_SPEF      ?= $(OWN_SIGNOFF)/panel_tx/parasitics
+OWN_TOP_POWER     ?= $(OWN_SIGNOFF)/panel_tx/power/instances.tsv
+
+# Corners by sign-off's names: parasitics are CORNER.spef in each folder
+OWN_SLOW := slow_1p08V_125C
+OWN_FAST := fast_1p32V_m40C
+OWN_TYP  := typ_1p20V_25C
+
+OWN_CELL_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell
+OWN_SRAM      = $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+OWN_LIBS_SLOW = $(OWN_CELL_LIBS)_slow_1p08V_125C.lib $(OWN_SRAM)_slow_1p08V_125C.lib
+OWN_LIBS_FAST = $(OWN_CELL_LIBS)_fast_1p32V_m40C.lib $(OWN_SRAM)_fast_1p32V_m55C.lib
+OWN_LIBS_TYP  = $(OWN_CELL_LIBS)_typ_1p20V_25C.lib $(OWN_SRAM)_typ_1p20V_25C.lib
+OWN_SUPPLY_V  = 1.20
+
+OWN_PARTITION_LEFS = $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The top's flow reads the flow platform's technology LEF, whose generated
+# via rules its DEF names
+OWN_TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $(OWN_PARTITION_LEF)
+
+OWN_MODES := func bist capture shift
+
+# -----------------------------------------------------------------------------
+# Runner
+# -----------------------------------------------------------------------------
+
+# Runs a check into a log, shows its result lines and passes only on exit 0
+# with a passing total line, so that a run that stops early never passes.
+# $(call own_check,ENVIRONMENT,COMMAND,LOG)
+define own_check
+@mkdir -p $(dir $(3))
+@env $(1) $(2) > $(3) 2>&1 && status=0 || status=$$?; \
+    grep -E '^(PASS|FAIL|INFO) ' $(3) || tail -n 20 $(3); \
+    echo "log: $(3)"; \
+    test $$status -eq 0 && grep -q '^PASS  total' $(3)
+endef
+
+OWN_TCL = $(OWN_OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS)
+
+# Runs each target in turn, so that one miss does not hide the others, and
+# fails at the end if any failed.
+# $(call own_targets,TARGETS)
+define own_targets
+@failed=""; \
+    for target in $(1); do \
+        $(MAKE) --no-print-directory -f $(OWN_ROOT)/tests/checks.mk $$target || failed="$$failed $$target"; \
+    done; \
+    if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Hold-buffer area
+# -----------------------------------------------------------------------------
+
+OWN_HOLD_PARTITION = HOLD_DEF=$(OWN_PARTITION_DEF) HOLD_REFERENCE=$(OWN_PARTITION_REFERENCE) \
+    HOLD_LEFS="$(OWN_PARTITION_LEFS)"
+OWN_HOLD_TOP = HOLD_DEF=$(OWN_TOP_DEF) HOLD_REFERENCE=$(OWN_TOP_REFERENCE) \
+    HOLD_LEFS="$(OWN_TOP_LEFS)"
+
+.PHONY: hold-buffers hold-buffers-partition hold-buffers-top
+hold-buffers:
+	$(call own_targets,hold-buffers-partition hold-buffers-top)
+
+hold-buffers-partition:
+	$(call own_check,$(OWN_HOLD_PARTITION),$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,$(OWN_BUILD)/hold/partition.log)
+
+hold-buffers-top:
+	$(call own_check,$(OWN_HOLD_TOP),$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,$(OWN_BUILD)/hold/top.log)
+
+# -----------------------------------------------------------------------------
+# Static IR drop in shift
+# -----------------------------------------------------------------------------
+
+# The top takes each partition's power from the partition's own run of the
+# same load, so the partition runs first. The functional load gives the
+# second map, from sign-off's workload power, and is not judged.
+OWN_IR_PARTITION = IR_LEVEL=partition IR_DEF=$(OWN_PARTITION_DEF) \
+    IR_SPEF=$(OWN_PARTITION_SPEF)/$(OWN_TYP).spef IR_SDC=$(OWN_ROOT)/constraints/link_partition.sdc \
+    IR_LEFS="$(OWN_PARTITION_LEFS)" IR_LIBS="$(OWN_LIBS_TYP)" IR_SUPPLY_V=$(OWN_SUPPLY_V) \
+    IR_OUT=$(OWN_BUILD)/ir/partition
+OWN_IR_TOP = IR_LEVEL=top IR_DEF=$(OWN_TOP_DEF) \
+    IR_SPEF=$(OWN_TOP_SPEF)/$(OWN_TYP).spef IR_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc \
+    IR_LEFS="$(OWN_TOP_LEFS)" IR_LIBS="$(OWN_LIBS_TYP)" IR_SUPPLY_V=$(OWN_SUPPLY_V) \
+    IR_MACRO_POWER="link_partition $(OWN_BUILD)/ir/partition" IR_OUT=$(OWN_BUILD)/ir/top
+
+OWN_IR_TARGETS := ir-shift-partition ir-func-partition ir-shift-top ir-func-top
+
+.PHONY: ir-shift $(OWN_IR_TARGETS)
+ir-shift:
+	$(call own_targets,$(OWN_IR_TARGETS))
+
+ir-shift-partition:
+	$(call own_check,$(OWN_IR_PARTITION) IR_LOAD=shift,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/partition_shift.log)
+
+ir-func-partition:
+	$(call own_check,$(OWN_IR_PARTITION) IR_LOAD=func IR_FUNC_INSTANCES=$(OWN_PARTITION_POWER),$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/partition_func.log)
+
+ir-shift-top:
+	$(call own_check,$(OWN_IR_TOP) IR_LOAD=shift,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/top_shift.log)
+
+ir-func-top:
+	$(call own_check,$(OWN_IR_TOP) IR_LOAD=func IR_FUNC_INSTANCES=$(OWN_TOP_POWER),$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/top_func.log)
+
+# -----------------------------------------------------------------------------
+# TopMetal2 spacing
+# -----------------------------------------------------------------------------
+
+.PHONY: tm2-spacing
+tm2-spacing:
+	$(call own_check,,$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) \
+	    --markers $(OWN_BUILD)/tm2/top.lyrdb,$(OWN_BUILD)/tm2/top.log)
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+OWN_FLAT = FLAT_TOP=panel_tx FLAT_PARTITION=link_partition \
+    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(OWN_PARTITION_NETLIST) \
+    FLAT_TOP_SPEF_SLOW=$(OWN_TOP_SPEF)/$(OWN_SLOW).spef FLAT_TOP_SPEF_FAST=$(OWN_TOP_SPEF)/$(OWN_FAST).spef \
+    FLAT_PARTITION_SPEF_SLOW=$(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef \
+    FLAT_PARTITION_SPEF_FAST=$(OWN_PARTITION_SPEF)/$(OWN_FAST).spef \
+    FLAT_LIBS_SLOW="$(OWN_LIBS_SLOW)" FLAT_LIBS_FAST="$(OWN_LIBS_FAST)" \
+    FLAT_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc FLAT_MODES="$(OWN_MODES)" FLAT_CORNERS="slow fast" \
+    FLAT_STA=$(OWN_STA) FLAT_THREADS=$(OWN_THREADS) FLAT_OUT=$(OWN_BUILD)/flat
+
+.PHONY: flat-timing
+flat-timing:
+	$(call own_check,$(OWN_FLAT),$(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/flat_timing.tcl,$(OWN_BUILD)/flat/flat.log)
+
+# -----------------------------------------------------------------------------
+# All
+# -----------------------------------------------------------------------------
+
+.PHONY: own-checks
+own-checks:
+	$(call own_targets,hold-buffers-partition hold-buffers-top $(OWN_IR_TARGETS) tm2-spacing flat-timing)
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Each script is run on a faulted copy of its input and must fail there with
+# the named result line. Results go to a list, and the target fails if a
+# fault was missed.
+OWN_FAULTS := $(OWN_BUILD)/faults
+
+# $(call own_fault,NAME,ENVIRONMENT,COMMAND,LINE)
+define own_fault
+	@env $(2) $(3) > $(OWN_FAULTS)/$(1).log 2>&1 && status=0 || status=$$?; \
+	    line=$$(grep -m 1 -E '^FAIL  $(4)' $(OWN_FAULTS)/$(1).log || true); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	        echo "rejected  $(1): $$line" >> $(OWN_FAULTS)/results.txt; \
+	    else \
+	        echo "MISSED    $(1): exit $$status, no '$(4)' failure" >> $(OWN_FAULTS)/results.txt; \
+	    fi
+
+endef
+
+.PHONY: own-checks-faults
+own-checks-faults:
+	@rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
+	env $(OWN_HOLD_PARTITION) HOLD_FAULT_DEF=$(OWN_FAULTS)/hold.def $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
+	$(call own_fault,hold_area,$(OWN_HOLD_PARTITION) HOLD_DEF=$(OWN_FAULTS)/hold.def,$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,hold_area)
+	env $(OWN_IR_PARTITION) IR_FAULT_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
+	$(call own_fault,ir_taps,$(OWN_IR_PARTITION) IR_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift IR_OUT=$(OWN_FAULTS)/ir,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,shift VDD)
+	$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) --fault $(OWN_FAULTS)/tm2.gds
+	$(call own_fault,tm2_run,,$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_FAULTS)/tm2.gds,TM2.bR)
+	sed -E 's/^\*C_UNIT +1 +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_FAULTS)/flat.spef
+	$(call own_fault,flat_slack,$(OWN_FLAT) FLAT_OUT=$(OWN_FAULTS)/flat FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_PARTITION_SPEF_SLOW=$(OWN_FAULTS)/flat.spef,$(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/flat_timing.tcl,func slow)
+	@cat $(OWN_FAULTS)/results.txt
+	@! grep -q '^MISSED' $(OWN_FAULTS)/results.txt

@@ -1,0 +1,284 @@
+# =============================================================================
+# hold_buffers.tcl
+# Hold-buffer area of a level against its cell area
+# =============================================================================
+
+# Hold repair in the flow names every buffer that it inserts hold<N>, and
+# only hold repair uses that name, so the hold buffers are found by it. With
+# HOLD_REFERENCE (the level's DEF before the clock tree, where hold repair
+# starts), every buffer, inverter or delay cell added since then must also
+# carry a name that the flow gives to one of its other insertions (clock
+# tree, design and setup repair) or drive a clock net. One with any other
+# name fails the check, since it may be a hold buffer inserted under another
+# name. A hold-named
+# cell that the reference already holds is a design cell and is not counted.
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+set ::failures 0
+
+proc report {status check figure} {
+    if {$status ne "PASS"} {
+        set status FAIL
+        incr ::failures
+    }
+    puts [format "%-4s  %-12s %s" $status $check $figure]
+}
+
+proc finish {} {
+    set status [expr {$::failures == 0 ? "PASS" : "FAIL"}]
+    puts [format "%-4s  %-12s %d failed" $status total $::failures]
+    exit [expr {$::failures == 0 ? 0 : 1}]
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        report FAIL read "$name is not set"
+        finish
+    }
+    return $::env($name)
+}
+
+proc readable {path what} {
+    if {![file readable $path]} {
+        report FAIL read "$what: cannot read $path"
+        finish
+    }
+    return $path
+}
+
+# -----------------------------------------------------------------------------
+# Limit and names
+# -----------------------------------------------------------------------------
+
+set limit_pct 2.0
+
+set hold_pattern {^hold[0-9]+$}
+
+# Names of the flow's other insertions: clock tree, design repair, setup
+# repair. Fill, tap and antenna cells are told by their LEF class instead.
+set other_patterns {
+    {^clkbuf_}      {^clkload[0-9]+$}
+    {^fanout[0-9]+$} {^load_slew[0-9]+$} {^max_length[0-9]+$} {^max_cap[0-9]+$}
+    {^wire[0-9]+$}  {^input[0-9]+$}    {^output[0-9]+$}
+    {^rebuffer[0-9]+$} {^split[0-9]+$} {^clone[0-9]+$}  {^gate_clone[0-9]+$}
+    {^remap[0-9]+$}
+}
+
+# Cells that hold repair can insert
+set buffer_masters {^sg13g2_(buf|dlygate|inv)}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# DEF escapes brackets and some other characters in names
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+set def_file [readable [setting HOLD_DEF] HOLD_DEF]
+set lef_files [setting HOLD_LEFS]
+foreach lef $lef_files {
+    readable $lef LEF
+    if {[catch {read_lef $lef} message]} {
+        report FAIL read "LEF $lef: $message"
+        finish
+    }
+}
+if {[catch {read_def $def_file} message] || [ord::get_db_block] eq "NULL"} {
+    report FAIL read "DEF $def_file: $message"
+    finish
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc area_um2 {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+}
+
+# Fill, decap and tap cells carry no logic. Macros and hardened partitions
+# are left out of the standard-cell area.
+proc cell_kind {master} {
+    set type [$master getType]
+    if {[$master isBlock] || [string match BLOCK* $type] || [string match PAD* $type]} {
+        return macro
+    }
+    if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        return physical
+    }
+    if {$type eq "CORE_ANTENNACELL"} {
+        return antenna
+    }
+    if {[string match CORE* $type]} {
+        return logic
+    }
+    return other
+}
+
+# -----------------------------------------------------------------------------
+# Fault copy
+# -----------------------------------------------------------------------------
+
+# With HOLD_FAULT_DEF set, the script writes a copy of the DEF with unplaced
+# hold-named delay cells worth 3% of the standard-cell area, then stops.
+if {[info exists ::env(HOLD_FAULT_DEF)] && $::env(HOLD_FAULT_DEF) ne ""} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[cell_kind $master] in {logic antenna}} {
+            set area [expr {$area + [area_um2 $master]}]
+        }
+    }
+    set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    if {$delay eq "NULL"} {
+        puts stderr "hold_buffers.tcl: no delay cell sg13g2_dlygate4sd3_1 in the LEFs"
+        exit 1
+    }
+    set count [expr {int(ceil(0.03 * $area / [area_um2 $delay]))}]
+    for {set index 0} {$index < $count} {incr index} {
+        odb::dbInst_create $block $delay "hold[expr {900000 + $index}]"
+    }
+    write_def $::env(HOLD_FAULT_DEF)
+    puts "Wrote $::env(HOLD_FAULT_DEF) with $count added hold cells"
+    exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Reference before hold repair
+# -----------------------------------------------------------------------------
+
+# Instance names from the COMPONENTS section of the reference DEF
+set reference ""
+if {[info exists ::env(HOLD_REFERENCE)] && $::env(HOLD_REFERENCE) ne ""} {
+    set reference [readable $::env(HOLD_REFERENCE) HOLD_REFERENCE]
+}
+array set before {}
+if {$reference ne ""} {
+    set channel [open $reference]
+    set inside 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*COMPONENTS\s} $line]} {
+            set inside 1
+        } elseif {[regexp {^\s*END\s+COMPONENTS} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+            set before([plain_name $name]) $master
+        }
+    }
+    close $channel
+    if {[array size before] == 0} {
+        report FAIL read "HOLD_REFERENCE $reference has no components"
+        finish
+    }
+}
+
+report PASS read "[file tail $def_file]: [llength [$block getInsts]] instances[expr {
+    $reference eq "" ? "" : ", reference [file tail $reference]: [array size before]"}]"
+
+# -----------------------------------------------------------------------------
+# Cell areas
+# -----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set hold_area  0.0
+set hold_count 0
+set hold_masters {}
+set added_count 0
+set unnamed {}
+set others {}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [cell_kind $master]
+    set area [area_um2 $master]
+    switch $kind {
+        macro {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        physical {
+            continue
+        }
+        other {
+            lappend others "[$inst getName] ([$master getName] [$master getType])"
+            continue
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {$kind ne "logic"} {
+        continue
+    }
+
+    set name [plain_name [$inst getName]]
+    set added [expr {$reference eq "" || ![info exists before($name)]}]
+    if {$reference ne "" && $added} {
+        incr added_count
+    }
+    if {$added && [regexp $hold_pattern $name]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+        dict incr hold_masters [$master getName]
+    } elseif {$reference ne "" && $added && [regexp $buffer_masters [$master getName]]
+              && ![matches_any $name $other_patterns] && ![drives_clock $inst]} {
+        lappend unnamed "$name ([$master getName])"
+    }
+}
+
+if {[llength $others] > 0} {
+    report FAIL cells "[llength $others] instances of an unknown LEF class, first: [lindex $others 0]"
+} elseif {$cell_area <= 0.0} {
+    report FAIL cells "no standard cells found"
+} else {
+    report PASS cells [format "standard cells %.1f um2, macros %.1f um2 left out" $cell_area $macro_area]
+}
+
+# -----------------------------------------------------------------------------
+# Added cells
+# -----------------------------------------------------------------------------
+
+if {$reference eq ""} {
+    report PASS added "no reference given: hold buffers found by name alone"
+} elseif {[llength $unnamed] > 0} {
+    report FAIL added "[llength $unnamed] added buffers carry no name of the flow and drive no clock,\
+        first: [join [lrange $unnamed 0 4] {, }]"
+} else {
+    report PASS added "$added_count logic cells added since the reference, every buffer among them named by the flow"
+}
+
+# -----------------------------------------------------------------------------
+# Hold-buffer area
+# -----------------------------------------------------------------------------
+
+set share_pct [expr {$cell_area > 0.0 ? 100.0 * $hold_area / $cell_area : 100.0}]
+set masters [join [lmap {name count} $hold_masters {string cat "$count $name"}] {, }]
+if {$masters eq ""} {
+    set masters none
+}
+report [expr {$share_pct < $limit_pct ? "PASS" : "FAIL"}] hold_area \
+    [format "%d hold buffers, %.1f um2, %.3f%% of the standard-cell area (limit %.1f%%); %s" \
+        $hold_count $hold_area $share_pct $limit_pct $masters]
+
+finish

@@ -1,0 +1,564 @@
+# =============================================================================
+# ir_shift.tcl
+# Static IR drop of a level in staggered scan shift
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+set ::failures 0
+
+proc report {status check figure} {
+    if {$status ne "PASS" && $status ne "INFO"} {
+        set status FAIL
+        incr ::failures
+    }
+    puts [format "%-4s  %-22s %s" $status $check $figure]
+}
+
+proc finish {} {
+    set status [expr {$::failures == 0 ? "PASS" : "FAIL"}]
+    puts [format "%-4s  %-22s %d failed" $status total $::failures]
+    exit [expr {$::failures == 0 ? 0 : 1}]
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        report FAIL read "$name is not set"
+        finish
+    }
+    return $::env($name)
+}
+
+proc optional {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return ""
+}
+
+proc readable {path what} {
+    if {![file readable $path]} {
+        report FAIL read "$what: cannot read $path"
+        finish
+    }
+    return $path
+}
+
+# Runs a tool command; an error ends the check as failed
+proc must {what body} {
+    if {[catch {uplevel 1 $body} message]} {
+        report FAIL $what [lindex [split $message \n] 0]
+        finish
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+# The limit of 2% at 1.25 times the load is 1.6% at the load itself, since
+# static drop scales with the load. The levels' drops add, so the top takes
+# 1.0% and the partition 0.6% of it, judged at 1.25 times the load as 1.25%
+# and 0.75%.
+set load_scale 1.25
+array set share_pct {top 1.25 partition 0.75}
+
+set level [setting IR_LEVEL]
+if {![info exists share_pct($level)]} {
+    report FAIL read "IR_LEVEL is $level, not top or partition"
+    finish
+}
+set limit_pct $share_pct($level)
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set def_file  [readable [setting IR_DEF] IR_DEF]
+set spef_file [readable [setting IR_SPEF] IR_SPEF]
+set sdc_file  [readable [setting IR_SDC] IR_SDC]
+set supply_v  [setting IR_SUPPLY_V]
+set out_dir   [setting IR_OUT]
+file mkdir $out_dir
+
+foreach lef [setting IR_LEFS] {
+    must read [list read_lef [readable $lef LEF]]
+}
+foreach lib [setting IR_LIBS] {
+    must read [list read_liberty [readable $lib Liberty]]
+}
+must read [list read_def $def_file]
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    report FAIL read "DEF $def_file holds no design"
+    finish
+}
+
+# With IR_FAULT_DEF set, the script writes a copy of the DEF in which each
+# rail keeps only its leftmost tap, then stops.
+if {[optional IR_FAULT_DEF] ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set leftmost ""
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {$leftmost eq "" || [$box xMin] < [lindex $leftmost 1]} {
+                    set leftmost [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin {*}$leftmost
+        $bpin setPlacementStatus FIRM
+    }
+    write_def $::env(IR_FAULT_DEF)
+    puts "Wrote $::env(IR_FAULT_DEF) with one tap a rail"
+    exit 0
+}
+
+must read [list read_spef $spef_file]
+
+# Each hardened block is a macro without power in its Liberty, and takes the
+# figures of its own run of this script: IR_MACRO_POWER lists master and
+# output folder pairs.
+set load [setting IR_LOAD]
+array set needed {shift {shift idle} func {func}}
+if {![info exists needed($load)]} {
+    report FAIL read "IR_LOAD is $load, not shift or func"
+    finish
+}
+array set macro_power {}
+foreach {master folder} [optional IR_MACRO_POWER] {
+    set file [readable [file join $folder power_$load.txt] "IR_MACRO_POWER $master"]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(shift|idle|func)\s+([0-9.eE+-]+)\s*$} $line -> figure watts]} {
+            set macro_power($master,$figure) $watts
+        }
+    }
+    close $channel
+    foreach figure $needed($load) {
+        if {![info exists macro_power($master,$figure)]} {
+            report FAIL read "IR_MACRO_POWER $master: $file gives no $figure power"
+            finish
+        }
+    }
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */$master]] == 0} {
+        if {![info exists macro_power($master,[lindex $needed($load) 0])]} {
+            report FAIL read "macro [$inst getName] ($master) has no power: give IR_MACRO_POWER"
+            finish
+        }
+        lappend blocks $inst
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Supply taps
+# -----------------------------------------------------------------------------
+
+# The level's supply ports are its taps: the partition's Metal5 straps, or
+# the top's TopMetal2 taps from the chip ring. Each rail is fed at its port
+# pins alone.
+set rails {}
+foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set taps 0
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            incr taps [llength [$bpin getBoxes]]
+        }
+    }
+    if {$taps == 0} {
+        report FAIL taps "[$net getName] has no supply tap"
+        finish
+    }
+    lappend rails [$net getName] $type
+    report INFO taps "[$net getName]: $taps tap shapes"
+    must taps [list set_pdnsim_net_voltage -net [$net getName] \
+        -voltage [expr {$type eq "POWER" ? $supply_v : 0.0}]]
+}
+if {[llength $rails] == 0} {
+    report FAIL taps "no supply net in $def_file"
+    finish
+}
+
+# -----------------------------------------------------------------------------
+# Drop and map
+# -----------------------------------------------------------------------------
+
+# The viewer draws without a display
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+    set ::env(QT_QPA_PLATFORM) offscreen
+}
+
+# Worst drop in volts over the cells' supply pins, from the solver's voltage file
+proc worst_drop {voltage_file type} {
+    set channel [open $voltage_file]
+    gets $channel header
+    set worst ""
+    set nodes 0
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        set voltage [lindex $fields end]
+        if {![string is double -strict $voltage]} {
+            close $channel
+            error "unparsed line in $voltage_file: $line"
+        }
+        set drop [expr {$type eq "POWER" ? $::supply_v - $voltage : $voltage}]
+        if {$worst eq "" || $drop > $worst} {
+            set worst $drop
+        }
+        incr nodes
+    }
+    close $channel
+    if {$nodes == 0} {
+        error "$voltage_file holds no node"
+    }
+    return $worst
+}
+
+# Map of the drop on the cells' Metal1 rails, drawn by the viewer
+proc draw_map {rail picture} {
+    file delete $picture
+    set script [file join $::out_dir draw_map.tcl]
+    set channel [open $script w]
+    puts $channel [join [list \
+        "gui::fit" \
+        "gui::set_display_controls {*} visible false" \
+        "gui::set_display_controls {Layers/*} visible true" \
+        "gui::set_display_controls {Heat Maps/IR Drop} visible true" \
+        "gui::set_heatmap IRDrop Net $rail" \
+        "gui::set_heatmap IRDrop Layer Metal1" \
+        "gui::set_heatmap IRDrop ShowLegend 1" \
+        "gui::set_heatmap IRDrop rebuild" \
+        "save_image -resolution $::map_resolution [list $picture]"] \n]
+    close $channel
+    gui::show "source [list $script]" false
+    if {![file exists $picture] || [file size $picture] == 0} {
+        error "no map written to $picture"
+    }
+}
+
+set die [$block getDieArea]
+set map_resolution [expr {max(0.1, [$die dx] / double([$block getDbUnitsPerMicron]) / 1600.0)}]
+
+# Runs the solver on one rail for the load now set, and keeps the drop in
+# percent of the supply at the judged scale. The solver is built afresh each
+# time, since a reused one kept the first load's currents.
+proc analyze_rail {load rail type} {
+    set voltage_file [file join $::out_dir ${load}_$rail.csv]
+    file delete $voltage_file
+    analyze_power_grid -net $rail -voltage_file $voltage_file -source_type FULL
+    set drop [worst_drop $voltage_file $type]
+    set ::drop($load,$rail) [expr {100.0 * $::load_scale * $drop / $::supply_v}]
+    set ::drop_mv($load,$rail) [expr {1000.0 * $::load_scale * $drop}]
+    draw_map $rail [file join $::out_dir ${load}_$rail.png]
+}
+
+proc total_power {} {
+    with_output_to_variable text {report_power -digits 6}
+    if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+        error "no total line in report_power"
+    }
+    return [list $total $leakage]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints of the load's mode
+# -----------------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE) $load
+set ::SIGNOFF_MODE $load
+set ::clock_tree_built 1
+must sdc [list read_sdc $sdc_file]
+set_propagated_clock [all_clocks]
+sta::update_generated_clks
+
+# Clocks reaching the pins of a hardened block
+proc block_clocks {inst} {
+    set found {}
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+        foreach clock [get_property $pin clocks] {
+            lappend found [get_name $clock]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Output pins of the registers that each clock reaches, by the clocks at
+# their clock pins, since all_registers -clock here returned every register
+set register_outputs {}
+foreach pin [all_registers -clock_pins] {
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    foreach clock [get_property $pin clocks] {
+        dict lappend register_outputs [get_name $clock] {*}$outputs
+    }
+}
+
+proc register_outputs {clock} {
+    if {[dict exists $::register_outputs [get_name $clock]]} {
+        return [dict get $::register_outputs [get_name $clock]]
+    }
+    return {}
+}
+
+set power_file [file join $out_dir power_$load.txt]
+file delete $power_file
+
+# -----------------------------------------------------------------------------
+# Shift load
+# -----------------------------------------------------------------------------
+
+# Each root pulses once a frame (20 MHz), and roots with the same rising edge
+# shift together in one phase of the stagger. The faster tester clock runs
+# the phase sequencer and keeps running.
+if {$load eq "shift"} {
+    set frame 0.0
+    foreach clock [all_clocks] {
+        set frame [expr {max($frame, [$clock period])}]
+    }
+    set phases {}
+    foreach clock [all_clocks] {
+        if {abs([$clock period] - $frame) < 1e-12} {
+            dict lappend phases [format %.3f [expr {1e9 * [lindex [$clock waveform] 0]}]] $clock
+        }
+    }
+    if {[dict size $phases] == 0} {
+        report FAIL shift "no shift root in the shift mode's constraints"
+        finish
+    }
+    set phases [lsort -stride 2 -real -index 0 $phases]
+    report INFO shift [format "%d phases, one pulse a root every %.1f ns" [dict size $phases] [expr {1e9 * $frame}]]
+
+    # Cells that a root clocks: the buffers and gates of its tree, and the
+    # registers and macros at its leaves
+    proc clock_network {clock} {
+        set found {}
+        set frontier [get_property $clock sources]
+        while {[llength $frontier] > 0} {
+            set pin [lindex $frontier end]
+            set frontier [lrange $frontier 0 end-1]
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                              -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set name [get_full_name $cell]
+                if {[dict exists $found $name]} {
+                    continue
+                }
+                dict set found $name $cell
+                foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    if {[sta::is_clock $out]} {
+                        lappend frontier $out
+                    }
+                }
+            }
+        }
+        return [dict values $found]
+    }
+
+    # In each phase the phase's roots shift and every other root stands still.
+    # A shifting flop toggles once a frame, as with an alternating pattern,
+    # and the logic behind it follows by propagation. A stopped root keeps its
+    # clock in the timer, whose power model of a clock gate crashes without
+    # one, so each cell that it clocks is given its leakage alone instead.
+    proc set_phase {clocks} {
+        set names [lmap clock $clocks {get_name $clock}]
+        foreach other [dict values $::phases] {
+            foreach clock $other {
+                set registers [register_outputs $clock]
+                if {[llength $registers] == 0} {
+                    continue
+                }
+                if {$clock in $clocks} {
+                    set_power_activity -pins $registers -activity 1.0 -duty 0.5 -clock $clock
+                } else {
+                    set_power_activity -pins $registers -density 0.0 -duty 0.0
+                }
+            }
+        }
+
+        set scene [sta::cmd_scene]
+        set power [lindex [sta::design_power $scene] 3]
+        foreach other [dict values $::phases] {
+            foreach clock $other {
+                foreach cell $::network([get_name $clock]) {
+                    lassign [sta::instance_power $cell $scene] internal switching leakage total
+                    set held [expr {$clock in $clocks ? $total : $leakage}]
+                    set power [expr {$power - $total + $held}]
+                    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $held
+                }
+            }
+        }
+
+        foreach inst $::blocks {
+            set figure idle
+            foreach clock [block_clocks $inst] {
+                if {$clock in $names} {
+                    set figure shift
+                }
+            }
+            set block_power $::macro_power([[$inst getMaster] getName],$figure)
+            set_pdnsim_inst_power -inst [$inst getName] -power $block_power
+            set power [expr {$power + $block_power}]
+        }
+        return [list $names $power]
+    }
+
+    # With one phase no root ever stops
+    foreach clock [concat {*}[dict values $phases]] {
+        set network([get_name $clock]) {}
+        if {[dict size $phases] > 1} {
+            must network {set network([get_name $clock]) [clock_network $clock]}
+        }
+    }
+    set_power_activity -input -density 0.0 -duty 0.0
+    set index 0
+    dict for {rise clocks} $phases {
+        must power {lassign [set_phase $clocks] roots($index) power($index)}
+        incr index
+    }
+    must power {lassign [total_power] total leakage}
+
+    foreach {rail type} $rails {
+        for {set phase 0} {$phase < $index} {incr phase} {
+            set_phase [lindex [dict values $phases] $phase]
+            must shift_phase$phase [list analyze_rail shift_phase$phase $rail $type]
+        }
+    }
+
+    set worst_power 0.0
+    for {set phase 0} {$phase < $index} {incr phase} {
+        set name shift_phase$phase
+        set worst_power [expr {max($worst_power, $power($phase))}]
+        report INFO $name [format "roots %s: %.3f mW; %s" [join $roots($phase) {, }] \
+            [expr {1000.0 * $power($phase)}] \
+            [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop($name,$rail)}] {, }]]
+    }
+
+    foreach {rail type} $rails {
+        set where shift_phase0
+        for {set phase 1} {$phase < $index} {incr phase} {
+            if {$drop(shift_phase$phase,$rail) > $drop($where,$rail)} {
+                set where shift_phase$phase
+            }
+        }
+        report [expr {$drop($where,$rail) <= $limit_pct ? "PASS" : "FAIL"}] "shift $rail" \
+            [format "%.3f%% (%.2f mV) at %.2f times the load in %s, limit %.2f%%" \
+                $drop($where,$rail) $drop_mv($where,$rail) $load_scale $where $limit_pct]
+    }
+
+    set channel [open $power_file w]
+    puts $channel "# Written by tests/ir_shift.tcl from [file tail $def_file]"
+    puts $channel [format "shift %.6e" $worst_power]
+    puts $channel [format "idle  %.6e" $leakage]
+    close $channel
+}
+
+# -----------------------------------------------------------------------------
+# Functional load
+# -----------------------------------------------------------------------------
+
+# Drawn for the hand-off and not judged here, since sign-off's own drop check
+# judges the functional workload. Where sign-off's table of instance power
+# for the workload is given, each instance draws its figure from it.
+# Otherwise every register toggles in half of its clock's cycles, as
+# scrambled data does.
+if {$load eq "func"} {
+    set block_power 0.0
+    foreach inst $blocks {
+        set watts $macro_power([[$inst getMaster] getName],func)
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        set block_power [expr {$block_power + $watts}]
+    }
+
+    set table [optional IR_FUNC_INSTANCES]
+    if {$table ne ""} {
+        # Hardened blocks keep their own run's figure
+        array set db_name {}
+        foreach inst [$block getInsts] {
+            set db_name([string map {\\ {}} [$inst getName]]) [$inst getName]
+        }
+        foreach inst $blocks {
+            set db_name([string map {\\ {}} [$inst getName]]) ""
+        }
+        set channel [open [readable $table IR_FUNC_INSTANCES]]
+        gets $channel header
+        if {[lrange [split $header \t] 0 1] ne {instance cell} || [lindex [split $header \t] end] ne "total_w"} {
+            report FAIL read "IR_FUNC_INSTANCES $table: header is not instance, cell, ..., total_w"
+            finish
+        }
+        set matched 0
+        set unmatched 0
+        set table_power 0.0
+        while {[gets $channel line] >= 0} {
+            set fields [split $line \t]
+            set name [string map {\\ {}} [lindex $fields 0]]
+            set watts [lindex $fields end]
+            if {![string is double -strict $watts]} {
+                report FAIL read "IR_FUNC_INSTANCES: unparsed line: $line"
+                finish
+            }
+            if {![info exists db_name($name)]} {
+                incr unmatched
+                continue
+            }
+            incr matched
+            if {$db_name($name) eq ""} {
+                continue
+            }
+            set_pdnsim_inst_power -inst $db_name($name) -power $watts
+            set table_power [expr {$table_power + $watts}]
+        }
+        close $channel
+        if {$unmatched > 0 || $matched == 0} {
+            report FAIL read "IR_FUNC_INSTANCES: $unmatched of [expr {$matched + $unmatched}]\
+                instances are not in [file tail $def_file]"
+            finish
+        }
+        set source "workload power of $matched instances"
+    } else {
+        set_power_activity -input -activity 0.5 -duty 0.5
+        foreach clock [all_clocks] {
+            set registers [register_outputs $clock]
+            if {[llength $registers] > 0} {
+                set_power_activity -pins $registers -activity 0.5 -duty 0.5 -clock $clock
+            }
+        }
+        set source "registers toggling in half of their cycles"
+    }
+
+    if {$table ne ""} {
+        set power [expr {$table_power + $block_power}]
+    } else {
+        must power {lassign [total_power] power leakage}
+        set power [expr {$power + $block_power}]
+    }
+    foreach {rail type} $rails {
+        must func [list analyze_rail func $rail $type]
+    }
+    report INFO func [format "%s: %.3f mW; %s (judged by sign-off)" $source [expr {1000.0 * $power}] \
+        [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop(func,$rail)}] {, }]]
+
+    set channel [open $power_file w]
+    puts $channel "# Written by tests/ir_shift.tcl from [file tail $def_file]"
+    puts $channel [format "func  %.6e" $power]
+    close $channel
+}
+
+report INFO maps "[join [lsort [glob -nocomplain -directory $out_dir ${load}*.png]] {, }]"
+finish
