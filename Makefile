@@ -381,6 +381,7 @@ partition-equivalence: $(PARTITION_FINAL)/link_partition.def
 include $(PROJECT_ROOT)/tests/tests.mk
 include $(PROJECT_ROOT)/tests/scan.mk
 include $(PROJECT_ROOT)/tests/checks.mk
+include $(PROJECT_ROOT)/tests/signoff.mk
 
 # =============================================================================
 # Continuous integration
