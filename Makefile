@@ -382,6 +382,7 @@ include $(PROJECT_ROOT)/tests/tests.mk
 include $(PROJECT_ROOT)/tests/scan.mk
 include $(PROJECT_ROOT)/tests/checks.mk
 include $(PROJECT_ROOT)/tests/signoff.mk
+include $(PROJECT_ROOT)/flow/common/equivalence.mk
 
 # =============================================================================
 # Continuous integration
