@@ -27,4 +27,13 @@ function-partition:
 function-top:
 	signoff run signoff/panel_tx.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/panel_tx.function
 
-CI_TARGETS += model-checks function-top function-partition scan-sim-partition scan-sim-faults-partition
+# -----------------------------------------------------------------------------
+# Early sign-off of the top's placed design (the partition's is in the Makefile)
+# -----------------------------------------------------------------------------
+
+.PHONY: top-early
+top-early: $(BUILD)/top/placed.def partition-views
+	signoff run signoff/panel_tx.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/panel_tx.early
+
+CI_TARGETS += model-checks four-state function-top function-partition scan-sim-partition scan-sim-faults-partition \
+    top-early check-floorplan-top
