@@ -79,11 +79,48 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Crossings
 # -----------------------------------------------------------------------------
 
+# In test mode the reset bypass takes each reset port straight to every flop,
+# so the test modes get an entry of their own ahead of the functional one.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "pixel_rst_n", "ring_rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test mode every reset comes from its port through the bypass, and the tester changes it only while the test clock is stopped"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "pixel_rst_n", "ring_rst_n"]
 modes  = ["func", "bist"]
 reason = "each reset port is asserted asynchronously and released through its domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixel_input.line_toggle", "u_mbist.bist_request", "u_line_write.bist_acknowledge", "u_ring_node.access_request", "u_control_registers.access_acknowledge", "u_scan_phase.u_reset_core.stage", "u_scan_phase.u_reset_pixel.stage"]
+reason = "the line toggle, the four-phase BIST and register handshakes, and the synchronized core and pixel resets each enter the other domain through a synchronizer wrapper"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pixel_input.line_frame", "u_pixel_input.line_complete", "u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_write_data", "u_control_registers.access_read_data"]
+reason = "held stable by the sending domain while the line toggle or the handshake that qualifies them is in flight"
+
+[[crossing]]
+scheme = "other"
+from   = ["link_lock"]
+to     = ["u_part*.link_lock"]
+reason = "each partition synchronizes its lock inputs in two flops, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "bist", "capture"]
+reason = "scan data: outside shift mode scan_en holds every scan flop on its functional input"
+
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "bist", "capture"]
+reason = "the tester reads scan_out only in shift mode"
 
 # -----------------------------------------------------------------------------
 # Power
