@@ -30,18 +30,20 @@ export OR_SEED             = 1
 TOP_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM       = RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# The partition's abstract, from its own flow
+# The routed partition's hand-off views, from its own flow
+PARTITION_VIEWS       = $(PROJECT_ROOT)/build/partition/final
 export SRAM_LEF       = $(TOP_SRAM_VIEWS)/lef/$(TOP_SRAM).lef
-export PARTITION_LEF ?= $(PROJECT_ROOT)/build/partition/link_partition.lef
-PARTITION_SLOW_LIB   ?= $(PROJECT_ROOT)/build/partition/link_partition_slow.lib
-PARTITION_FAST_LIB   ?= $(PROJECT_ROOT)/build/partition/link_partition_fast.lib
-PARTITION_GDS        ?= $(PROJECT_ROOT)/build/partition/link_partition.gds
+export PARTITION_LEF ?= $(PARTITION_VIEWS)/link_partition.lef
+PARTITION_SLOW_LIB   ?= $(PARTITION_VIEWS)/link_partition_slow.lib
+PARTITION_FAST_LIB   ?= $(PARTITION_VIEWS)/link_partition_fast.lib
+PARTITION_TYP_LIB    ?= $(PARTITION_VIEWS)/link_partition_typ.lib
+PARTITION_GDS        ?= $(PARTITION_VIEWS)/link_partition.gds
 
 export ADDITIONAL_LEFS      = $(SRAM_LEF) $(PARTITION_LEF)
-export ADDITIONAL_GDS       = $(TOP_SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(wildcard $(PARTITION_GDS))
+export ADDITIONAL_GDS       = $(TOP_SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(PARTITION_FAST_LIB)
-export ADDITIONAL_TYP_LIBS  = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(PARTITION_TYP_LIB)
 export CORNERS              = slow fast
 
 # -----------------------------------------------------------------------------
@@ -94,3 +96,12 @@ export SCAN_BAND_ROWS  = 4
 
 # Setup repair on the placed design, hold left to the clock tree
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Later stages
+# -----------------------------------------------------------------------------
+
+# Each stage after placement keeps its settings in a file of its own, so that
+# a change there restarts the flow from that stage.
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

@@ -56,14 +56,18 @@ lassign [outline::lef_size $::env(PARTITION_LEF) $outline::partition_master] \
 # Four SRAM rows from the top edge down: row 1 (R0) and row 2 (MX) face their
 # pins into bank channel A, rows 2 and 3 stand back to back, and row 3 (R0)
 # and row 4 (MX) face into bank channel B. A bank channel keeps 20 um clear in
-# front of each row's 370 pins and has 70 um of rows between for the banks'
-# registers and tie cells.
-set outline::edge_margin   10.0
-set outline::bank_channel 110.0
-set outline::back_gap      20.0
+# front of each row's 370 pins, and its rows between hold the banks'
+# registers and the write words' multiplexers. Channel B also carries the
+# write words of its banks past the mouths of the vertical channels, which
+# overflowed the global route at 110 um, so it is 30 um taller than A.
+set outline::edge_margin     10.0
+set outline::bank_channel   110.0
+set outline::bank_channel_b 140.0
+set outline::back_gap        20.0
 
-set outline::arm_height [expr {4 * $outline::sram_height + 2 * $outline::bank_channel
-                               + $outline::back_gap + 2 * $outline::edge_margin}]
+set outline::arm_height [expr {4 * $outline::sram_height + $outline::bank_channel
+                               + $outline::bank_channel_b + $outline::back_gap
+                               + 2 * $outline::edge_margin}]
 
 # -----------------------------------------------------------------------------
 # Outline
@@ -135,8 +139,35 @@ proc outline::column_x {column} {
 set outline::sram_row_y(1) [expr {$outline::height - $outline::edge_margin - $outline::sram_height}]
 set outline::sram_row_y(2) [expr {$outline::sram_row_y(1) - $outline::bank_channel - $outline::sram_height}]
 set outline::sram_row_y(3) [expr {$outline::sram_row_y(2) - $outline::back_gap - $outline::sram_height}]
-set outline::sram_row_y(4) [expr {$outline::sram_row_y(3) - $outline::bank_channel - $outline::sram_height}]
+set outline::sram_row_y(4) [expr {$outline::sram_row_y(3) - $outline::bank_channel_b - $outline::sram_height}]
 array set outline::sram_row_orient {1 R0 2 MX 3 R0 4 MX}
+
+# Each row's pin edge moves into its own row, to 1 um inside a gcell of the
+# global router (15 Metal2 pitches from the die's origin). A gcell cut deep
+# by the pin edge loses most of its tracks in front of the 370 pins, and the
+# channels then overflowed at the SRAMs' corners. The channels only grow by
+# this. The back-to-back gap, which has no pins, and the margins shrink by
+# less than a gcell.
+set outline::gcell      [expr {15 * 0.48}]
+set outline::pin_inside 1.0
+
+foreach row {1 2 3 4} {
+    set y $outline::sram_row_y($row)
+    if {$outline::sram_row_orient($row) eq "R0"} {
+        set edge [expr {ceil(($y + $outline::pin_inside) / $outline::gcell - 1e-6) * $outline::gcell
+                        - $outline::pin_inside}]
+        set outline::sram_row_y($row) $edge
+    } else {
+        set edge [expr {floor(($y + $outline::sram_height - $outline::pin_inside) / $outline::gcell + 1e-6)
+                        * $outline::gcell + $outline::pin_inside}]
+        set outline::sram_row_y($row) [expr {$edge - $outline::sram_height}]
+    }
+}
+if {$outline::sram_row_y(1) + $outline::sram_height > $outline::height - $outline::edge_margin / 2
+    || $outline::sram_row_y(4) < $outline::notch_y + $outline::edge_margin / 2
+    || $outline::sram_row_y(2) - $outline::sram_row_y(3) - $outline::sram_height < $outline::back_gap / 4} {
+    error "outline.tcl: the SRAM rows no longer fit the arm once their pin edges are aligned"
+}
 
 # Bank n sits in row n / 4 + 1 and column n mod 4:
 #
@@ -193,9 +224,11 @@ if {[outline::partition_x 2] + $outline::partition_width / 2 <= $outline::notch_
 # -----------------------------------------------------------------------------
 
 # Cells keep 20 um from the SRAMs' pin edge for the escape of their 370 pins,
-# and 10 um from the other macro edges.
+# and from their sides, where the bank channels' wires turn into the vertical
+# channels (at 10 um those corners overflowed the global route by a track),
+# and 10 um from the partitions.
 set outline::sram_pin_halo   20.0
-set outline::sram_side_halo  10.0
+set outline::sram_side_halo  20.0
 set outline::partition_halo  10.0
 
 # The top's strip above the partitions is as tall as the logic needs. Its

@@ -1,6 +1,6 @@
 # =============================================================================
 # top.mk
-# Synthesis, floorplan and placement of the top
+# Layout flow of the top, synthesis to GDS
 # =============================================================================
 
 TOP_FLOW    = $(PROJECT_ROOT)/flow/top
@@ -8,21 +8,31 @@ TOP_BUILD   = $(PROJECT_ROOT)/build/top
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/base
 TOP_NETLIST = $(call synth_netlist,top,panel_tx)
 TOP_SDC     = $(PROJECT_ROOT)/constraints/panel_tx.sdc
-TOP_HOOKS   = $(filter-out %/report_place.tcl %/picture.tcl,$(wildcard $(TOP_FLOW)/*.tcl)) \
-              $(TOP_FLOW)/config.mk \
+TOP_LOGS    = $(TOP_BUILD)/logs/ihp-sg13g2/panel_tx/base
+TOP_ORFS_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/panel_tx/base
+TOP_FINAL   = $(TOP_BUILD)/final
+
+# Settings and hooks of the floorplan and placement; later stages have their
+# own, so that a change there restarts the flow from that stage.
+TOP_HOOKS   = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl pins.tcl pdn.tcl supply_taps.tcl \
+                  scan_swap.tcl bank_fences.tcl fastroute.tcl place_repair.tcl config.mk) \
               $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
 
 # The partition is a black box in synthesis and a macro in the layout
 TOP_RTL            = $(PROJECT_ROOT)/rtl/panel_tx_pkg.sv \
                      $(filter-out %/panel_tx_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+TOP_SRAM_LEF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOP_SRAM_SLOW_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-TOP_PARTITION_LEF ?= $(PROJECT_ROOT)/build/partition/link_partition.lef
+TOP_PARTITION_VIEWS = $(PROJECT_ROOT)/build/partition/final
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/link_partition.lef
+TOP_PARTITION_LIBS = $(addprefix $(TOP_PARTITION_VIEWS)/link_partition_,slow.lib typ.lib fast.lib)
 
 # The flow's own make, one step at a time; its dates are not used
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(TOP_FLOW)/config.mk PARTITION_LEF=$(TOP_PARTITION_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture \
+    top-route-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -30,7 +40,9 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-# Inputs are judged by content, as for the partition
+# Inputs are judged by content, as for the partition. Each stage removes only
+# its own results, so that a stage whose output comes out unchanged leaves
+# the later stages' results standing.
 $(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl \
     $(PROJECT_ROOT)/tools/tools.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOOL_THREADS))
@@ -53,13 +65,14 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_PARTITION_LEF) FORCE
+$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_PARTITION_LEF) \
+    $(TOP_PARTITION_LIBS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 # The flow starts from the netlist as given: its own synthesis is never run.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/[1-6]_*
+	rm -f $(TOP_RESULTS)/[12]_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW_MAKE) do-1_synth do-floorplan
@@ -71,7 +84,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 top-place: $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/placed.def
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
-	rm -f $(TOP_RESULTS)/[3-6]_*
+	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_FLOW_MAKE) do-place
 
 # Slow corner alone, so that the report's worst and total slack are its own
@@ -88,14 +101,212 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
 CI_TARGETS += top-place
 
 # -----------------------------------------------------------------------------
-# Picture
+# Stage reports
 # -----------------------------------------------------------------------------
 
-# The layout tool draws no picture: the viewer reads the placement as DEF.
-top-picture: $(TOP_BUILD)/placed.png
+# Timing and area of a stage at both corners: $(call top_report,DB,PARASITICS,NAME)
+define top_report
+@mkdir -p $(TOP_BUILD)/reports
+REPORT_DB=$(TOP_RESULTS)/$(1) REPORT_PARASITICS=$(2) \
+    $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+    RUN_LOG_NAME_STEM=$(3)_timing > $(TOP_BUILD)/reports/$(3)_timing.txt
+endef
+
+# SRAM clock lead, each corner in a session of its own. The lead target is
+# about 1.0 ns at the slow corner and half that at the fast one, each held
+# within 0.15 ns; the report says for each corner whether every pin is, and
+# the stage fails only where a report is missing or cut short.
+# $(call top_lead,DB,PARASITICS,NAME)
+TOP_LEAD_slow = 1.0
+TOP_LEAD_fast = 0.5
+TOP_LEAD_TOLERANCE ?= 0.15
+define top_lead
+@mkdir -p $(TOP_BUILD)/reports
+rm -f $(TOP_BUILD)/reports/$(3)_lead_slow.txt $(TOP_BUILD)/reports/$(3)_lead_fast.txt
+$(foreach corner,slow fast,LEAD_DB=$(1) LEAD_PARASITICS=$(2) \
+    LEAD_TARGET=$(TOP_LEAD_$(corner)) LEAD_TOLERANCE=$(TOP_LEAD_TOLERANCE) \
+    $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/report_clock_lead.tcl RUN_LOG_NAME_STEM=$(3)_lead_$(corner) \
+    CORNERS=$(corner) > $(TOP_BUILD)/reports/$(3)_lead_$(corner).part && \
+    grep -q "^End of clock lead report" $(TOP_BUILD)/reports/$(3)_lead_$(corner).part && \
+    mv $(TOP_BUILD)/reports/$(3)_lead_$(corner).part $(TOP_BUILD)/reports/$(3)_lead_$(corner).txt;)
+@grep -h '^lead \|^PASS  lead\|^FAIL  lead' $(TOP_BUILD)/reports/$(3)_lead_slow.txt $(TOP_BUILD)/reports/$(3)_lead_fast.txt
+endef
+
+# A stage's database as DEF: $(call top_def,DB,DEF)
+top_def = STAGE_DB=$(TOP_RESULTS)/$(1) STAGE_DEF=$(2) $(PNR_CMD) $(PROJECT_ROOT)/flow/common/write_def.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree: SRAM clock root, tree, SRAM lead, SDC again, timing repair
+# -----------------------------------------------------------------------------
+
+top-cts: $(TOP_BUILD)/cts.def
+
+TOP_CTS_SCRIPTS = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl sram_clock_root.tcl sram_lead_procs.tcl \
+                      sram_hold.tcl port_reference.tcl post_cts.tcl scan_mode_hold.tcl)
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/placed.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+# Hold in the two scan modes is repaired on the tree's database after the
+# functional repair, one mode to a session
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
+	rm -f $(TOP_RESULTS)/4_*
+	$(TOP_FLOW_MAKE) do-cts
+	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
+	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(mode) &&) true
+	$(call top_def,4_cts.odb,$@)
+	$(call top_report,4_cts.odb,cts,cts)
+	$(call top_lead,4_cts.odb,placement,cts)
+
+# -----------------------------------------------------------------------------
+# Global routing: partition diodes, route, repair on its parasitics, antennas
+# -----------------------------------------------------------------------------
+
+top-grt: $(TOP_BUILD)/grt.def
+
+TOP_GRT_SCRIPTS = $(addprefix $(TOP_FLOW)/,route.mk pre_global_route.tcl partition_antennas.tcl \
+                      post_global_route.tcl) \
+                  $(PROJECT_ROOT)/flow/common/grt_layers.tcl
+
+$(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/cts.def $(TOP_GRT_SCRIPTS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+# Detailed routing starts only from a global route that needs no more tracks
+# than there are. The capacity that the route is held to is the layers'
+# tracks less the adjustments of route.mk, and at the corners of the SRAMs
+# beside vertical channel 1 the route settles some tracks over it (1 to 36
+# in the runs so far, each time with every such edge's tracks free, and the
+# detailed route clean). The route as it stands after the last incremental
+# update is judged: it passes with no overflow, or where the router states
+# that every gcell edge over that capacity still has free tracks, up to
+# TOP_GRT_SPARE_TRACKS in all. A log that can't be read fails.
+TOP_GRT_SPARE_TRACKS = 50
+
+# $(call top_overflow_check,LOG)
+define top_overflow_check
+@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {total = $$NF} END {print total}' $(1)); \
+    routes=$$(grep -c '^global_route' $(1) || true); \
+    last=$$(awk '/^global_route/ {line = ""} /GRT-9010/ {line = $$0} END {print line}' $(1)); \
+    over=$$(echo "$$last" | sed -nE 's/.* by ([0-9]+) tracks?; all have free tracks\./\1/p'); \
+    echo "global route overflow: first route $${overflow:-unread}, after the last update: $${last:-none}"; \
+    test -n "$$overflow" && test "$$routes" -gt 0 && \
+        { test -z "$$last" || { test -n "$$over" && test "$$over" -le $(TOP_GRT_SPARE_TRACKS); }; }
+endef
+
+$(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt
+	rm -f $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/route.guide
+	$(TOP_FLOW_MAKE) do-5_1_grt
+	$(call top_overflow_check,$(TOP_LOGS)/5_1_grt.log)
+	$(call top_def,5_1_grt.odb,$@)
+	$(call top_report,5_1_grt.odb,global_routing,grt)
+
+# -----------------------------------------------------------------------------
+# Detailed routing, antenna repair, fill cells
+# -----------------------------------------------------------------------------
+
+top-route: $(TOP_BUILD)/routed.def
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)/post_route.tcl \
+    $(TOP_FLOW)/scan_mode_routed_hold.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+# The router counts each pin on the notch's inner edge as touching the die's
+# notch (DRT-9950), since it takes the notch for an obstruction; sign-off's
+# routing check, which judges the layout, has no such marker. Those markers
+# alone are set aside: each must be a port's pin on the notch's edge, and
+# their number must equal the router's own count of them. Any other marker
+# fails, as does a log or report that can't be read.
+# $(call top_router_check,LOG,REPORT)
+define top_router_check
+@last=$$(grep -oE 'Number of violations = [0-9]+' $(1) | tail -n 1 | grep -oE '[0-9]+' || true); \
+    notch=$$(grep -oE 'DRT-9950\] [0-9]+ violations' $(1) | tail -n 1 | awk '{print $$2}'); \
+    notch_x=$$(SRAM_LEF=$(TOP_SRAM_LEF) PARTITION_LEF=$(TOP_PARTITION_LEF) tclsh $(TOP_FLOW)/outline.tcl \
+        | awk '$$1 == "notch_x" {print $$2}'); \
+    markers=$$(awk -v x="$$notch_x" ' \
+        /^violation type/ {type = $$3} \
+        /srcs:/ {port = ($$0 ~ /srcs: net:[^ ]+ obstruction:$$/)} \
+        /bbox =/ {gsub(/[(),]/, " "); x0 = $$3; x1 = $$5; \
+                  edge = (x0 + 0 >= x - 0.01 && x1 + 0 <= x + 0.01); \
+                  if (type == "Short" && port && edge) notch++; else other++} \
+        END {print other + 0, notch + 0}' $(2)); \
+    other=$${markers% *}; marked=$${markers#* }; \
+    echo "router violations: $${last:-unread}, on the notch edge: $${notch:-0} ($$marked in its report), others in its report: $$other"; \
+    test -n "$$last" && test -n "$$notch_x" && test "$$other" -eq 0 && test "$$marked" -eq "$${notch:-0}" \
+        && test "$$last" -eq "$${notch:-0}"
+endef
+
+# Hold in the two scan modes is repaired once more on the routed wires, one
+# mode to a session, and the last route is the one that the check reads
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
+	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.*
+	$(TOP_FLOW_MAKE) do-5_2_route
+	$(call top_router_check,$(TOP_LOGS)/5_2_route.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
+	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold_$(mode) &&) true
+	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_def,5_route.odb,$@)
+
+# -----------------------------------------------------------------------------
+# Final database, DEF, netlist and merged GDS
+# -----------------------------------------------------------------------------
+
+top-final: $(TOP_FINAL)/panel_tx.def
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/routed.def $(TOP_PARTITION_VIEWS)/link_partition.gds FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+# The GDS is merged from the DEF with the SRAM's and the partition's GDS
+$(TOP_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/final
+	@mkdir -p $(TOP_FINAL)
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FINAL)/panel_tx.*
+	$(TOP_FLOW_MAKE) do-finish
+	$(TOP_FLOW_MAKE) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/panel_tx.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/panel_tx.v
+	$(call top_report,6_final.odb,extraction,final)
+	$(call top_lead,6_final.odb,extraction,final)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# -----------------------------------------------------------------------------
+# Checks of the routed top
+# -----------------------------------------------------------------------------
+
+# The global route's and the router's checks above, and no negative slack at
+# either corner unless the pending list holds the top's slack
+TOP_TIMING ?= $(TOP_BUILD)/reports/final_timing.txt
+
+top-route-check: $(TOP_FINAL)/panel_tx.def
+	$(call top_overflow_check,$(TOP_LOGS)/5_1_grt.log)
+	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(TOP_TIMING)); \
+	    count=$$(echo $$slacks | wc -w); \
+	    echo "$(notdir $(TOP_TIMING)): worst slacks" $$slacks; \
+	    if [ "$$count" -ne 4 ]; then echo "FAIL  expected 4 slacks, read $$count"; exit 1; fi; \
+	    negative=$$(echo $$slacks | tr ' ' '\n' | awk '$$1 < 0' | wc -l); \
+	    if [ "$$negative" -eq 0 ]; then echo "PASS  slack"; \
+	    elif grep -qs '^panel_tx:slack' $(PROJECT_ROOT)/signoff/pending; then echo "OPEN  slack, pending"; \
+	    else echo "FAIL  $$negative negative slacks"; exit 1; fi
+
+CI_TARGETS += top-cts top-grt top-route top-final top-route-check
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The layout tool draws no picture: the viewer reads the DEF.
+# $(call top_picture,DEF,PNG)
+define top_picture
+@test -n "$(VIEW_CMD)" || (echo "top.mk: tools.mk gives no VIEW_CMD for the layout viewer" >&2; exit 1)
+$(TOP_FLOW_MAKE) run OPENROAD_EXE="$(VIEW_CMD)" RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
+    RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(1) LAYOUT_PICTURE=$(2) QT_QPA_PLATFORM=offscreen
+test -s $(2)
+endef
+
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
-	@test -n "$(VIEW_CMD)" || (echo "top.mk: tools.mk gives no VIEW_CMD for the layout viewer" >&2; exit 1)
-	$(TOP_FLOW_MAKE) run OPENROAD_EXE="$(VIEW_CMD)" RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
-	    RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen
-	test -s $@
+	$(call top_picture,$<,$@)
+
+$(TOP_BUILD)/routed.png: $(TOP_FINAL)/panel_tx.def $(TOP_FLOW)/picture.tcl
+	$(call top_picture,$<,$@)

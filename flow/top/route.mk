@@ -1,0 +1,45 @@
+# =============================================================================
+# route.mk
+# Routing and finishing settings of the top
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# The floorplan's layer adjustments serve the placer. The global route books
+# more of each layer, because bank channel B carries the write words of its
+# eight banks past the mouths of the vertical channels, where the read data
+# and the BIST signatures turn down: at the floorplan's adjustments 3,012
+# gcell edges overflowed there, with a channel 30 um narrower.
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.20 Metal4 0.10 Metal5 0.05
+
+# Diodes at the partitions' pins go in with the adjustments, ahead of the
+# global route, and its antenna repair follows
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Repair on the global route's parasitics runs in a hook of its own. Its
+# slew margin covers the extracted wire: the enable of partition 3's root
+# gate, 2 mm from its logic, met the slew limit on the estimate and missed it
+# by 0.56 ns at sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
+export SLEW_MARGIN             = 30
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+
+# Antennas left after the global route are cured with metal bridges inside
+# the detailed route. A second route for diodes is left out: on its final
+# check the router counts every notch pin's edge as touching the die's notch
+# (DRT-9950), a marker that sign-off's routing check does not share.
+export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
+
+# Hold is repaired once more on the extracted routes, to this margin
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
+export ROUTED_HOLD_MARGIN    = 0.02
+
+# No decap cells, which break the kit's Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
