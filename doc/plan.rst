@@ -278,29 +278,37 @@ The outline is an L. Its bounding box is W by H with W = 2.4 H, and the upper-ri
 to the input receiver's PHY. The upper arm (0.6 W by 0.45 H) holds the SRAMs, and its height sets the outline, as
 derived below.
 
-=====================================================  =============
+=====================================================  ==========================
 Item                                                   Size
-=====================================================  =============
-SRAM rows, 4 x 219.77 um                               879.1 um
-Bank channels, 2 x 110 um                              220 um
+=====================================================  ==========================
+SRAM rows, 4 x 219.77 um                               879.08 um
+Bank channel A (rows 1 and 2)                          110 um
+Bank channel B (rows 3 and 4)                          140 um
 Gap between rows 2 and 3                               20 um
 Margins, 2 x 10 um                                     20 um
-Arm height, 0.45 H                                     1,139.1 um
-H                                                      2,531 um
-W = 2.4 H                                              6,075 um
-Notch, 0.4 W by 0.45 H                                 2,430 um by 1,139 um
-Arm width, 0.6 W                                       3,645 um
-=====================================================  =============
+Arm height, 0.45 H                                     1,169.08 um
+H, rounded up to the row grid                          2,600.64 um
+W = 2.4 H, rounded to the site grid                    6,241.92 um
+Bounding box                                           16.23 mm2
+Notch, 0.4 W by 0.45 H                                 2,496.96 um by 1,171.80 um
+L outline                                              13.31 mm2
+Arm width, 0.6 W                                       3,744.96 um
+=====================================================  ==========================
 
-The final outline follows from the measured areas at RTL freeze.
+These are the outline's figures at RTL freeze (commit 73c8f61, four links per
+partition), as the layout scripts derive them from the SRAM and partition
+views. Bank channel B is 30 um taller than A: it also carries the write words
+of its banks past the mouths of the vertical channels, and at 110 um the
+global route overflowed there. The lower band holds the four partitions of
+1,469.76 by 196.56 um (section on the lower band).
 
 Upper arm
 ---------
 
 The SRAMs (685.49 by 219.77 um, pins on the bottom edge) stand in four columns and four rows. Rows 1 and 2 face their
 pins into a shared bank channel, and so do rows 3 and 4 (R0 above, MX below), while rows 2 and 3 stand back to back.
-The bank channels hold the per-bank logic. Four columns take 2,742 um of the arm's 3,645 um, which leaves three
-vertical channels of about 280 um between the columns with 30 um margins. The vertical channels carry the read data
+The bank channels hold the per-bank logic. Four columns take 2,742 um of the arm's 3,745 um, which leaves three
+vertical channels of 245.28 um between the columns, a 20.16 um margin at the left edge and the rest beside the notch. The vertical channels carry the read data
 down on Metal2 and Metal4. The pixel words (at least 256 wires, since any pixel can land in any bank) run from the
 notch side to the left on Metal5 over the SRAM rows, which block only Metal1 to Metal4, so the channels keep their
 Metal3 for local wiring.

@@ -7,10 +7,14 @@ include  = "signoff/panel_tx.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The layout's folder, which a run may name with -D layout=FOLDER
+[vars]
+layout = "build/top/final"
+
 [files]
 synth = "build/top/synth/panel_tx.v"
-def   = "build/top/final/panel_tx.def"
-gds   = "build/top/final/panel_tx.gds"
+def   = "$layout/panel_tx.def"
+gds   = "$layout/panel_tx.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
