@@ -10,6 +10,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
+# Microns per pixel: 2.0 for the build's pictures, coarser for the README's
+set ::picture_resolution 2.0
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set ::picture_resolution $::env(LAYOUT_RESOLUTION)
+}
+
 # Whole die with cells, macros and pins, without the supply straps, which
 # would hide the cells. The display controls work only inside the viewer's
 # window, so the picture is taken there.
@@ -19,6 +25,6 @@ set picture_commands {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 2.0 $::env(LAYOUT_PICTURE)
+    save_image -resolution $::picture_resolution $::env(LAYOUT_PICTURE)
 }
 gui::show $picture_commands false

@@ -295,11 +295,11 @@ CI_TARGETS += top-cts top-grt top-route top-final top-route-check
 # -----------------------------------------------------------------------------
 
 # The layout tool draws no picture: the viewer reads the DEF.
-# $(call top_picture,DEF,PNG)
+# $(call top_picture,DEF,PNG[,MORE SETTINGS])
 define top_picture
 @test -n "$(VIEW_CMD)" || (echo "top.mk: tools.mk gives no VIEW_CMD for the layout viewer" >&2; exit 1)
 $(TOP_FLOW_MAKE) run OPENROAD_EXE="$(VIEW_CMD)" RUN_SCRIPT=$(TOP_FLOW)/picture.tcl \
-    RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(1) LAYOUT_PICTURE=$(2) QT_QPA_PLATFORM=offscreen
+    RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(1) LAYOUT_PICTURE=$(2) QT_QPA_PLATFORM=offscreen $(3)
 test -s $(2)
 endef
 
@@ -310,3 +310,11 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 
 $(TOP_BUILD)/routed.png: $(TOP_FINAL)/panel_tx.def $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$<,$@)
+
+# The README's small picture of the routed top, at 5 um a pixel. It is
+# committed, so it is made on request only.
+README_PICTURE_DEF ?= $(TOP_FINAL)/panel_tx.def
+
+.PHONY: readme-picture
+readme-picture: $(README_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
+	$(call top_picture,$(abspath $(README_PICTURE_DEF)),$(PROJECT_ROOT)/doc/images/panel_tx_routed.png,LAYOUT_RESOLUTION=5.0)
