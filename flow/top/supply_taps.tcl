@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set tm2   [[ord::get_db_tech] findLayer TopMetal2]
 
 set tap_depth    10.0
-set stub_width   20.0
+set stub_width   40.0
 set stub_spacing 6.0
 
 proc strap_boxes {net_name} {
@@ -86,7 +86,13 @@ foreach net_name {VDD VSS} {
 # -----------------------------------------------------------------------------
 
 # A bottom tap is a stub up to the lowest strap of its rail. Where it passes
-# a strap of the other rail, that strap is cut around it, vias included.
+# a strap of the other rail, that strap is cut around it, vias included. The
+# grid builder also leaves narrow TopMetal2 lines along the port band, and a
+# stub that ends on one of those feeds nothing, so only straps over 10 um
+# wide count. A stub is 40 um wide and at most 90 um tall, so it adds
+# 0.0145 * 90 / 40 = 0.03 ohm, 0.3 mV for every 10 mA through its tap.
+set strap_min_width 10.0
+
 proc via_top_layer {box} {
     set via [$box getBlockVia]
     if {$via eq "NULL"} {
@@ -127,14 +133,20 @@ proc cut_strap_around {net_name x0 x1 y_top} {
     }
 }
 
-foreach centre {0.20 0.45} {
-    foreach net_name {VDD VSS} other {VSS VDD} offset {-20.0 20.0} {
+# The two pairs sit beside the gaps between partitions 0 and 1 and between
+# partitions 1 and 2, the second as far right as the left half of the edge
+# allows, so that partitions 2 and 3 are fed from as near as the taps may go.
+set pair_gap 20.0
+set pair_offset [expr {($stub_width + $pair_gap) / 2.0}]
+foreach centre {0.24 0.48} {
+    foreach net_name {VDD VSS} other {VSS VDD} offset [list -$pair_offset $pair_offset] {
         set x_centre [expr {round($centre * $outline::width + $offset) * $dbu}]
         set x0 [expr {round($x_centre - $stub_width * $dbu / 2)}]
         set x1 [expr {round($x_centre + $stub_width * $dbu / 2)}]
         set lowest ""
         foreach box [strap_boxes $net_name] {
             if {[$box xMin] <= $x0 && [$box xMax] >= $x1
+                && [$box yMax] - [$box yMin] >= $strap_min_width * $dbu
                 && ($lowest eq "" || [$box yMin] < [$lowest yMin])} {
                 set lowest $box
             }
