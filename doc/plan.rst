@@ -391,9 +391,13 @@ Supply taps
 -----------
 
 Each rail gets five TopMetal2 taps from the chip ring: three on the left edge and two on the left half of the bottom
-edge. The notch side has none, because its supply belongs to the PHY. Partition 3 is farthest from the taps, so wide
-TopMetal2 straps in the lower band carry its current. Lines wider than 5 um that run side by side for over 50 um keep
-5 um apart (the kit's TM2.bR).
+edge. The notch side has none, because its supply belongs to the PHY. The taps on the bottom edge are 40 um wide and
+land on the wide straps, at 0.24 and 0.48 of the width. TopMetal2 carries one set of 18 um straps at a 60 um pitch,
+6 um apart, which is 60% of the layer: each rail then has 414 um of strap width below the notch, so the 3 mm run to
+partition 3 is about 0.1 ohm (TopMetal2 at 0.0145 ohm a square). A VSS and a VDD strap pass either side of the
+partitions' mid-height, and a 10 um TopMetal1 strap covers each of a partition's Metal5 supply straps along its
+length, so that a partition's current reaches TopMetal2 without running along its 2.2 um Metal5 straps. Lines wider
+than 5 um that run side by side for over 50 um keep 5 um apart (the kit's TM2.bR); the grid keeps 6 um.
 
 IR drop
 -------
@@ -471,7 +475,8 @@ Hold at 1,568 live SRAM input pins           Tied pins, SRAM clock lead, falling
 BIST enable change during an access          Handshake with the pixel domain, A_CLK gated, enables low around
                                              the change
 512-bit crossbar to partitions 2 and 3       Two crossbar stages and a register beside each partition
-Partition 3 far from the taps, shifts last   Wide TopMetal2 straps in the lower band, shift-load IR run, hold in
+Partition 3 far from the taps, shifts last   18 um TopMetal2 straps on 60% of the layer, TopMetal1 over the
+                                             partitions' straps, shift-load IR run, hold in
                                              shift at both corners
 Die set by the SRAM arm, not by the logic    Rows only where logic is placed
 ===========================================  ===================================================================

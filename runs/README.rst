@@ -20,7 +20,12 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 02    Partition, three links          e9943d0     sign-off       +2.65     0            +0.066          0          0      141,768
 03    Partition, four links           9d7f450     sign-off PASS  +2.647    0            +0.112          0          0      192,671
 04    Top, three links                3e8f928     placement      +0.116    0            not timed       3,527      -      514,898
+06    Top, four links                 c6f307b     routed GDS     +0.499    0            +0.004          15         0      565,724
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
+
+Run 06's slack is sign-off's on the final layout of 13:06; its overflow is the
+tracks over the capacity that the global route is held to (run 06's record
+says why the flow accepts it), and its DRC is sign-off's routing check.
 
 The records:
 
@@ -31,3 +36,5 @@ The records:
 - 03_partition_four_links.rst: the partition's sign-off.
 - 04_top_three_links.rst: the top's first placement, bank fences.
 - 05_bench_pixel_reset.rst: the frame flag lost in a pixel reset.
+- 06_top_four_links.rst: SRAM clock lead, bank channel B, scan-mode hold,
+  and what stays open.
