@@ -28,9 +28,22 @@ model flags any access and any macro clock edge within one cycle of a BIST enabl
 accessed on each edge.
 
 The BIST fault-injection simulation runs on a bit-level model of the march, not on the RTL. The scan shift simulation
-has run on the partition's placed and routed netlists and on a stand-in of the top, but not yet on the top's final
-netlist. The partition passes a full sign-off (timing in every mode at both corners, power grid, IR drop, DRC and
-LVS). The top has not yet been routed or signed off, so every run that needs its layout is marked planned.
+passes on the partition's placed and routed netlists and on the top's final netlist with the four partitions' final
+netlists. The partition passes a full sign-off (timing in every mode at both corners, power grid, IR drop, DRC and
+LVS).
+
+The top is routed to a merged GDS. Its full sign-off run on the layout with the rebuilt grid (commit 218461f) passes
+every check but slack. DRC of that layout was still running when this was written. DRC passed, with the main and the
+extra rules, on the earlier layout of 13:06 (commit c6f307b), whose full run failed only on IR drop. In sign-off on
+the rebuilt-grid layout setup passes (+0.176 ns) and hold misses, by up to 0.094 ns in func and bist at the fast
+corner and by 0.065 ns in capture and shift at the slow corner. The earlier layout met hold (+0.004 ns).
+
+Flat timing across both levels was run and misses in three places: recovery by 0.017 ns from the core reset
+synchronizer to partition 2, removal by 0.123 ns from the pixel reset synchronizer into u_pixel_input at the fast
+corner, and hold by 0.119 ns in capture and shift inside partition 0. The shift-load IR drop of the top in phase 0 is
+2.21% at 1.25 times an estimated load of 177 mW, against 1.25% allowed, while the partition's is 0.073% and passes.
+These misses, like those of sign-off, are listed as pending. The TopMetal2 spacing script passes on the top's GDS,
+with a closest pair 6.00 um apart.
 
 The findings are listed below with the test or run that covers each.
 
@@ -45,15 +58,22 @@ F1   Raising A_BIST_EN while the pixel port    High      An entry handshake with
                                                          and the links send blank lines around
                                                          the BIST.
 F2   In shift the phase counter loads scan     High      Phase counter outside the chains,         Scan shift simulation with the root pulse
-     data, so the roots pulse in the wrong               cleared while test_mode is low. In test   pattern checked, run on the partition's
-     phases, and a 0 shifted into a reset                mode every reset comes from its port      placed and routed netlists and on a
-     synchronizer clears the design                      through a mux.                            stand-in of the top. On the top's final
-     mid-shift.                                                                                    netlist (planned, needs the top's layout)
+     data, so the roots pulse in the wrong               cleared while test_mode is low. In test   pattern checked, passes on the partition's
+     phases, and a 0 shifted into a reset                mode every reset comes from its port      placed and routed netlists and on the
+     synchronizer clears the design                      through a mux.                            top's final netlist with the four
+     mid-shift.                                                                                    partitions' final netlists (24 chains, the
+                                                                                                   top's of up to 641 flops, the five roots
+                                                                                                   in phases 0, 0, 1, 2 and 3 in shift and
+                                                                                                   together in capture)
 F3   SRAM input hold (up to 1.03 ns slow)      High      SRAM clock pins lead their registers by   The partition's final layout holds no hold
-     exceeds a scan flop's clock-to-output,              about 1.0 ns slow and 0.5 ns fast,        buffer. Hold-buffer area script on the
-     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      top's final layout, SRAM clock lead read
-     times the top's hold-buffer budget.                 budget taken on standard-cell area.       from the top's sign-off timing at both
-                                                                                                   corners (planned, needs the top's layout)
+     exceeds a scan flop's clock-to-output,              about 1.0 ns slow and 0.5 ns fast,        buffer. Hold-buffer area script on the top
+     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      (run, misses at 3.85% against 2%, listed
+     times the top's hold-buffer budget.                 budget taken on standard-cell area.       as pending). SRAM clock lead measured at
+                                                                                                   both corners (run, misses with 12 of 64
+                                                                                                   pins outside 1.0 +- 0.15 ns slow and 1
+                                                                                                   outside 0.5 +- 0.15 ns fast, listed as
+                                                                                                   pending). The means are 1.03 to 1.13 ns
+                                                                                                   slow and 0.44 to 0.47 ns fast
 F4   The frame flag and parity of line N go    Medium    Metadata latched at one strobe and sent   Testbench runs frames and input_stop (pass
      out with line N - 1, so each frame                  with the next, markers on every line,     on the RTL)
      starts one line early. Markers only on              free run only after 1,100 cycles without
@@ -65,8 +85,8 @@ F5   With solid backgrounds neighbouring       Medium    Two of the four backgro
      words are never sensitized.                                                                   with the solid backgrounds alone,
                                                                                                    fault-free run passes)
 F6   Metal5 straps parallel to the Metal1      Medium    Metal5 straps run vertically across the   Partition grid check in sign-off (passes).
-     rails leave every rail of the partition             rails with a via stack to each rail of    Grid check of the top (planned, needs the
-     an island until the top's grid lands on             their net.                                top's layout)
+     rails leave every rail of the partition             rails with a via stack to each rail of    Grid check of the top in sign-off (passes)
+     an island until the top's grid lands on             their net.
      it.
 F7   All 16 banks on both ports draw about     Medium    Banks tested four at a time.              Active banks counted on every edge by the
      150 mW in BIST against about 39 mW in                                                         checking SRAM model in testbench run
@@ -75,21 +95,32 @@ F7   All 16 banks on both ports draw about     Medium    Banks tested four at a 
 L1   A marker soon after a free-run strobe     Low       Minimum strobe spacing of 800 cycles,     Testbench run input_stop (passes on the
      cuts the line on the links or lets a                later markers dropped, outcome of short   RTL)
      write overrun the read.                             lines specified.
-L2   The bank channels would need about 400    Low       Pixel words routed on Metal5 over the     Global and detailed routing of the top in
-     horizontal tracks at the notch end for              SRAM rows.                                the CI flow (planned, the top is not yet
-     the pixel words.                                                                              routed)
+L2   The bank channels would need about 400    Low       Pixel words routed on Metal5 over the     Routing check of the top in sign-off (no
+     horizontal tracks at the notch end for              SRAM rows.                                violation). The flow accepts up to 50
+     the pixel words.                                                                              tracks of global-route excess where the
+                                                                                                   router reports free tracks (run record Top
+                                                                                                   at four links)
 L3   Partition 3's last shift pulse comes      Low       The tester leaves one frame without       Scan shift simulation with a pulse-free
-     only 12.5 ns before the capture pulse.              pulses before the capture.                frame before the capture, run on the
+     only 12.5 ns before the capture pulse.              pulses before the capture.                frame before the capture, passes on the
                                                                                                    partition's placed and routed netlists and
-                                                                                                   on a stand-in of the top. Hold in capture
-                                                                                                   and shift at both corners in the
-                                                                                                   partition's sign-off (passes). Both on the
-                                                                                                   top's final netlist (planned, needs the
-                                                                                                   top's layout)
+                                                                                                   on the top's final netlist. Hold in
+                                                                                                   capture and shift at both corners in the
+                                                                                                   partition's sign-off (passes). Hold in
+                                                                                                   capture and shift in the top's sign-off
+                                                                                                   (run, misses by 0.065 ns at the slow
+                                                                                                   corner at bank read-data scan inputs,
+                                                                                                   listed as pending). Flat timing across
+                                                                                                   both levels (run, misses hold by 0.119 ns
+                                                                                                   in capture and shift inside partition 0,
+                                                                                                   listed as pending)
 L4   In capture the pixel and ring roots hang  Low       None in the logic. The paths are timed    Capture-mode timing at both corners in the
-     behind muxes from the phase-0 root, so              in capture mode and their hold cells      top's sign-off, hold-buffer area script on
-     their crossings become timed paths with             count against the budget.                 the top (planned, needs the top's layout)
-     the muxes' skew.
+     behind muxes from the phase-0 root, so              in capture mode and their hold cells      top's sign-off (run, misses hold by
+     their crossings become timed paths with             count against the budget.                 0.065 ns in capture and shift at the slow
+     the muxes' skew.                                                                              corner, listed as pending). Hold-buffer
+                                                                                                   area script on the top (run, misses at
+                                                                                                   3.85% against 2%, listed as pending).
+                                                                                                   Crossings check of the top (passes in
+                                                                                                   every mode)
 L5   A pixel reset alone returns the line      Low       Settled with case S3.                     Testbench run reset_pixel (passes on the
      toggle to 0, which the core takes as a                                                        RTL)
      marker mid-line.
@@ -101,10 +132,14 @@ L7   The ring has no ready, so an access       Low       Status 2 (no answer) wh
      defined refusal.
 L8   An asynchronous reset edge on an SRAM     Low       SRAM-facing enables clear synchronously   Setup and hold at the SRAM pins in the
      enable can fall in the macro's setup                from a reset synchronized to their own    top's sign-off, since the clear is a timed
-     window and cause a stray write.                     clock.                                    path (planned, needs the top's layout)
+     window and cause a stray write.                     clock.                                    path. Setup passes (+0.176 ns). Hold (run,
+                                                                                                   misses by up to 0.094 ns at 85 A_DIN
+                                                                                                   endpoints in func and bist at the fast
+                                                                                                   corner, listed as pending)
 L9   Two figures of the plan were wrong, the   Low       Corrected to 2.35 ns and 0.40 ns.         Fast-corner timing at the SRAM pins in the
-     fast-corner minimum access and the                                                            top's sign-off (planned, needs the top's
-     fast-corner data hold.                                                                        layout)
+     fast-corner minimum access and the                                                            top's sign-off (run, misses hold by up to
+     fast-corner data hold.                                                                        0.094 ns at 85 A_DIN endpoints in func and
+                                                                                                   bist, listed as pending)
 S1   Blanking lines write nothing, so the      High      A complete flag crosses with the toggle,  Testbench runs frames and reset_core (pass
      links resend the last two active lines              and only a complete line is sent with     on the RTL)
      as valid pixels through the whole                   line_valid set. Other lines are sent
@@ -112,11 +147,10 @@ S1   Blanking lines write nothing, so the      High      A complete flag crosses
      after a core reset reads a half that was
      never written.
 S2   After the pulse-free frame the            High      Only the phase is registered. The root    Scan shift simulation through load, a
-     registered root enables still hold the              enables are decoded from phase and        pulse-free frame, capture and unload, run
-     shift stagger, so only the top and                  scan_en ahead of the gate latches, and    on the partition's placed and routed
-     partition 0 capture, and partitions 1 to            scan_en changes only with core_clk        netlists and on a stand-in of the top. On
-     3 unload misaligned data.                           stopped low after a whole frame.          the top's final netlist (planned, needs
-                                                                                                   the top's layout)
+     registered root enables still hold the              enables are decoded from phase and        pulse-free frame, capture and unload,
+     shift stagger, so only the top and                  scan_en ahead of the gate latches, and    passes on the partition's placed and
+     partition 0 capture, and partitions 1 to            scan_en changes only with core_clk        routed netlists and on the top's final
+     3 unload misaligned data.                           stopped low after a whole frame.          netlist with every group captured
 S3   A reset of the core or of the pixel       Medium    A core reset loads the synchronized       Testbench runs reset_core, reset_pixel and
      domain alone makes the core see a toggle            toggle as the reference before edge       reset_all_random (pass on the RTL)
      change and issue a strobe mid-line, so              detection. The pixel reset is
@@ -131,11 +165,11 @@ S4   A core reset shorter than a ring cycle    Medium    Four-phase handshake. T
      a write that was never performed.                   after its reset, and core_rst_n lasts at
                                                          least 4 ring cycles.
 R1   The plan takes the traffic load as the    Medium    The traffic load is the mean over the     Power and IR checks of each level's
-     line's average (about 39 mW of SRAM                 payload window of a line in steady        sign-off on the workload run's window
-     power). Every bank is read in 8 of 15               traffic. The workload run prints the      (partition passes, top planned, needs the
-     cycles only during the 450-cycle payload            window, and the power and IR checks of    top's layout)
-     window, where the SRAMs draw about 62 mW            sign-off count only the activity inside
-     (1.6 times the average). The window                 it. The partition draws 14.8 mW in the
+     line's average (about 39 mW of SRAM                 payload window of a line in steady        sign-off on the workload run's window. The
+     power). Every bank is read in 8 of 15               traffic. The workload run prints the      partition passes. The top's static IR drop
+     cycles only during the 450-cycle payload            window, and the power and IR checks of    is 0.60% on VDD and 0.58% on VSS (1.0%
+     window, where the SRAMs draw about 62 mW            sign-off count only the activity inside   allowed) since its grid was rebuilt,
+     (1.6 times the average). The window                 it. The partition draws 14.8 mW in the    against 1.67% and 3.87% before
      lasts about 3.5 us, far longer than the             window against 10.4 mW over the whole
      grid's time constant, so its drop is                run, and its IR drop is 0.053% (0.6%
      static.                                             allowed).
@@ -150,8 +184,8 @@ R3   The partition outline is sized at         Low       The plan states that 68
      while the placed cells fill 70.8% of the            cells, which the floorplan check holds
      core and the final layout 73.2%.                    within 2 points. The placed and final
                                                          figures are reported beside it.
-R4   The plan gives the crossbar's wire as up  Low       Figure corrected in the plan. The three   Placement and sign-off timing of the top
-     to about 4 mm, but from a bank in column            register hops from the bank output        (planned, needs the top's layout)
+R4   The plan gives the crossbar's wire as up  Low       Figure corrected in the plan. The three   Setup in the top's sign-off (passes,
+     to about 4 mm, but from a bank in column            register hops from the bank output        +0.176 ns)
      1 of the upper channel to link 15 at                register to the register beside the
      partition 3 it is about 7.5 mm                      partition each cover about 2.5 mm in a
      Manhattan.                                          cycle.
