@@ -390,6 +390,7 @@ include $(PROJECT_ROOT)/flow/common/equivalence.mk
 
 .PHONY: ci
 ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 .PHONY: clean-partition
 clean-partition:
