@@ -259,7 +259,7 @@ $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/routed.def $(TOP_PARTITION_VIEWS)/link_p
 # The GDS is merged from the DEF with the SRAM's and the partition's GDS
 $(TOP_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/final
 	@mkdir -p $(TOP_FINAL)
-	rm -f $(TOP_RESULTS)/6_* $(TOP_FINAL)/panel_tx.*
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FINAL)/panel_tx.* $(TOP_FINAL)/eco.sha256
 	$(TOP_FLOW_MAKE) do-finish
 	$(TOP_FLOW_MAKE) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/panel_tx.gds
@@ -267,6 +267,81 @@ $(TOP_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/final
 	$(call top_report,6_final.odb,extraction,final)
 	$(call top_lead,6_final.odb,extraction,final)
 	cp $(TOP_RESULTS)/6_final.def $@
+
+# -----------------------------------------------------------------------------
+# Hold ECO on sign-off's parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off's extraction of the final layout read hold 0.11 ns worse at the
+# fast corner than the flow's own (-0.094 against +0.020 ns at the SRAM write
+# inputs), and the flow times no typical corner. The ECO times the routed
+# database on sign-off's own parasitics, every corner in the functional,
+# capture and shift modes at once, pads the misses, and routes the touched
+# nets again. Those parasitics are copied once into the ECO's folder from a
+# sign-off run of the layout that top-final wrote:
+#   make top-eco-parasitics TOP_ECO_PARASITICS=build/signoff/RUN/parasitics
+TOP_ECO          = $(TOP_BUILD)/eco
+TOP_ECO_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/eco
+TOP_ECO_LOGS     = $(TOP_BUILD)/logs/ihp-sg13g2/panel_tx/eco
+TOP_ECO_REPORTS  = $(TOP_BUILD)/reports/ihp-sg13g2/panel_tx/eco
+TOP_ECO_FINAL    = $(TOP_ECO)/final
+TOP_ECO_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_ECO_SPEF     = $(foreach corner,$(TOP_ECO_CORNERS),$(TOP_ECO)/parasitics/$(corner).spef)
+
+# Margins over sign-off's parasitics. The SRAM inputs keep the whole gap
+# between the two extractions, because their hold rests on the clock lead;
+# elsewhere the margin covers the new cells' own wires, which are estimated
+# until they are routed.
+TOP_ECO_HOLD_MARGIN      = 0.05
+TOP_ECO_SRAM_HOLD_MARGIN = 0.12
+
+.PHONY: top-eco top-eco-parasitics top-eco-final
+
+top-eco-parasitics:
+	@test -n "$(TOP_ECO_PARASITICS)" || (echo "top.mk: give TOP_ECO_PARASITICS, a sign-off run's parasitics folder" >&2; exit 1)
+	mkdir -p $(TOP_ECO)/parasitics
+	$(foreach corner,$(TOP_ECO_CORNERS),cp $(TOP_ECO_PARASITICS)/$(corner).spef $(TOP_ECO)/parasitics/ &&) true
+
+top-eco: $(TOP_ECO_FINAL)/panel_tx.def
+
+# top-final writes the routed database with its DEF
+$(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
+
+$(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
+    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/route.mk FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
+
+# The ECO's database is the fill stage of a flow variant of its own, from
+# which the flow's final report and GDS merge run as for top-final. The
+# router's check reads the ECO's own route.
+$(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+	    ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	    ECO_SPEF_slow=$(TOP_ECO)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_typ=$(TOP_ECO)/parasitics/typ_1p20V_25C.spef \
+	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN)
+	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(TOP_BUILD)/reports
+	REPORT_DB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_PARASITICS=extraction \
+	    $(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=eco_timing > $(TOP_BUILD)/reports/eco_timing.txt
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_FINAL)/panel_tx.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_FINAL)/panel_tx.v
+	cp $(TOP_ECO_RESULTS)/6_final.def $@
+
+# Once the ECO's layout passes sign-off, it replaces top-final's in the
+# folder that sign-off reads
+top-eco-final: $(TOP_FINAL)/eco.sha256
+
+$(TOP_FINAL)/eco.sha256: $(TOP_ECO_FINAL)/panel_tx.def
+	cp $(TOP_ECO_FINAL)/panel_tx.gds $(TOP_ECO_FINAL)/panel_tx.v $(TOP_ECO_FINAL)/panel_tx.def $(TOP_FINAL)/
+	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
 
 # -----------------------------------------------------------------------------
 # Checks of the routed top

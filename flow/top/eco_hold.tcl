@@ -1,0 +1,194 @@
+# =============================================================================
+# eco_hold.tcl
+# Hold ECO of the routed top on sign-off parasitics
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Libraries, database and parasitics
+# -----------------------------------------------------------------------------
+
+# Every corner's views are read once, and each scene names its own
+set corners {slow typ fast}
+set corner_files(slow) $::env(SLOW_LIB_FILES)
+set corner_files(typ)  $::env(TYP_LIB_FILES)
+set corner_files(fast) $::env(FAST_LIB_FILES)
+foreach corner $corners {
+    foreach file $corner_files($corner) {
+        read_liberty $file
+    }
+}
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets that the ECO adds have no extracted wire, so every net gets an
+# estimate first and the extracted files then replace it where they can
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -name $corner $::env(ECO_SPEF_$corner)
+}
+
+# -----------------------------------------------------------------------------
+# Modes and scenes
+# -----------------------------------------------------------------------------
+
+# The BIST mode reads the same constraints as the functional one, so the
+# functional scenes time both
+set ::clock_tree_built 1
+set modes {func capture shift}
+foreach mode $modes {
+    set ::SIGNOFF_MODE $mode
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(LEVEL_SDC)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) -spef $corner
+    }
+}
+
+# Worst slack and failing ends of each scene
+proc report_scenes {stage} {
+    foreach scene [get_scenes] {
+        set name [get_property $scene name]
+        foreach delay {max min} {
+            set worst ""
+            set count [llength [find_timing_paths -path_delay $delay -scenes $scene \
+                                    -group_path_count 100000 -slack_max 0.0]]
+            foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            puts [format "eco %-7s %-14s %s %8.3f  %d failing" $stage $name $delay $worst $count]
+        }
+    }
+}
+
+report_scenes before
+
+# -----------------------------------------------------------------------------
+# Routing session
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_COMMON)/grt_layers.tcl
+remove_fillers
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# SRAM input margin
+# -----------------------------------------------------------------------------
+
+# A delay cell goes in front of each SRAM input whose worst hold slack over
+# all scenes is under the SRAM margin, a few rounds over. The write port's
+# inputs have several nanoseconds of setup slack, so pins with less than
+# 1 ns are left to the general repair below.
+set sram_master [file rootname [file tail $::env(SRAM_LEF)]]
+set sram_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lappend sram_inputs [get_pins [$iterm getName]]
+    }
+}
+utl::info FLW 960 "ECO: [llength $sram_inputs] live SRAM input pins."
+
+set sram_margin $::env(ECO_SRAM_HOLD_MARGIN)
+for {set round 1} {$round <= 3} {incr round} {
+    set padded 0
+    foreach pin $sram_inputs {
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq "" || $hold >= $sram_margin || $hold > 1e6 || $setup < 1.0} {
+            continue
+        }
+        insert_buffer -buffer_cell $::env(SRAM_HOLD_CELL) -load_pins $pin -buffer_name hold -net_name hold_net
+        incr padded
+    }
+    utl::info FLW 961 "ECO SRAM hold margin, round $round: $padded pins padded."
+    if {$padded == 0} {
+        break
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+
+# Only the ends under the margin are padded, and no cell of the clock tree
+# or of the routed logic is moved
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only \
+    -skip_cell_moves -skip_placing_again -verbose
+report_scenes repaired
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# New and resized cells, and the nets on their pins
+set touched_insts [dict create]
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+        continue
+    }
+    dict set touched_insts $name $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+utl::info FLW 962 "ECO: [dict size $touched_insts] cells new or resized, [dict size $touched_nets] nets touched."
+
+# Cells that the ECO left alone are locked, so that only its own cells move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched_insts [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+
+# -----------------------------------------------------------------------------
+# Fill and results
+# -----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
