@@ -21,9 +21,12 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 03    Partition, four links           9d7f450     sign-off PASS  +2.647    0            +0.112          0          0      192,671
 04    Top, three links                3e8f928     placement      +0.116    0            not timed       3,527      -      514,898
 06    Top, four links                 c6f307b     routed GDS     +0.499    0            +0.004          15         0      565,724
+07    Top, grid rebuilt               218461f     routed GDS     +0.176    0            -0.094          -          0      577,300
+08    Top, hold ECO                   1afa303     ECO, GDS       +0.172    0            +0.050          -          0      588,622
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
-Run 06's slack is sign-off's on the final layout of 13:06; its overflow is the
+Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
+corner); run 06's is on the final layout of 13:06; its overflow is the
 tracks over the capacity that the global route is held to (run 06's record
 says why the flow accepts it), and its DRC is sign-off's routing check.
 
@@ -38,3 +41,5 @@ The records:
 - 05_bench_pixel_reset.rst: the frame flag lost in a pixel reset.
 - 06_top_four_links.rst: SRAM clock lead, bank channel B, scan-mode hold,
   and what stays open.
+- 07_top_ir_grid.rst: the grid rebuilt for static IR drop.
+- 08_top_hold_eco.rst: the hold ECO on the routed database.

@@ -6,14 +6,20 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # -----------------------------------------------------------------------------
-# Sign-off: every level from its sources to GDS, the command, the own scripts
+# Sign-off: every level from its sources to GDS, the top's hold ECO, the
+# command, the own scripts
 # -----------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, and the target fails at the
 # end with the list of failed steps. The partition comes first, since the top
-# reads its views and its sign-off run.
+# reads its views and its sign-off run. The top's hold ECO times the routed
+# layout on sign-off's own parasitics, so those are extracted first, and the
+# full run then judges the layout after the ECO.
 SIGNOFF_STEPS := \
     "signoff run signoff/link_partition.toml --out $(SIGNOFF_OUT)/link_partition" \
+    "signoff run signoff/panel_tx.toml --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
+    "$(MAKE) --no-print-directory top-eco-parasitics TOP_ECO_PARASITICS=$(SIGNOFF_OUT)/panel_tx.pre_eco/parasitics" \
+    "$(MAKE) --no-print-directory top-eco-final" \
     "signoff run signoff/panel_tx.toml --out $(SIGNOFF_OUT)/panel_tx" \
     "$(MAKE) --no-print-directory own-checks" \
     "$(MAKE) --no-print-directory scan-sim SCAN_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v SCAN_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
