@@ -32,18 +32,25 @@ passes on the partition's placed and routed netlists and on the top's final netl
 netlists. The partition passes a full sign-off (timing in every mode at both corners, power grid, IR drop, DRC and
 LVS).
 
-The top is routed to a merged GDS. Its full sign-off run on the layout with the rebuilt grid (commit 218461f) passes
-every check but slack. DRC of that layout was still running when this was written. DRC passed, with the main and the
-extra rules, on the earlier layout of 13:06 (commit c6f307b), whose full run failed only on IR drop. In sign-off on
-the rebuilt-grid layout setup passes (+0.176 ns) and hold misses, by up to 0.094 ns in func and bist at the fast
-corner and by 0.065 ns in capture and shift at the slow corner. The earlier layout met hold (+0.004 ns).
+The top is routed to a merged GDS. Its full sign-off run on the layout with the rebuilt grid (commit 218461f) failed
+on slack and DRC only. Hold missed there by up to 0.094 ns in func and bist at the fast corner and by 0.065 ns in
+capture and shift at the slow corner. DRC of that layout finished after the rest of the run and fails at four places
+on the kit's rule that TopMetal2 wider than 30 um must have slits. A scripted hold ECO on the routed database (commit
+1afa303, run record Hold ECO on the top) closed the hold misses. On the layout after the ECO the slack check of
+sign-off passes in every mode and corner, with setup at +0.172 ns at the slow corner. Hold is at +0.253 ns, +0.135 ns
+and +0.059 ns at the slow, typical and fast corners in func and bist, and at +0.059 ns, +0.050 ns and +0.057 ns in
+capture and shift. Routing, antennas, the electrical checks and the IR drop of R1 still pass there. The ECO's cost is
+hold-cell area, given under F3. A full sign-off run on the ECO's layout was started and had not finished when this
+was written. The earlier layout of 13:06 (commit c6f307b) met hold (+0.004 ns) and passed DRC with the main and the
+extra rules, and its full run failed only on IR drop.
 
-Flat timing across both levels was run and misses in three places: recovery by 0.017 ns from the core reset
-synchronizer to partition 2, removal by 0.123 ns from the pixel reset synchronizer into u_pixel_input at the fast
-corner, and hold by 0.119 ns in capture and shift inside partition 0. The shift-load IR drop of the top in phase 0 is
-2.21% at 1.25 times an estimated load of 177 mW, against 1.25% allowed, while the partition's is 0.073% and passes.
-These misses, like those of sign-off, are listed as pending. The TopMetal2 spacing script passes on the top's GDS,
-with a closest pair 6.00 um apart.
+Flat timing across both levels and the shift-load IR drop of the top were run only on the layout before the ECO, and
+both miss there. Flat timing misses in three places: recovery by 0.017 ns from the core reset synchronizer to
+partition 2, removal by 0.123 ns from the pixel reset synchronizer into u_pixel_input at the fast corner, and hold by
+0.119 ns in capture and shift inside partition 0. The shift-load IR drop of the top in phase 0 is 2.21% at 1.25 times
+an estimated load of 177 mW, against 1.25% allowed, while the partition's is 0.073% and passes. These misses, like the
+top's hold-buffer area, are listed as pending. The TopMetal2 spacing script passes on the top's GDS, with a closest
+pair 6.00 um apart.
 
 The findings are listed below with the test or run that covers each.
 
@@ -67,12 +74,13 @@ F2   In shift the phase counter loads scan     High      Phase counter outside t
                                                                                                    together in capture)
 F3   SRAM input hold (up to 1.03 ns slow)      High      SRAM clock pins lead their registers by   The partition's final layout holds no hold
      exceeds a scan flop's clock-to-output,              about 1.0 ns slow and 0.5 ns fast,        buffer. Hold-buffer area script on the top
-     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      (run, misses at 3.85% against 2%, listed
-     times the top's hold-buffer budget.                 budget taken on standard-cell area.       as pending). SRAM clock lead measured at
-                                                                                                   both corners (run, misses with 12 of 64
-                                                                                                   pins outside 1.0 +- 0.15 ns slow and 1
-                                                                                                   outside 0.5 +- 0.15 ns fast, listed as
-                                                                                                   pending). The means are 1.03 to 1.13 ns
+     and padding 1,568 pins takes about three            falling-edge launch as the fallback,      (run after the hold ECO, misses at 5.70%
+     times the top's hold-buffer budget.                 budget taken on standard-cell area.       against 2%, up from 3.85% before it,
+                                                                                                   listed as pending). SRAM clock lead
+                                                                                                   measured at both corners (run, misses with
+                                                                                                   12 of 64 pins outside 1.0 +- 0.15 ns slow
+                                                                                                   and 1 outside 0.5 +- 0.15 ns fast, listed
+                                                                                                   as pending). The means are 1.03 to 1.13 ns
                                                                                                    slow and 0.44 to 0.47 ns fast
 F4   The frame flag and parity of line N go    Medium    Metadata latched at one strobe and sent   Testbench runs frames and input_stop (pass
      out with line N - 1, so each frame                  with the next, markers on every line,     on the RTL)
@@ -106,21 +114,20 @@ L3   Partition 3's last shift pulse comes      Low       The tester leaves one f
                                                                                                    on the top's final netlist. Hold in
                                                                                                    capture and shift at both corners in the
                                                                                                    partition's sign-off (passes). Hold in
-                                                                                                   capture and shift in the top's sign-off
-                                                                                                   (run, misses by 0.065 ns at the slow
-                                                                                                   corner at bank read-data scan inputs,
-                                                                                                   listed as pending). Flat timing across
-                                                                                                   both levels (run, misses hold by 0.119 ns
-                                                                                                   in capture and shift inside partition 0,
-                                                                                                   listed as pending)
-L4   In capture the pixel and ring roots hang  Low       None in the logic. The paths are timed    Capture-mode timing at both corners in the
-     behind muxes from the phase-0 root, so              in capture mode and their hold cells      top's sign-off (run, misses hold by
-     their crossings become timed paths with             count against the budget.                 0.065 ns in capture and shift at the slow
-     the muxes' skew.                                                                              corner, listed as pending). Hold-buffer
-                                                                                                   area script on the top (run, misses at
-                                                                                                   3.85% against 2%, listed as pending).
-                                                                                                   Crossings check of the top (passes in
-                                                                                                   every mode)
+                                                                                                   capture and shift at every corner in the
+                                                                                                   top's sign-off (passes after the hold ECO,
+                                                                                                   at least +0.050 ns). Flat timing across
+                                                                                                   both levels (run only before the hold ECO,
+                                                                                                   misses hold by 0.119 ns in capture and
+                                                                                                   shift inside partition 0, listed as
+                                                                                                   pending)
+L4   In capture the pixel and ring roots hang  Low       None in the logic. The paths are timed    Capture-mode timing at every corner in the
+     behind muxes from the phase-0 root, so              in capture mode and their hold cells      top's sign-off (passes after the hold ECO,
+     their crossings become timed paths with             count against the budget.                 hold at least +0.050 ns). Hold-buffer area
+     the muxes' skew.                                                                              script on the top (run after the hold ECO,
+                                                                                                   misses at 5.70% against 2%, listed as
+                                                                                                   pending). Crossings check of the top
+                                                                                                   (passes in every mode)
 L5   A pixel reset alone returns the line      Low       Settled with case S3.                     Testbench run reset_pixel (passes on the
      toggle to 0, which the core takes as a                                                        RTL)
      marker mid-line.
@@ -132,14 +139,12 @@ L7   The ring has no ready, so an access       Low       Status 2 (no answer) wh
      defined refusal.
 L8   An asynchronous reset edge on an SRAM     Low       SRAM-facing enables clear synchronously   Setup and hold at the SRAM pins in the
      enable can fall in the macro's setup                from a reset synchronized to their own    top's sign-off, since the clear is a timed
-     window and cause a stray write.                     clock.                                    path. Setup passes (+0.176 ns). Hold (run,
-                                                                                                   misses by up to 0.094 ns at 85 A_DIN
-                                                                                                   endpoints in func and bist at the fast
-                                                                                                   corner, listed as pending)
+     window and cause a stray write.                     clock.                                    path. Both pass after the hold ECO (setup
+                                                                                                   +0.172 ns, hold at least +0.059 ns in func
+                                                                                                   and bist)
 L9   Two figures of the plan were wrong, the   Low       Corrected to 2.35 ns and 0.40 ns.         Fast-corner timing at the SRAM pins in the
-     fast-corner minimum access and the                                                            top's sign-off (run, misses hold by up to
-     fast-corner data hold.                                                                        0.094 ns at 85 A_DIN endpoints in func and
-                                                                                                   bist, listed as pending)
+     fast-corner minimum access and the                                                            top's sign-off (passes after the hold ECO,
+     fast-corner data hold.                                                                        hold at least +0.057 ns in every mode)
 S1   Blanking lines write nothing, so the      High      A complete flag crosses with the toggle,  Testbench runs frames and reset_core (pass
      links resend the last two active lines              and only a complete line is sent with     on the RTL)
      as valid pixels through the whole                   line_valid set. Other lines are sent
