@@ -20,9 +20,10 @@ link pins below them.
 
 **Status: not signed off.** The link partition passes sign-off (SIGNOFF PASS).
 The top reaches a routed, merged GDS. On its layout with the rebuilt grid
-(commit 218461f) sign-off passed every check but hold; a scripted hold ECO on
-the routed database (commit 1afa303) closes hold in every mode and corner, and
-the full sign-off run on the ECO's layout is recorded in runs/. The project's
+(commit 218461f) sign-off passed every check but hold and DRC, which found
+the four 40 um bottom supply taps wider than TopMetal2 may be without slits;
+a scripted hold ECO on the routed database (commit 1afa303) closes hold in
+every mode and corner. The project's
 own scripts miss the hold-buffer budget, the SRAM clock lead's spread, flat
 timing across the levels and the shift-load IR drop. signoff/pending lists
 every miss with its figure and cause.
@@ -53,7 +54,7 @@ the table says so. Bench figures come from
 | SRAM clock lead | about 1.0 ns slow, 0.5 ns fast, within 0.15 ns | - | means 1.03 to 1.13 ns slow, 0.44 to 0.47 ns fast; 12 of 64 pins outside the band at the slow corner | **open at the top** |
 | Scan | full scan, chains of at most 1,000 flops, balanced | 4 chains of 497 or 498 flops | 8 chains of up to 641 flops | met; the shift simulation passes on both final netlists with the stagger |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
-| DRC, LVS | no violation, no waiver | pass | LVS pass; DRC passes on the layout of 13:06 (main and extra rules) | met on the earlier layout |
+| DRC, LVS | no violation, no waiver | pass | LVS pass; DRC fails rule Slt.c.TM2 at the four 40 um bottom supply taps of the rebuilt grid; the layout of 13:06 passed (main and extra rules) | **open at the top** |
 | Size | about 25,000 cells a partition, 22,000 in the top | 6,942 cells at synthesis | 18,567 cells at synthesis; 42,999 over all levels | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
@@ -82,7 +83,8 @@ Open (signoff/pending holds each with its figure):
   the partitions over about 4 ns of wire, and two hold paths miss.
 - The top's shift-load IR drop in phase 0, whose 177 mW estimate has not been
   examined part by part.
-- DRC on the layout with the rebuilt grid (the earlier layout passes).
+- DRC on the layout with the rebuilt grid: rule Slt.c.TM2 at the four 40 um
+  bottom supply taps (the earlier layout, with 20 um taps, passes).
 
 ## Building and checking
 
