@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set tm2   [[ord::get_db_tech] findLayer TopMetal2]
 
 set tap_depth    10.0
-set stub_width   40.0
+set stub_width   28.0
 set stub_spacing 6.0
 
 proc strap_boxes {net_name} {
@@ -89,8 +89,9 @@ foreach net_name {VDD VSS} {
 # a strap of the other rail, that strap is cut around it, vias included. The
 # grid builder also leaves narrow TopMetal2 lines along the port band, and a
 # stub that ends on one of those feeds nothing, so only straps over 10 um
-# wide count. A stub is 40 um wide and at most 90 um tall, so it adds
-# 0.0145 * 90 / 40 = 0.03 ohm, 0.3 mV for every 10 mA through its tap.
+# wide count. A stub is 28 um wide, below the 30 um over which the kit wants
+# slits in TopMetal2 (Slt.c.TM2), and at most 90 um tall, so it adds
+# 0.0145 * 90 / 28 = 0.047 ohm, 0.5 mV for every 10 mA through its tap.
 set strap_min_width 10.0
 
 proc via_top_layer {box} {
