@@ -23,6 +23,7 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 06    Top, four links                 c6f307b     routed GDS     +0.499    0            +0.004          15         0      565,724
 07    Top, grid rebuilt               218461f     routed GDS     +0.176    0            -0.094          -          0      577,300
 08    Top, hold ECO                   1afa303     ECO, GDS       +0.172    0            +0.050          -          0      588,622
+09    Top, taps narrowed, hold ECO    1881fa0     ECO, GDS       +0.222    0            +0.035          -          0      583,470
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
@@ -43,3 +44,5 @@ The records:
   and what stays open.
 - 07_top_ir_grid.rst: the grid rebuilt for static IR drop.
 - 08_top_hold_eco.rst: the hold ECO on the routed database.
+- 09_top_taps.rst: bottom taps narrowed for the TopMetal2 slit rule; the
+  final layout's figures.

@@ -19,42 +19,41 @@ vertical channels, and the four partitions along the bottom edge with the
 link pins below them.
 
 **Status: not signed off.** The link partition passes sign-off (SIGNOFF PASS).
-The top reaches a routed, merged GDS. On its layout with the rebuilt grid
-(commit 218461f) sign-off passed every check but hold and DRC, which found
-the four 40 um bottom supply taps wider than TopMetal2 may be without slits;
-a scripted hold ECO on the routed database (commit 1afa303) closes hold in
-every mode and corner. The project's
-own scripts miss the hold-buffer budget, the SRAM clock lead's spread, flat
-timing across the levels and the shift-load IR drop. signoff/pending lists
-every miss with its figure and cause.
+The top reaches a routed, merged GDS. On its final layout (commit 1881fa0,
+narrowed bottom taps and the scripted hold ECO) sign-off's slack, IR, grid,
+routing, antenna, electrical, LVS and DRC checks pass; the last full run, on
+the layout just before the taps were narrowed, passed every other check too.
+The project's own scripts still miss the hold-buffer budget, the SRAM clock
+lead's spread at the slow corner, flat timing in capture and shift, and the
+shift-load IR drop. signoff/pending lists every miss with its figure and
+cause.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
 Partition figures come from its full sign-off run at commit 9d7f450
-(runs/03_partition_four_links.rst). Top figures come from sign-off on the
-layout after the hold ECO, commit 1afa303 (runs/08_top_hold_eco.rst), and
-from the full run and the own scripts on the layout with the rebuilt grid
-before it, commit 218461f (runs/07_top_ir_grid.rst); where a figure comes
-from the earlier layout of 13:06 (commit c6f307b, runs/06_top_four_links.rst)
-the table says so. Bench figures come from
-`make function-top` at commit 51fd8ca.
+(runs/03_partition_four_links.rst). Top figures come from sign-off and the own
+scripts on the final layout (runs/09_top_taps.rst, excerpt
+runs/excerpts/panel_tx_signoff_final.txt), and for the checks that this run
+left out from the full run on the layout after the hold ECO with the wider
+taps (runs/08_top_hold_eco.rst, excerpt runs/excerpts/panel_tx_signoff_eco.txt).
+Bench figures come from `make function-top` at commit 51fd8ca.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
-| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.647 ns | setup slack +0.172 ns after the ECO | met at each level; flat timing misses by 0.017 ns before the ECO (reset recovery into partition 2) |
-| Hold at both corners, every mode, stagger included | no negative slack | +0.112 ns | +0.050 ns after the ECO (-0.094 ns before it) | met at each level; flat timing open |
+| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.647 ns | setup slack +0.222 ns; flat +0.030 ns | met |
+| Hold at both corners, every mode, stagger included | no negative slack | +0.112 ns | +0.035 ns; flat: func and bist +0.018 ns, capture and shift -0.029 ns | **open in flat timing** |
 | Throughput | 240 pixels a link in at most 600 of 944 cycles (goal bench_payload_cycles at most 600) | - | 450 cycles (run workload) | met |
 | Line start | first symbol on every link in the same cycle, at most 7 cycles after the strobe | - | 6 cycles on all sixteen links | met |
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization | 68% | 68% of the core on the synthesized cells (floorplan check, within 2 points); 73.2% final | - | met as the floorplan figure |
-| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.053% | VDD 0.60%, VSS 0.58% | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.073% | 2.21% in phase 0 (top and partition 0) | **open at the top** |
-| Hold buffers | under 2% of standard-cell area | 0.004% | 5.70% after the ECO (3.85% before it) | **open at the top** |
-| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast, within 0.15 ns | - | means 1.03 to 1.13 ns slow, 0.44 to 0.47 ns fast; 12 of 64 pins outside the band at the slow corner | **open at the top** |
+| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.053% | VDD 0.61%, VSS 0.60% | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.073% | 2.22% in phase 0 (top and partition 0) | **open at the top** |
+| Hold buffers | under 2% of standard-cell area | 0.004% | 5.18% | **open at the top** |
+| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast, within 0.15 ns | - | slow means 1.03 to 1.14 ns, 15 of 64 pins outside the band; fast: all 64 within | **open at the slow corner** |
 | Scan | full scan, chains of at most 1,000 flops, balanced | 4 chains of 497 or 498 flops | 8 chains of up to 641 flops | met; the shift simulation passes on both final netlists with the stagger |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
-| DRC, LVS | no violation, no waiver | pass | LVS pass; DRC fails rule Slt.c.TM2 at the four 40 um bottom supply taps of the rebuilt grid; the layout of 13:06 passed (main and extra rules) | **open at the top** |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um (layout with the rebuilt grid) | met |
+| DRC, LVS | no violation, no waiver | pass | pass (main and extra rules) | met |
 | Size | about 25,000 cells a partition, 22,000 in the top | 6,942 cells at synthesis | 18,567 cells at synthesis; 42,999 over all levels | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
@@ -70,21 +69,22 @@ Closed:
 - The testbench: twelve runs pass on the RTL and on both netlists, with line
   coverage over 90% and 29 of 30 mutants caught over all modules.
 - The link partition: full sign-off passes in every mode at both corners.
-- The top's static IR drop under traffic, after the grid was rebuilt, and
-  its hold, after the ECO.
+- At the top: timing in every mode at every corner, static IR drop under
+  traffic after the grid's rebuild, hold after the ECO, DRC and LVS.
 
 Open (signoff/pending holds each with its figure):
 
-- The top's hold-buffer area of 5.70% after the hold ECO, which keeps
-  0.12 ns of margin at the SRAM inputs: the flow's hold repair does not cover
-  sign-off's extraction there.
-- The SRAM clock lead's spread over the 64 SRAM clock pins.
-- Flat timing across the levels: the single core reset synchronizer reaches
-  the partitions over about 4 ns of wire, and two hold paths miss.
+- The top's hold-buffer area of 5.18%, mostly the ECO's 0.12 ns margin at the
+  SRAM inputs, which covers the gap between the flow's extraction and
+  sign-off's.
+- The SRAM clock lead's spread at the slow corner (15 of 64 pins).
+- Flat timing in capture and shift: a scan path inside partition 0 reads
+  0.029 ns short of hold flat, against +0.112 ns in the partition's own run.
 - The top's shift-load IR drop in phase 0, whose 177 mW estimate has not been
   examined part by part.
-- DRC on the layout with the rebuilt grid: rule Slt.c.TM2 at the four 40 um
-  bottom supply taps (the earlier layout, with 20 um taps, passes).
+- A full sign-off run on the final layout itself, and `make signoff` from a
+  clean checkout, were not made in this session; their steps were run one by
+  one.
 
 ## Building and checking
 
