@@ -40,16 +40,21 @@ on the kit's rule that TopMetal2 wider than 30 um must have slits. A scripted ho
 sign-off passes in every mode and corner, with setup at +0.172 ns at the slow corner. Hold is at +0.253 ns, +0.135 ns
 and +0.059 ns at the slow, typical and fast corners in func and bist, and at +0.059 ns, +0.050 ns and +0.057 ns in
 capture and shift. Routing, antennas, the electrical checks and the IR drop of R1 still pass there. The ECO's cost is
-hold-cell area, given under F3. A full sign-off run on the ECO's layout was started and had not finished when this
-was written. The earlier layout of 13:06 (commit c6f307b) met hold (+0.004 ns) and passed DRC with the main and the
-extra rules, and its full run failed only on IR drop.
+hold-cell area, given under F3. The full run on the ECO's layout passed every other check but DRC, on the same four
+taps. The taps were then narrowed to 28 um (commit 1881fa0), the layout built again and passed through the ECO, and on
+that final layout sign-off's DRC (main and extra rules), LVS, slack (setup +0.222 ns, hold +0.035 ns), IR drop, grid,
+routing, antenna and electrical checks pass (run record Bottom supply taps and the TopMetal2 slit rule). The earlier
+layout of 13:06 (commit c6f307b) met hold (+0.004 ns) and passed DRC with the main and the extra rules, and its full
+run failed only on IR drop.
 
-Flat timing across both levels and the shift-load IR drop of the top were run only on the layout before the ECO, and
-both miss there. Flat timing misses in three places: recovery by 0.017 ns from the core reset synchronizer to
-partition 2, removal by 0.123 ns from the pixel reset synchronizer into u_pixel_input at the fast corner, and hold by
-0.119 ns in capture and shift inside partition 0. The shift-load IR drop of the top in phase 0 is 2.21% at 1.25 times
-an estimated load of 177 mW, against 1.25% allowed, while the partition's is 0.073% and passes. These misses, like the
-top's hold-buffer area, are listed as pending. The TopMetal2 spacing script passes on the top's GDS, with a closest
+On the final layout flat timing across both levels passes in func and bist (setup +0.030 ns, hold +0.018 ns) and
+misses hold by 0.029 ns in capture and shift at the slow corner, on a scan path inside partition 0 that the partition's
+own run passes with +0.112 ns; the shift-load IR drop of the top in phase 0 is 2.22% at 1.25 times its load against
+1.25%. Both are listed as pending, like the top's hold-buffer area. On the layout with the rebuilt grid, before the
+ECO, flat timing had missed in three places: recovery by 0.017 ns from the core reset synchronizer to partition 2,
+removal by 0.123 ns from the pixel reset synchronizer into u_pixel_input at the fast corner, and hold by 0.119 ns in
+capture and shift inside partition 0; the shift-load IR drop of the top in phase 0 was 2.21% at 1.25 times an
+estimated load of 177 mW, and the partition's is 0.073% and passes. The TopMetal2 spacing script passes on the top's GDS, with a closest
 pair 6.00 um apart.
 
 The findings are listed below with the test or run that covers each.

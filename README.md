@@ -12,7 +12,7 @@ link training.
 
 ![Routed top: the SRAM arm at the upper left, the notch at the upper right, the four partitions along the bottom edge](doc/images/panel_tx_routed.png)
 
-The picture is the routed top of 13:06 (flow of commit c6f307b), drawn by
+The picture is the final routed top (commit 1881fa0, after the hold ECO), drawn by
 `make readme-picture`: the sixteen SRAMs in the arm with their two bank
 channels, the notch left empty for the receiver's PHY, the crossbar in the
 vertical channels, and the four partitions along the bottom edge with the
