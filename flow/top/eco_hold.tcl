@@ -106,23 +106,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "ECO: [llength $sram_inputs] live SRAM input pins."
 
-set sram_margin $::env(ECO_SRAM_HOLD_MARGIN)
-for {set round 1} {$round <= 3} {incr round} {
-    set padded 0
-    foreach pin $sram_inputs {
-        set hold  [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
-        if {$hold eq "" || $setup eq "" || $hold >= $sram_margin || $hold > 1e6 || $setup < 1.0} {
-            continue
-        }
-        insert_buffer -buffer_cell $::env(SRAM_HOLD_CELL) -load_pins $pin -buffer_name hold -net_name hold_net
-        incr padded
-    }
-    utl::info FLW 961 "ECO SRAM hold margin, round $round: $padded pins padded."
-    if {$padded == 0} {
-        break
-    }
-}
+source [file join [file dirname [info script]] sram_lead_procs.tcl]
+sram_lead::pad_hold $sram_inputs $::env(ECO_SRAM_HOLD_MARGIN) $::env(SRAM_HOLD_CELL) 961 "ECO SRAM hold margin"
 
 # -----------------------------------------------------------------------------
 # Hold repair

@@ -3,10 +3,8 @@
 # Hold margin of the SRAM inputs, padded with delay cells
 # =============================================================================
 
-# A delay cell goes in front of each live SRAM input pin whose hold slack is
-# under the SRAM margin and whose setup slack can spare it, a few rounds
-# over. The cells carry the hold repair's names, so that they count as hold
-# buffers.
+# Every live SRAM input pin gets the SRAM hold margin, padded with delay
+# cells on the tree's estimated wires.
 source [file join [file dirname [info script]] sram_lead_procs.tcl]
 
 set sram_margin $::env(SRAM_HOLD_MARGIN)
@@ -20,20 +18,5 @@ foreach sram [sram_lead::srams] {
     }
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-    set padded 0
-    foreach pin $sram_inputs {
-        set hold  [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
-        if {$hold eq "" || $setup eq "" || $hold >= $sram_margin || $hold > 1e6 || $setup < 1.0} {
-            continue
-        }
-        insert_buffer -buffer_cell $::env(SRAM_HOLD_CELL) -load_pins $pin -buffer_name hold -net_name hold_net
-        incr padded
-    }
-    estimate_parasitics {*}$::sram_hold_parasitics
-    utl::info FLW 955 "SRAM hold margin, round $round: $padded pins padded."
-    if {$padded == 0} {
-        break
-    }
-}
+sram_lead::pad_hold $sram_inputs $sram_margin $::env(SRAM_HOLD_CELL) 955 "SRAM hold margin" \
+    {estimate_parasitics {*}$::sram_hold_parasitics}

@@ -100,3 +100,27 @@ proc sram_lead::measure {{clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}}} {
     }
     return $rows
 }
+
+# A delay cell goes in front of each pin whose hold slack is under the margin
+# and whose setup slack can spare it, a few rounds over; after_round runs
+# after each round, where the caller times on estimated wires. The cells
+# carry the hold repair's names, so that they count as hold buffers.
+proc sram_lead::pad_hold {pins margin cell message_id label {after_round {}}} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set padded 0
+        foreach pin $pins {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "" || $setup eq "" || $hold >= $margin || $hold > 1e6 || $setup < 1.0} {
+                continue
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold -net_name hold_net
+            incr padded
+        }
+        uplevel #0 $after_round
+        utl::info FLW $message_id "$label, round $round: $padded pins padded."
+        if {$padded == 0} {
+            break
+        }
+    }
+}

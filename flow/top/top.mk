@@ -308,7 +308,7 @@ top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
-    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/route.mk FORCE
+    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
