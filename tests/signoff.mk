@@ -13,11 +13,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Every step runs even when an earlier one fails, and the target fails at the
 # end with the list of failed steps. The partition comes first, since the top
 # reads its views and its sign-off run. The top's hold ECO times the routed
-# layout on sign-off's own parasitics, so those are extracted first, and the
-# full run then judges the layout after the ECO.
+# layout on sign-off's own parasitics, so those are extracted first from the
+# layout it starts from, and the full run then judges the layout after it.
 SIGNOFF_STEPS := \
     "signoff run signoff/link_partition.toml --out $(SIGNOFF_OUT)/link_partition" \
-    "signoff run signoff/panel_tx.toml --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
+    "$(MAKE) --no-print-directory top-pre-eco" \
+    "signoff run signoff/panel_tx.toml -D layout=build/top/pre_eco --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
     "$(MAKE) --no-print-directory top-eco-parasitics TOP_ECO_PARASITICS=$(SIGNOFF_OUT)/panel_tx.pre_eco/parasitics" \
     "$(MAKE) --no-print-directory top-eco-final" \
     "signoff run signoff/panel_tx.toml --out $(SIGNOFF_OUT)/panel_tx" \

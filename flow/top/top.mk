@@ -302,6 +302,18 @@ top-eco-parasitics:
 	mkdir -p $(TOP_ECO)/parasitics
 	$(foreach corner,$(TOP_ECO_CORNERS),cp $(TOP_ECO_PARASITICS)/$(corner).spef $(TOP_ECO)/parasitics/ &&) true
 
+# The layout that the ECO starts from, in a folder of its own in the form that
+# sign-off reads, so that its parasitics are extracted from it even once the
+# ECO's layout has replaced top-final's in build/top/final
+TOP_PRE_ECO = $(TOP_BUILD)/pre_eco
+
+.PHONY: top-pre-eco
+top-pre-eco: $(TOP_FINAL)/panel_tx.def
+	mkdir -p $(TOP_PRE_ECO)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_PRE_ECO)/panel_tx.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO)/panel_tx.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_PRE_ECO)/panel_tx.v
+
 top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 
 # top-final writes the routed database with its DEF
