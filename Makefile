@@ -319,18 +319,25 @@ partition-early: $(PARTITION)/placed.def
 # partition's slack
 PARTITION_TIMING ?= $(PARTITION)/reports/final_timing.txt
 
+# The four worst slacks (setup and hold at the slow and fast corners) of a
+# level's timing report: none negative, unless the pending list holds the
+# level's slack. $(call slack_check,REPORT,LEVEL)
+define slack_check
+@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(1)); \
+    count=$$(echo $$slacks | wc -w); \
+    echo "$(notdir $(1)): worst slacks" $$slacks; \
+    if [ "$$count" -ne 4 ]; then echo "FAIL  expected 4 slacks, read $$count"; exit 1; fi; \
+    negative=$$(echo $$slacks | tr ' ' '\n' | awk '$$1 < 0' | wc -l); \
+    if [ "$$negative" -eq 0 ]; then echo "PASS  slack"; \
+    elif grep -qs '^$(2):slack' $(PROJECT_ROOT)/signoff/pending; then echo "OPEN  slack, pending"; \
+    else echo "FAIL  $$negative negative slacks"; exit 1; fi
+endef
+
 .PHONY: partition-route-check
 partition-route-check: $(PARTITION_FINAL)/link_partition.def
 	$(call overflow_check,$(PARTITION_GRT_LOG))
 	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
-	@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(PARTITION_TIMING)); \
-	    count=$$(echo $$slacks | wc -w); \
-	    echo "$(notdir $(PARTITION_TIMING)): worst slacks" $$slacks; \
-	    if [ "$$count" -ne 4 ]; then echo "FAIL  expected 4 slacks, read $$count"; exit 1; fi; \
-	    negative=$$(echo $$slacks | tr ' ' '\n' | awk '$$1 < 0' | wc -l); \
-	    if [ "$$negative" -eq 0 ]; then echo "PASS  slack"; \
-	    elif grep -qs '^link_partition:slack' signoff/pending; then echo "OPEN  slack, pending"; \
-	    else echo "FAIL  $$negative negative slacks"; exit 1; fi
+	$(call slack_check,$(PARTITION_TIMING),link_partition)
 
 CI_TARGETS := partition-place partition-abstract check-floorplan-partition partition-early \
     partition-route partition-final partition-route-check partition-views partition-equivalence

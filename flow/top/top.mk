@@ -366,14 +366,7 @@ TOP_TIMING ?= $(TOP_BUILD)/reports/final_timing.txt
 top-route-check: $(TOP_FINAL)/panel_tx.def
 	$(call top_overflow_check,$(TOP_LOGS)/5_1_grt.log)
 	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
-	@slacks=$$(awk '/^worst slack (max|min) (slow|fast) /{print $$5}' $(TOP_TIMING)); \
-	    count=$$(echo $$slacks | wc -w); \
-	    echo "$(notdir $(TOP_TIMING)): worst slacks" $$slacks; \
-	    if [ "$$count" -ne 4 ]; then echo "FAIL  expected 4 slacks, read $$count"; exit 1; fi; \
-	    negative=$$(echo $$slacks | tr ' ' '\n' | awk '$$1 < 0' | wc -l); \
-	    if [ "$$negative" -eq 0 ]; then echo "PASS  slack"; \
-	    elif grep -qs '^panel_tx:slack' $(PROJECT_ROOT)/signoff/pending; then echo "OPEN  slack, pending"; \
-	    else echo "FAIL  $$negative negative slacks"; exit 1; fi
+	$(call slack_check,$(TOP_TIMING),panel_tx)
 
 CI_TARGETS += top-cts top-grt top-route top-final top-route-check
 
