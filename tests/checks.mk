@@ -39,7 +39,11 @@ OWN_SLOW := slow_1p08V_125C
 OWN_FAST := fast_1p32V_m40C
 OWN_TYP  := typ_1p20V_25C
 
-OWN_CELL_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell
+# The cells' Liberty is the revision that sign-off and the top's flow read.
+# The kit's newer one gives input pins a capacitance range of about 7%,
+# which spreads early and late clock arrivals apart: on it, flat timing read
+# a top scan path 0.064 ns worse than sign-off does.
+OWN_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 OWN_SRAM      = $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 OWN_LIBS_SLOW = $(OWN_CELL_LIBS)_slow_1p08V_125C.lib $(OWN_SRAM)_slow_1p08V_125C.lib
 OWN_LIBS_FAST = $(OWN_CELL_LIBS)_fast_1p32V_m40C.lib $(OWN_SRAM)_fast_1p32V_m55C.lib
