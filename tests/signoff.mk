@@ -15,14 +15,19 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # reads its views and its sign-off run. The top's hold ECO times the routed
 # layout on sign-off's own parasitics, so those are extracted first from the
 # layout it starts from, and the full run then judges the layout after it.
+# SIGNOFF_ARGS reaches each level's whole run: --record renews
+# runs/signoff.csv from it.
+SIGNOFF_ARGS ?=
+
 SIGNOFF_STEPS := \
-    "signoff run signoff/link_partition.toml --out $(SIGNOFF_OUT)/link_partition" \
+    "signoff run signoff/link_partition.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/link_partition" \
     "$(MAKE) --no-print-directory top-pre-eco" \
     "signoff run signoff/panel_tx.toml -D layout=build/top/pre_eco --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
     "$(MAKE) --no-print-directory top-eco-parasitics TOP_ECO_PARASITICS=$(SIGNOFF_OUT)/panel_tx.pre_eco/parasitics" \
     "$(MAKE) --no-print-directory top-eco-final" \
-    "signoff run signoff/panel_tx.toml --out $(SIGNOFF_OUT)/panel_tx" \
+    "signoff run signoff/panel_tx.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/panel_tx" \
     "$(MAKE) --no-print-directory own-checks" \
+    "$(MAKE) --no-print-directory top-lead-check" \
     "$(MAKE) --no-print-directory scan-sim SCAN_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v SCAN_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
     "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def"
 

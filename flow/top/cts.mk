@@ -11,12 +11,16 @@ export CTS_ARGS = -sink_clustering_size 8 -no_gate_clones
 # The bank fences come off and the SRAMs' core clock pins get a root buffer
 # of their own before the tree.
 # After it, that root and the write clock gate on the pixel tree move up
-# their trees until the SRAM clock pins lead their registers by this much at
-# the slow corner. The fast corner's lead comes out at about 0.4 times the
-# slow one's, so the slow target sits a little above 1.0 ns to keep the fast
-# lead near its 0.5 ns.
-export PRE_CTS_TCL     = $(TOP_FLOW)/pre_cts.tcl
-export SRAM_CLOCK_LEAD = 1.05
+# their trees until the SRAM clock pins lead their registers by these
+# targets at the slow corner. The lead's window (top.mk) is widest near 3 ns,
+# and its lower edge, set by the write data's hold at the fast corner, is the
+# one in reach. The core root goes to the top of its tree, below the root
+# gate. The write clock gate stays one net below the pixel clock mux: on the
+# mux's own output the lead was estimated 0.03 ns longer, but once extracted
+# the write port needed 311 more hold cells.
+export PRE_CTS_TCL           = $(TOP_FLOW)/pre_cts.tcl
+export SRAM_CLOCK_LEAD_CORE  = 1.4
+export SRAM_CLOCK_LEAD_PIXEL = 1.05
 
 # The pixel inputs' hold reference stands this much after the fast mean (ns)
 export PIXEL_REFERENCE_BIAS = 0.04
@@ -33,14 +37,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 
-# Hold margins at both corners. The repairs on estimated wires only mend
-# misses, because the routed design is repaired once more on its extracted
-# wires (route.mk). IHP's SRAM inputs, whose hold rests on the clock lead,
-# keep a margin that post_cts.tcl pads with delay cells, and the scan modes,
-# which only this stage repairs, keep one of their own. With 0.1 ns
-# everywhere the hold cells took 3.7% of the standard-cell area; with 0.06 ns
-# at the SRAM inputs 47 of them missed hold at sign-off by up to 0.018 ns.
+# Hold is repaired on the routed design alone (post_cts.tcl says why). The
+# ECO pads the SRAM inputs with this cell.
 export HOLD_SLACK_MARGIN = 0.0
-export SCAN_HOLD_MARGIN  = 0.03
-export SRAM_HOLD_MARGIN  = 0.1
 export SRAM_HOLD_CELL    = sg13g2_dlygate4sd1_1

@@ -20,7 +20,6 @@ source [file join [file dirname [info script]] port_reference.tcl]
 # the net whose lead over the SRAMs' registers at the slow corner comes
 # nearest the target. Only buffers are passed, so a root never crosses a
 # root gate, a clock mux or an inverter.
-set ::lead_target $::env(SRAM_CLOCK_LEAD)
 set ::lead_block  [ord::get_db_block]
 
 proc lead_root_input {inst} {
@@ -65,7 +64,8 @@ if {$root_core eq "" || $root_pixel eq "NULL"} {
     utl::error FLW 952 "SRAM lead: a clock root of the SRAMs is missing."
 }
 
-foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_CLK} {A_CLK}} {
+foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_CLK} {A_CLK}} \
+    target [list $::env(SRAM_CLOCK_LEAD_CORE) $::env(SRAM_CLOCK_LEAD_PIXEL)] {
     set pairs {}
     foreach sram [sram_lead::srams] {
         foreach clock_pin $clock_pins {
@@ -92,11 +92,11 @@ foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_
         set lead [lead_of $pairs]
         incr level
         utl::info FLW 953 [format "SRAM lead %s on %s, %d up: %.3f ns" [$root getName] [$net getName] $level $lead]
-        if {abs($lead - $::lead_target) < abs($best_lead - $::lead_target)} {
+        if {abs($lead - $target) < abs($best_lead - $target)} {
             set best_net $net
             set best_lead $lead
         }
-        if {$lead > $::lead_target + 0.3} {
+        if {$lead > $target + 0.3} {
             break
         }
     }
@@ -104,7 +104,7 @@ foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_
     $input connect $best_net
     estimate_parasitics -placement
     utl::info FLW 954 [format "SRAM lead %s left on %s: %.3f ns (target %.2f)" \
-                           [$root getName] [$best_net getName] [lead_of $pairs] $::lead_target]
+                           [$root getName] [$best_net getName] [lead_of $pairs] $target]
 }
 
 # -----------------------------------------------------------------------------
@@ -176,14 +176,12 @@ estimate_parasitics -placement
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Setup and hold at both corners, with the flow's small hold margin. Ends
-# that meet it get nothing more: left to itself the repair keeps slack in
-# hand for the wires to come, which took the hold cells over their budget.
-repair_timing_helper -hold_missed_only
-
-# The SRAM inputs get a larger hold margin than the rest of the design
-set ::sram_hold_parasitics -placement
-source [file join [file dirname [info script]] sram_hold.tcl]
+# Setup only. Hold is left to the routed design: on the tree's estimated
+# wires the top's register leaves arrive about 0.33 ns later at the fast
+# corner than once extracted, and the partitions' clock pins 0.17 ns later,
+# so a hold repair here padded all 384 link ports for misses that the
+# extracted design does not have (854 delay cells, 45% of the hold area).
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose

@@ -3,13 +3,25 @@
 # Timing repair on the routed, extracted top
 # =============================================================================
 
-# Hold at the partitions' register inputs rests on the skew between two
-# trees, which the estimates misjudge: ends that met by 0.06 ns on them
-# missed by 0.05 ns once extracted. The routed design is repaired on its
-# extracted parasitics and routed again. Only the ends that miss the margin
-# are padded: keeping slack in hand at the others added 470 hold cells for
-# 51 ends.
+# Hold is repaired here for the first time, on the extracted parasitics,
+# and the design is routed again. Only the ends that miss the margin are
+# padded: keeping slack in hand at the others added 470 hold cells for 51
+# ends.
 define_process_corner -ext_model_index 0 X
+
+# The constraints are read again on the extracted tree, so that the port
+# budgets' reference registers are chosen on it: it reaches the registers
+# up to 0.4 ns sooner than the estimates that chose them before
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) post_route_reference.spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_reference.tcl]
+
 repair_routed_timing -rounds 2 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \

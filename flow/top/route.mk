@@ -11,9 +11,15 @@
 # more of each layer, because bank channel B carries the write words of its
 # eight banks past the mouths of the vertical channels, where the read data
 # and the BIST signatures turn down: at the floorplan's adjustments 3,012
-# gcell edges overflowed there, with a channel 30 um narrower.
+# gcell edges overflowed there, with a channel 30 um narrower. Metal4 is
+# booked in full and Metal2 to 60%, because the read data and signatures
+# run down past the SRAMs' corners beside vertical channel 1, where no cell
+# needs Metal2 for its pins: with 0.45 and 0.10 there, 7 to 78 vertical gcell
+# edges at those corners stayed a track over capacity. The router's region
+# adjustments can only take capacity away, so the layer-wide ones are
+# lowered instead.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.20 Metal4 0.10 Metal5 0.05
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.00 Metal5 0.05
 
 # Diodes at the partitions' pins go in with the adjustments, ahead of the
 # global route, and its antenna repair follows
@@ -37,9 +43,13 @@ export SLEW_MARGIN             = 30
 # (DRT-9950), a marker that sign-off's routing check does not share.
 export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
 
-# Hold is repaired once more on the extracted routes, to this margin
+# Hold is first repaired on the extracted routes, in the functional and both
+# scan modes, to this margin. The flow extracts every corner at the rules'
+# nominal capacitance, which sign-off lowers by 12% at the fast corner: the
+# margin covers part of that, and the ECO on sign-off's parasitics the rest.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 export ROUTED_HOLD_MARGIN    = 0.02
+export SCAN_HOLD_MARGIN      = 0.02
 
 # No decap cells, which break the kit's Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

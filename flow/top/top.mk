@@ -112,24 +112,31 @@ REPORT_DB=$(TOP_RESULTS)/$(1) REPORT_PARASITICS=$(2) \
     RUN_LOG_NAME_STEM=$(3)_timing > $(TOP_BUILD)/reports/$(3)_timing.txt
 endef
 
-# SRAM clock lead, each corner in a session of its own. The lead target is
-# about 1.0 ns at the slow corner and half that at the fast one, each held
-# within 0.15 ns; the report says for each corner whether every pin is, and
-# the stage fails only where a report is missing or cut short.
+# SRAM clock lead, each corner in a session of its own. Every register of
+# every SRAM clock pin must lead the pin by no less than the corner's minimum
+# and no more than its maximum. The windows are derived by lead_window.tcl
+# from the SRAM's and the cells' Liberty on the final layout (top-lead-window),
+# as the plan sets out in section 6.2, and rounded inwards to 10 ps. The
+# report says for each corner whether every pin is inside, and the stage
+# fails only where a report is missing or cut short.
 # $(call top_lead,DB,PARASITICS,NAME)
-TOP_LEAD_slow = 1.0
-TOP_LEAD_fast = 0.5
-TOP_LEAD_TOLERANCE ?= 0.15
+TOP_LEAD_CORNERS  = slow typ fast
+TOP_LEAD_MIN_slow = 0.83
+TOP_LEAD_MAX_slow = 5.87
+TOP_LEAD_MIN_typ  = 0.53
+TOP_LEAD_MAX_typ  = 3.66
+TOP_LEAD_MIN_fast = 0.36
+TOP_LEAD_MAX_fast = 2.22
 define top_lead
 @mkdir -p $(TOP_BUILD)/reports
-rm -f $(TOP_BUILD)/reports/$(3)_lead_slow.txt $(TOP_BUILD)/reports/$(3)_lead_fast.txt
-$(foreach corner,slow fast,LEAD_DB=$(1) LEAD_PARASITICS=$(2) \
-    LEAD_TARGET=$(TOP_LEAD_$(corner)) LEAD_TOLERANCE=$(TOP_LEAD_TOLERANCE) \
+rm -f $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/$(3)_lead_$(corner).txt)
+$(foreach corner,$(TOP_LEAD_CORNERS),LEAD_DB=$(1) LEAD_PARASITICS=$(2) \
+    LEAD_MIN=$(TOP_LEAD_MIN_$(corner)) LEAD_MAX=$(TOP_LEAD_MAX_$(corner)) \
     $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/report_clock_lead.tcl RUN_LOG_NAME_STEM=$(3)_lead_$(corner) \
     CORNERS=$(corner) > $(TOP_BUILD)/reports/$(3)_lead_$(corner).part && \
     grep -q "^End of clock lead report" $(TOP_BUILD)/reports/$(3)_lead_$(corner).part && \
     mv $(TOP_BUILD)/reports/$(3)_lead_$(corner).part $(TOP_BUILD)/reports/$(3)_lead_$(corner).txt;)
-@grep -h '^lead \|^PASS  lead\|^FAIL  lead' $(TOP_BUILD)/reports/$(3)_lead_slow.txt $(TOP_BUILD)/reports/$(3)_lead_fast.txt
+@grep -h '^lead \|^PASS  lead\|^FAIL  lead' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/$(3)_lead_$(corner).txt)
 endef
 
 # A stage's database as DEF: $(call top_def,DB,DEF)
@@ -142,18 +149,14 @@ top_def = STAGE_DB=$(TOP_RESULTS)/$(1) STAGE_DEF=$(2) $(PNR_CMD) $(PROJECT_ROOT)
 top-cts: $(TOP_BUILD)/cts.def
 
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl sram_clock_root.tcl sram_lead_procs.tcl \
-                      sram_hold.tcl port_reference.tcl post_cts.tcl scan_mode_hold.tcl)
+                      port_reference.tcl post_cts.tcl)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/placed.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
-# Hold in the two scan modes is repaired on the tree's database after the
-# functional repair, one mode to a session
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
 	$(TOP_FLOW_MAKE) do-cts
-	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
-	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(mode) &&) true
 	$(call top_def,4_cts.odb,$@)
 	$(call top_report,4_cts.odb,cts,cts)
 	$(call top_lead,4_cts.odb,placement,cts)
@@ -172,15 +175,13 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/cts.def $(TOP_GRT_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 # Detailed routing starts only from a global route that needs no more tracks
-# than there are. The capacity that the route is held to is the layers'
-# tracks less the adjustments of route.mk, and at the corners of the SRAMs
-# beside vertical channel 1 the route settles some tracks over it (1 to 36
-# in the runs so far, each time with every such edge's tracks free, and the
-# detailed route clean). The route as it stands after the last incremental
-# update is judged: it passes with no overflow, or where the router states
-# that every gcell edge over that capacity still has free tracks, up to
-# TOP_GRT_SPARE_TRACKS in all. A log that can't be read fails.
-TOP_GRT_SPARE_TRACKS = 50
+# than there are: the capacity that the route is held to is the layers'
+# tracks less the adjustments of route.mk. The route as it stands after the
+# last incremental update is judged, and passes with no overflow. The router
+# also states where every gcell edge over capacity still has free tracks;
+# TOP_GRT_SPARE_TRACKS of those may be accepted in all, and none are. A log
+# that can't be read fails.
+TOP_GRT_SPARE_TRACKS = 0
 
 # $(call top_overflow_check,LOG)
 define top_overflow_check
@@ -207,6 +208,7 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt
 top-route: $(TOP_BUILD)/routed.def
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)/post_route.tcl \
+    $(TOP_FLOW)/port_reference.tcl \
     $(TOP_FLOW)/scan_mode_routed_hold.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
@@ -269,6 +271,26 @@ $(TOP_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/final
 	cp $(TOP_RESULTS)/6_final.def $@
 
 # -----------------------------------------------------------------------------
+# SRAM clock lead window
+# -----------------------------------------------------------------------------
+
+# The window of each corner from the final layout, on request. Its last two
+# lines give the values of TOP_LEAD_MIN and TOP_LEAD_MAX above. Once the hold
+# ECO's layout has replaced top-final's, give its database:
+#   make top-lead-window TOP_LEAD_WINDOW_DB=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.odb
+TOP_LEAD_WINDOW_DB ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-lead-window
+top-lead-window: $(TOP_FINAL)/panel_tx.def
+	@mkdir -p $(TOP_BUILD)/reports
+	$(foreach corner,$(TOP_LEAD_CORNERS),LEAD_DB=$(abspath $(TOP_LEAD_WINDOW_DB)) LEAD_PARASITICS=extraction \
+	    $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/lead_window.tcl RUN_LOG_NAME_STEM=lead_window_$(corner) \
+	    CORNERS=$(corner) > $(TOP_BUILD)/reports/lead_window_$(corner).part && \
+	    grep -q "^End of lead window report" $(TOP_BUILD)/reports/lead_window_$(corner).part && \
+	    mv $(TOP_BUILD)/reports/lead_window_$(corner).part $(TOP_BUILD)/reports/lead_window_$(corner).txt &&) true
+	@grep -h '^window \|^TOP_LEAD' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/lead_window_$(corner).txt)
+
+# -----------------------------------------------------------------------------
 # Hold ECO on sign-off's parasitics
 # -----------------------------------------------------------------------------
 
@@ -288,12 +310,10 @@ TOP_ECO_FINAL    = $(TOP_ECO)/final
 TOP_ECO_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_ECO_SPEF     = $(foreach corner,$(TOP_ECO_CORNERS),$(TOP_ECO)/parasitics/$(corner).spef)
 
-# Margins over sign-off's parasitics. The SRAM inputs keep the whole gap
-# between the two extractions, because their hold rests on the clock lead;
-# elsewhere the margin covers the new cells' own wires, which are estimated
-# until they are routed.
+# Margin over sign-off's parasitics, for the new cells' own wires, which are
+# estimated until they are routed. The SRAM inputs get the same margin.
 TOP_ECO_HOLD_MARGIN      = 0.05
-TOP_ECO_SRAM_HOLD_MARGIN = 0.12
+TOP_ECO_SRAM_HOLD_MARGIN = 0.05
 
 .PHONY: top-eco top-eco-parasitics top-eco-final
 
@@ -354,6 +374,17 @@ top-eco-final: $(TOP_FINAL)/eco.sha256
 $(TOP_FINAL)/eco.sha256: $(TOP_ECO_FINAL)/panel_tx.def
 	cp $(TOP_ECO_FINAL)/panel_tx.gds $(TOP_ECO_FINAL)/panel_tx.v $(TOP_ECO_FINAL)/panel_tx.def $(TOP_FINAL)/
 	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
+
+# -----------------------------------------------------------------------------
+# SRAM clock lead of the final layout
+# -----------------------------------------------------------------------------
+
+# The lead report of the ECO's database, each corner, which fails where a pin
+# lies outside its corner's window
+.PHONY: top-lead-check
+top-lead-check: $(TOP_FINAL)/eco.sha256
+	$(call top_lead,$(TOP_ECO_RESULTS)/6_final.odb,extraction,eco)
+	@! grep -h '^FAIL  lead' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/eco_lead_$(corner).txt)
 
 # -----------------------------------------------------------------------------
 # Checks of the routed top
