@@ -426,7 +426,18 @@ if {$load eq "shift"} {
             must network {set network([get_name $clock]) [clock_network $clock]}
         }
     }
+    # The power model takes an input's duty for its level, so the ports that
+    # the mode holds by case analysis (test_mode and scan_en in shift) keep
+    # that level. At duty 0 the SRAMs' hold-off and the scan muxes stood in
+    # their functional position: the SRAMs drew 44 mW of a 176 mW load, with
+    # their enables high half of the time.
     set_power_activity -input -density 0.0 -duty 0.0
+    foreach port [all_inputs] {
+        set level [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]]
+        if {$level in {0 1}} {
+            set_power_activity -input_ports $port -density 0.0 -duty $level
+        }
+    }
     set index 0
     dict for {rise clocks} $phases {
         must power {lassign [set_phase $clocks] roots($index) power($index)}
