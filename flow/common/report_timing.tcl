@@ -8,19 +8,11 @@ read_liberty -corner slow $::env(SLOW_LIB_FILES)
 read_liberty -corner fast $::env(FAST_LIB_FILES)
 read_db $::env(REPORT_DB)
 
-# Port budgets follow the built tree, as in the hook after it
-set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
-if {$parasitics ne "placement"} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(LEVEL_SDC)
-if {$parasitics ne "placement"} {
-    set_propagated_clock [all_clocks]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Routed stages are extracted with the kit's rules; the SPEF is read back so
 # that both corners see it.
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
 switch $parasitics {
     placement -
     cts {
@@ -40,6 +32,21 @@ switch $parasitics {
     default {
         utl::error FLW 930 "Unknown parasitics '$parasitics'."
     }
+}
+
+# The constraints are read once the wires are known, as sign-off reads them,
+# because port budgets that count from the registers' mean arrival take
+# their reference register when they are read. A level may give a script
+# that sets the references as its own repairs did (REPORT_SDC_HOOK).
+if {$parasitics ne "placement"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(LEVEL_SDC)
+if {$parasitics ne "placement"} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(REPORT_SDC_HOOK)] && $::env(REPORT_SDC_HOOK) ne ""} {
+    source $::env(REPORT_SDC_HOOK)
 }
 
 # -----------------------------------------------------------------------------

@@ -107,7 +107,7 @@ CI_TARGETS += top-place
 # Timing and area of a stage at both corners: $(call top_report,DB,PARASITICS,NAME)
 define top_report
 @mkdir -p $(TOP_BUILD)/reports
-REPORT_DB=$(TOP_RESULTS)/$(1) REPORT_PARASITICS=$(2) \
+REPORT_DB=$(TOP_RESULTS)/$(1) REPORT_PARASITICS=$(2) REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl \
     $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
     RUN_LOG_NAME_STEM=$(3)_timing > $(TOP_BUILD)/reports/$(3)_timing.txt
 endef
@@ -361,7 +361,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(TOP_BUILD)/reports
 	REPORT_DB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_PARASITICS=extraction \
-	    $(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+	    REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl $(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
 	    RUN_LOG_NAME_STEM=eco_timing > $(TOP_BUILD)/reports/eco_timing.txt
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_FINAL)/panel_tx.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_FINAL)/panel_tx.v
