@@ -206,7 +206,8 @@ if {![info exists ::env(QT_QPA_PLATFORM)]} {
     set ::env(QT_QPA_PLATFORM) offscreen
 }
 
-# Worst drop in volts over the cells' supply pins, from the solver's voltage file
+# Worst drop in volts over the cells' supply pins, from the solver's voltage
+# file, with the node's place in microns
 proc worst_drop {voltage_file type} {
     set channel [open $voltage_file]
     gets $channel header
@@ -220,8 +221,8 @@ proc worst_drop {voltage_file type} {
             error "unparsed line in $voltage_file: $line"
         }
         set drop [expr {$type eq "POWER" ? $::supply_v - $voltage : $voltage}]
-        if {$worst eq "" || $drop > $worst} {
-            set worst $drop
+        if {$worst eq "" || $drop > [lindex $worst 0]} {
+            set worst [list $drop [lindex $fields end-2] [lindex $fields end-1]]
         }
         incr nodes
     }
@@ -232,21 +233,56 @@ proc worst_drop {voltage_file type} {
     return $worst
 }
 
-# Map of the drop on the cells' Metal1 rails, drawn by the viewer
-proc draw_map {rail picture} {
+# Map of the drop on the cells' Metal1 rails, drawn by the viewer, with two
+# title lines above the die, the macros' names, and marks given as x, y, text
+# and the side of the text in microns
+proc draw_map {rail picture titles marks} {
     file delete $picture
-    set script [file join $::out_dir draw_map.tcl]
-    set channel [open $script w]
-    puts $channel [join [list \
+    lassign $::die_microns left bottom right top
+    set band [expr {0.06 * ($right - $left)}]
+    set lines [list \
+        "gui::clear_labels" \
         "gui::fit" \
         "gui::set_display_controls {*} visible false" \
         "gui::set_display_controls {Layers/*} visible true" \
+        "gui::set_display_controls {Misc/Labels} visible true" \
+        "gui::set_display_controls {Misc/Scale bar} visible true" \
         "gui::set_display_controls {Heat Maps/IR Drop} visible true" \
         "gui::set_heatmap IRDrop Net $rail" \
         "gui::set_heatmap IRDrop Layer Metal1" \
         "gui::set_heatmap IRDrop ShowLegend 1" \
-        "gui::set_heatmap IRDrop rebuild" \
-        "save_image -resolution $::map_resolution [list $picture]"] \n]
+        "gui::set_heatmap IRDrop rebuild"]
+    set y [expr {$top + 0.95 * $band}]
+    foreach title $titles {
+        lappend lines [list add_label -position [list $left $y] -anchor "top left" -color white -size 16 $title]
+        set y [expr {$y - 0.45 * $band}]
+    }
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend lines [list add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::microns}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::microns}]] -anchor center -color gray -size 11 \
+                [lindex [split [string map {\\ {}} [$inst getName]] .] 0]]
+        }
+    }
+    set offset [expr {0.01 * ($right - $left)}]
+    foreach mark $marks {
+        lassign $mark x y text side
+        lappend lines [list add_label -position [list $x $y] -anchor center -color white -size 20 +]
+        if {$side eq "left"} {
+            lappend lines [list add_label -position [list [expr {$x - $offset}] [expr {$y + $offset}]] \
+                -anchor "bottom right" -color white -size 14 $text]
+        } else {
+            lappend lines [list add_label -position [list [expr {$x + $offset}] [expr {$y - $offset}]] \
+                -anchor "top left" -color white -size 14 $text]
+        }
+    }
+    set margin [expr {0.01 * ($right - $left)}]
+    lappend lines [list save_image -area [list [expr {$left - $margin}] [expr {$bottom - $margin}] \
+        [expr {$right + $margin}] [expr {$top + $band}]] -resolution $::map_resolution $picture]
+    set script [file join $::out_dir draw_map.tcl]
+    set channel [open $script w]
+    puts $channel [join $lines \n]
     close $channel
     gui::show "source [list $script]" false
     if {![file exists $picture] || [file size $picture] == 0} {
@@ -255,7 +291,10 @@ proc draw_map {rail picture} {
 }
 
 set die [$block getDieArea]
-set map_resolution [expr {max(0.1, [$die dx] / double([$block getDbUnitsPerMicron]) / 1600.0)}]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set die_microns [list [expr {[$die xMin] / $microns}] [expr {[$die yMin] / $microns}] \
+    [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}]]
+set map_resolution [expr {max(0.1, [$die dx] / $microns / 1600.0)}]
 
 # Runs the solver on one rail for the load now set, and keeps the drop in
 # percent of the supply at the judged scale. The solver is built afresh each
@@ -264,10 +303,17 @@ proc analyze_rail {load rail type} {
     set voltage_file [file join $::out_dir ${load}_$rail.csv]
     file delete $voltage_file
     analyze_power_grid -net $rail -voltage_file $voltage_file -source_type FULL
-    set drop [worst_drop $voltage_file $type]
+    lassign [worst_drop $voltage_file $type] drop x y
     set ::drop($load,$rail) [expr {100.0 * $::load_scale * $drop / $::supply_v}]
     set ::drop_mv($load,$rail) [expr {1000.0 * $::load_scale * $drop}]
-    draw_map $rail [file join $::out_dir ${load}_$rail.png]
+
+    set marks [locate $load $rail $drop $x $y]
+    set verdict [expr {$load eq "func" ? "not judged here" : [format "limit %.2f%%" $::limit_pct]}]
+    set titles [list "[$::block getName], $::state_title($load), $rail: static drop at the load" \
+        [format "load %.1f mW; worst %.2f mV, %.3f%% at %.2f times the load, %s" \
+            [expr {1000.0 * $::state_load($load)}] [expr {1000.0 * $drop}] \
+            $::drop($load,$rail) $::load_scale $verdict]]
+    draw_map $rail [file join $::out_dir [$::block getName]_${load}_$rail.png] $titles $marks
 }
 
 proc total_power {} {
@@ -276,6 +322,181 @@ proc total_power {} {
         error "no total line in report_power"
     }
     return [list $total $leakage]
+}
+
+# -----------------------------------------------------------------------------
+# Itemization
+# -----------------------------------------------------------------------------
+
+# Every figure given to the solver goes through set_figure. The solver adds
+# the timer's own power of a cell to the figure set for it, so the figure
+# passed on is the difference, which may be negative. The solver's own total
+# in the log is then not the load.
+set classes {sram clock register logic partition}
+set item_window 250.0
+set item_tile 100.0
+array set cell_figure {}
+array set timer_cell {}
+
+proc set_figure {name watts} {
+    set ::cell_figure($name) $watts
+    set timer 0.0
+    if {[info exists ::timer_cell($name)]} {
+        set timer [lindex [sta::instance_power $::timer_cell($name) [sta::cmd_scene]] 3]
+    }
+    set_pdnsim_inst_power -inst $name -power [expr {$watts - $timer}]
+}
+
+# Cells with class and box in microns: hardened blocks, SRAMs, cells driving
+# a clock, registers, and the rest as logic
+proc load_cells {} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set hardened {}
+    foreach inst $::blocks {
+        dict set hardened [$inst getName] 1
+    }
+    set ::cells {}
+    set ::memory_enables {}
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        set class logic
+        if {[dict exists $hardened $name]} {
+            set class partition
+        } elseif {[[$inst getMaster] isBlock]} {
+            set class sram
+            lappend ::memory_enables {*}[get_pins -quiet -of_objects $cell -filter "name =~ *MEN"]
+        } else {
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $pin]} {
+                    set class clock
+                    break
+                }
+            }
+            if {$class eq "logic" && [dict exists $registers [get_full_name $cell]]} {
+                set class register
+            }
+        }
+        if {$class ne "partition"} {
+            set ::timer_cell($name) $cell
+        }
+        set box [$inst getBBox]
+        lappend ::cells [list $cell $name $class [expr {[$box xMin] / $::microns}] [expr {[$box yMin] / $::microns}] \
+            [expr {[$box xMax] / $::microns}] [expr {[$box yMax] / $::microns}]]
+    }
+}
+
+# Prints the load now set by class, keeps each cell's load for the place
+# report, and finds the tile of the die that draws the most
+proc itemize {state} {
+    # The timer's figures for single cells, and the solver's, agree with its
+    # total only once a power report has run
+    total_power
+    set scene [sta::cmd_scene]
+    foreach class $::classes {
+        set sum($class) 0.0
+    }
+    set memory_internal 0.0
+    set memory_leakage 0.0
+    array set tiles {}
+    set ::load_watts {}
+    foreach record $::cells {
+        lassign $record cell name class left bottom right top
+        lassign [sta::instance_power $cell $scene] internal switching leakage total
+        set watts $total
+        if {[info exists ::cell_figure($name)]} {
+            set watts $::cell_figure($name)
+        }
+        set sum($class) [expr {$sum($class) + $watts}]
+        if {$class eq "sram"} {
+            set memory_internal [expr {$memory_internal + $internal}]
+            set memory_leakage [expr {$memory_leakage + $leakage}]
+        }
+        lappend ::load_watts $watts
+
+        # Tiles share a cell's load by area
+        set area [expr {max(1e-6, ($right - $left) * ($top - $bottom))}]
+        for {set column [expr {int($left / $::item_tile)}]} {$column * $::item_tile < $right} {incr column} {
+            for {set row [expr {int($bottom / $::item_tile)}]} {$row * $::item_tile < $top} {incr row} {
+                set width [expr {min($right, ($column + 1) * $::item_tile) - max($left, $column * $::item_tile)}]
+                set height [expr {min($top, ($row + 1) * $::item_tile) - max($bottom, $row * $::item_tile)}]
+                set share [expr {$watts * max($width, 0.0) * max($height, 0.0) / $area}]
+                if {[info exists tiles($column,$row)]} {
+                    set tiles($column,$row) [expr {$tiles($column,$row) + $share}]
+                } else {
+                    set tiles($column,$row) $share
+                }
+            }
+        }
+    }
+
+    set ::peak {0 0 0.0}
+    foreach {tile watts} [array get tiles] {
+        if {$watts > [lindex $::peak 2]} {
+            lassign [split $tile ,] column row
+            set ::peak [list [expr {($column + 0.5) * $::item_tile}] [expr {($row + 0.5) * $::item_tile}] $watts]
+        }
+    }
+
+    set load 0.0
+    foreach class $::classes {
+        set load [expr {$load + $sum($class)}]
+    }
+    set ::state_load($state) $load
+    report INFO "$state load" [format "%.3f mW" [expr {1000.0 * $load}]]
+    foreach class $::classes {
+        set figures [format "%8.3f mW" [expr {1000.0 * $sum($class)}]]
+        if {$class eq "sram" && [llength $::memory_enables] > 0} {
+            set duty 0.0
+            foreach pin $::memory_enables {
+                set duty [expr {$duty + [lindex [get_property $pin activity] 1]}]
+            }
+            append figures [format "; internal %.3f mW, leakage %.4f mW, enables high %.0f%% of the time" \
+                [expr {1000.0 * $memory_internal}] [expr {1000.0 * $memory_leakage}] \
+                [expr {100.0 * $duty / [llength $::memory_enables]}]]
+        }
+        report INFO "$state $class" $figures
+    }
+}
+
+# Load near the worst node by class, largest first, and the densest
+# tile's distance from it; returns the map's marks
+proc locate {state rail drop x y} {
+    foreach class $::classes {
+        set near($class) 0.0
+    }
+    set window_left [expr {$x - $::item_window}]
+    set window_right [expr {$x + $::item_window}]
+    set window_bottom [expr {$y - $::item_window}]
+    set window_top [expr {$y + $::item_window}]
+    foreach record $::cells watts $::load_watts {
+        lassign $record cell name class left bottom right top
+        set width [expr {min($right, $window_right) - max($left, $window_left)}]
+        set height [expr {min($top, $window_top) - max($bottom, $window_bottom)}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {max(1e-6, ($right - $left) * ($top - $bottom))}]
+            set near($class) [expr {$near($class) + $watts * $width * $height / $area}]
+        }
+    }
+    set total 0.0
+    set order {}
+    foreach class $::classes {
+        set total [expr {$total + $near($class)}]
+        lappend order [list $class $near($class)]
+    }
+    set parts [lmap item [lsort -real -decreasing -index 1 $order] {
+        format "%s %.3f" [lindex $item 0] [expr {1000.0 * [lindex $item 1]}]
+    }]
+    lassign $::peak peak_x peak_y peak_watts
+    report INFO "$state $rail" [format "worst %.2f mV at the load at (%.0f, %.0f) um; within %.0f um %.3f mW: %s;\
+        densest %.0f um tile at (%.0f, %.0f) um draws %.3f mW, %.0f um away" \
+        [expr {1000.0 * $drop}] $x $y $::item_window [expr {1000.0 * $total}] [join $parts {, }] \
+        $::item_tile $peak_x $peak_y [expr {1000.0 * $peak_watts}] [expr {hypot($peak_x - $x, $peak_y - $y)}]]
+    return [list [list $x $y [format "worst %.2f mV" [expr {1000.0 * $drop}]] left] \
+        [list $peak_x $peak_y [format "densest tile %.2f mW" [expr {1000.0 * $peak_watts}]] right]]
 }
 
 # -----------------------------------------------------------------------------
@@ -303,10 +524,12 @@ proc block_clocks {inst} {
 # Output pins of the registers that each clock reaches, by the clocks at
 # their clock pins, since all_registers -clock here returned every register
 set register_outputs {}
+set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
     foreach clock [get_property $pin clocks] {
         dict lappend register_outputs [get_name $clock] {*}$outputs
+        dict lappend register_clock_pins [get_name $clock] $pin
     }
 }
 
@@ -319,6 +542,8 @@ proc register_outputs {clock} {
 
 set power_file [file join $out_dir power_$load.txt]
 file delete $power_file
+
+must classes load_cells
 
 # -----------------------------------------------------------------------------
 # Shift load
@@ -373,7 +598,11 @@ if {$load eq "shift"} {
 
     # In each phase the phase's roots shift and every other root stands still.
     # A shifting flop toggles once a frame, as with an alternating pattern,
-    # and the logic behind it follows by propagation. A stopped root keeps its
+    # and the logic behind it follows by propagation. The rate is given as a
+    # density per ns, since set_power_activity -activity divides by the
+    # fastest clock's period (the tester clock) whatever -clock names. The
+    # clock pins behind a shifting root see its one pulse a frame, where the
+    # timer would give them the tester clock's rate. A stopped root keeps its
     # clock in the timer, whose power model of a clock gate crashes without
     # one, so each cell that it clocks is given its leakage alone instead.
     proc set_phase {clocks} {
@@ -385,14 +614,21 @@ if {$load eq "shift"} {
                     continue
                 }
                 if {$clock in $clocks} {
-                    set_power_activity -pins $registers -activity 1.0 -duty 0.5 -clock $clock
+                    set_power_activity -pins $registers -density [expr {1.0 / (1e9 * $::frame)}] -duty 0.5
                 } else {
                     set_power_activity -pins $registers -density 0.0 -duty 0.0
                 }
             }
         }
 
+        foreach clock $clocks {
+            lassign [$clock waveform] rise fall
+            set_power_activity -pins $::clock_pins([get_name $clock]) -density [expr {2.0 / (1e9 * $::frame)}] \
+                -duty [expr {($fall - $rise) / [$clock period]}]
+        }
+
         set scene [sta::cmd_scene]
+        total_power
         set power [lindex [sta::design_power $scene] 3]
         foreach other [dict values $::phases] {
             foreach clock $other {
@@ -400,7 +636,7 @@ if {$load eq "shift"} {
                     lassign [sta::instance_power $cell $scene] internal switching leakage total
                     set held [expr {$clock in $clocks ? $total : $leakage}]
                     set power [expr {$power - $total + $held}]
-                    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $held
+                    set_figure [[sta::sta_to_db_inst $cell] getName] $held
                 }
             }
         }
@@ -413,18 +649,68 @@ if {$load eq "shift"} {
                 }
             }
             set block_power $::macro_power([[$inst getMaster] getName],$figure)
-            set_pdnsim_inst_power -inst [$inst getName] -power $block_power
+            set_figure [$inst getName] $block_power
             set power [expr {$power + $block_power}]
         }
         return [list $names $power]
     }
 
-    # With one phase no root ever stops
+    # Rates that the power model gives a phase: toggles of the shifting flops
+    # and edges at their clock pins in a frame, and the level at which it
+    # holds each port that the mode sets by case analysis. Macro outputs
+    # among the registers' outputs keep the timer's own activity and are
+    # left out.
+    proc report_rates {state clocks} {
+        set toggles {}
+        set edges {}
+        foreach clock $clocks {
+            foreach pin [register_outputs $clock] {
+                set activity [get_property $pin activity]
+                if {[lindex $activity 2] eq "user" && [llength $toggles] < 200} {
+                    lappend toggles [lindex $activity 0]
+                }
+            }
+            if {[dict exists $::register_clock_pins [get_name $clock]]} {
+                foreach pin [lrange [dict get $::register_clock_pins [get_name $clock]] 0 199] {
+                    lappend edges [lindex [get_property $pin activity] 0]
+                }
+            }
+        }
+        if {[llength $toggles] == 0} {
+            set flops "no register of the phase's roots in this level"
+        } else {
+            set flops [format "flops toggle %.2f times and their clock pins see %.2f edges a frame" \
+                [expr {[tcl::mathop::+ {*}$toggles] / [llength $toggles] * $::frame}] \
+                [expr {[tcl::mathop::+ 0.0 {*}$edges] / max(1, [llength $edges]) * $::frame}]]
+        }
+        set held {}
+        foreach port [all_inputs] {
+            set level [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+            if {$level in {0 1}} {
+                lappend held [format "%s %s as %.2f" [get_name $port] $level [lindex [get_property $port activity] 1]]
+            }
+        }
+        report INFO "$state rates" "$flops; case ports in the power model:\
+            [expr {[llength $held] ? [join $held {, }] : "none"}]"
+    }
+
+    # With one phase no root ever stops. The clock pins behind each root
+    # include its own output.
     foreach clock [concat {*}[dict values $phases]] {
+        must network {set clocked [clock_network $clock]}
         set network([get_name $clock]) {}
         if {[dict size $phases] > 1} {
-            must network {set network([get_name $clock]) [clock_network $clock]}
+            set network([get_name $clock]) $clocked
         }
+        set pins [get_property $clock sources]
+        foreach cell $clocked {
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                if {[sta::is_clock $pin]} {
+                    lappend pins $pin
+                }
+            }
+        }
+        set clock_pins([get_name $clock]) $pins
     }
     # The power model takes an input's duty for its level, so the ports that
     # the mode holds by case analysis (test_mode and scan_en in shift) keep
@@ -440,17 +726,17 @@ if {$load eq "shift"} {
     }
     set index 0
     dict for {rise clocks} $phases {
+        set name shift_phase$index
         must power {lassign [set_phase $clocks] roots($index) power($index)}
+        set state_title($name) "shift phase $index ([join $roots($index) {, }])"
+        must itemize [list itemize $name]
+        must itemize [list report_rates $name $clocks]
+        foreach {rail type} $rails {
+            must $name [list analyze_rail $name $rail $type]
+        }
         incr index
     }
     must power {lassign [total_power] total leakage}
-
-    foreach {rail type} $rails {
-        for {set phase 0} {$phase < $index} {incr phase} {
-            set_phase [lindex [dict values $phases] $phase]
-            must shift_phase$phase [list analyze_rail shift_phase$phase $rail $type]
-        }
-    }
 
     set worst_power 0.0
     for {set phase 0} {$phase < $index} {incr phase} {
@@ -493,7 +779,7 @@ if {$load eq "func"} {
     set block_power 0.0
     foreach inst $blocks {
         set watts $macro_power([[$inst getMaster] getName],func)
-        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        set_figure [$inst getName] $watts
         set block_power [expr {$block_power + $watts}]
     }
 
@@ -513,6 +799,7 @@ if {$load eq "func"} {
             report FAIL read "IR_FUNC_INSTANCES $table: header is not instance, cell, ..., total_w"
             finish
         }
+        total_power
         set matched 0
         set unmatched 0
         set table_power 0.0
@@ -532,7 +819,7 @@ if {$load eq "func"} {
             if {$db_name($name) eq ""} {
                 continue
             }
-            set_pdnsim_inst_power -inst $db_name($name) -power $watts
+            set_figure $db_name($name) $watts
             set table_power [expr {$table_power + $watts}]
         }
         close $channel
@@ -559,6 +846,8 @@ if {$load eq "func"} {
         must power {lassign [total_power] power leakage}
         set power [expr {$power + $block_power}]
     }
+    set state_title(func) "traffic (func)"
+    must itemize {itemize func}
     foreach {rail type} $rails {
         must func [list analyze_rail func $rail $type]
     }
@@ -571,5 +860,5 @@ if {$load eq "func"} {
     close $channel
 }
 
-report INFO maps "[join [lsort [glob -nocomplain -directory $out_dir ${load}*.png]] {, }]"
+report INFO maps "[join [lsort [glob -nocomplain -directory $out_dir [$block getName]_${load}*.png]] {, }]"
 finish
