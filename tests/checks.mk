@@ -206,7 +206,7 @@ own-checks-faults:
 	$(call own_fault,ir_taps,$(OWN_IR_PARTITION) IR_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift IR_OUT=$(OWN_FAULTS)/ir,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,shift VDD)
 	$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) --fault $(OWN_FAULTS)/tm2.gds
 	$(call own_fault,tm2_run,,$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_FAULTS)/tm2.gds,TM2.bR)
-	sed -E 's/^\*C_UNIT +1 +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_FAULTS)/flat.spef
+	sed -E 's/^\*C_UNIT +[0-9.]+ +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_FAULTS)/flat.spef
 	$(call own_fault,flat_slack,$(OWN_FLAT) FLAT_OUT=$(OWN_FAULTS)/flat FLAT_MODES=func FLAT_CORNERS=slow \
 	    FLAT_PARTITION_SPEF_SLOW=$(OWN_FAULTS)/flat.spef,$(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/flat_timing.tcl,func slow)
 	@cat $(OWN_FAULTS)/results.txt
