@@ -57,6 +57,13 @@ capture and shift inside partition 0; the shift-load IR drop of the top in phase
 estimated load of 177 mW, and the partition's is 0.073% and passes. The TopMetal2 spacing script passes on the top's GDS, with a closest
 pair 6.00 um apart.
 
+A closure review of the top's remaining misses gave C1 to C5 (run record Hold closure of the top). Hold is now
+repaired only on extracted wires and closed by the ECO at the ordinary margin, which took the top's hold cells from
+5.18% to 1.75% of its standard-cell area. The SRAM clock lead is judged against a window derived from the Liberty,
+flat timing reads the Liberty that sign-off reads, and the global route has no overflow. The shift-load IR drop
+turned out to be an error of the check's load model, and a few write registers' lead at the typical and fast
+corners stays open.
+
 The findings are listed below with the test or run that covers each.
 
 ===  ========================================  ========  ========================================  ==========================================
@@ -199,4 +206,42 @@ R4   The plan gives the crossbar's wire as up  Low       Figure corrected in the
      1 of the upper channel to link 15 at                register to the register beside the
      partition 3 it is about 7.5 mm                      partition each cover about 2.5 mm in a
      Manhattan.                                          cycle.
+C1   Hold cells took 5.18% of the top's        High      Hold is repaired only on extracted        Own hold-buffer check of make signoff
+     standard-cell area (limit 2%). 854 of               wires: the tree and global-route stages   (1.75% on the layout of commit 8e10dcd,
+     them padded the link ports at the tree              repair setup alone, the routed stage      run record Hold closure of the top)
+     stage, whose estimate put the top's                 chooses the port budgets' reference
+     register leaves 0.33 ns later than                  registers again on the extracted tree,
+     extraction does at the fast corner, and             and the ECO closes every scene to 0.05
+     the ECO kept 0.12 ns at the SRAM inputs.            ns, the SRAM inputs included. The core
+                                                         SRAM root moves to the top of its tree.
+C2   The plan's band for the SRAM clock lead   Medium    The window of each corner is derived      Lead check of make signoff on the ECO's
+     (1.0 +- 0.15 ns) was not derived, and 15            from the SRAM's and the cells' Liberty    database. Open: a few A_CLK pins miss the
+     of 64 pins lay outside it at the slow               on the layout (plan, section on the SRAM  least lead at the typical and fast corners
+     corner.                                             clock lead window), and the lead report   by up to 0.073 ns
+                                                         judges every register of every SRAM
+                                                         clock pin against it at the slow,
+                                                         typical and fast corners.
+C3   Flat timing read a top scan path 0.064    Medium    The flat check reads the cells' Liberty   Flat timing check of make signoff, every
+     ns worse than sign-off and missed hold              that sign-off and the top's flow read.    mode at both corners
+     by 0.029 ns.                                        The kit's newer revision gives input
+                                                         pins a capacitance range that spreads
+                                                         early and late clock arrivals. The clock
+                                                         buffers ahead of each partition were
+                                                         checked and move the path by about 1 ps.
+C4   The top's shift-load IR drop was 2.22%    Medium    The load was itemized by class. Its       Own shift IR check of make signoff, whose
+     against 1.25%, from a 177 mW load that              power model held test_mode and scan_en    planted-tap fault is rejected
+     had never been itemized.                            low, so the SRAMs drew 44 mW, the solver
+                                                         counted every cell given a figure twice,
+                                                         and flops toggled at the tester clock's
+                                                         rate. With each fixed, phase 0 draws
+                                                         42.9 mW and drops 0.335% on the layout
+                                                         of run 10. No design change was needed.
+C5   The top's route checks accepted up to 50  Low       Metal2 and Metal4 are booked less in the  Route checks of each top flow run and
+     tracks over capacity and set aside 245              global route, which then has no           sign-off's routing check
+     router markers at the notch's inner                 overflow, and the check accepts none.
+     edge.                                               The markers remain: the router counts a
+                                                         port pin on the notch's edge as touching
+                                                         the die's notch, which sign-off's
+                                                         routing check does not. That allowance
+                                                         is kept as narrow as before.
 ===  ========================================  ========  ========================================  ==========================================

@@ -255,8 +255,61 @@ SRAM address and data inputs, hold          about 0.2 ns     about 0.15 ns
 SRAM inputs, setup                          safe             safe (the pins' setup is -0.74 ns)
 ==========================================  ===============  ===================================
 
-The lead is a clock-tree target on the core and pixel trees at both corners. If the tree cannot hold it within
-0.15 ns, the SRAM inputs are launched from falling-edge registers instead.
+The lead is a clock-tree target on the core and pixel trees at every corner, within the window derived below. Where
+the tree cannot hold it there, the SRAM inputs are launched from falling-edge registers instead.
+
+SRAM clock lead window
+----------------------
+
+The lead L of an SRAM clock pin over one of its registers is the register's clock arrival less the pin's, both taken
+late at the corner. Every check at the SRAM's ports bounds L, with input hold and read setup from below and input
+setup and read hold from above. Each bound adds the check's Liberty value at the slews and loads of the layout, the
+data path, the period T and uncertainty U of the check's clock, and the derate E. E is the difference between the 1.05
+late and 0.95 early derates on the branch of the tree beyond its common point with the other clock pin, which the
+removal of common path pessimism leaves. The bounds are listed below.
+
+===========  ===============================================================================================
+Check        Bound
+===========  ===============================================================================================
+Input hold   L >= SRAM hold + U - (register clock-to-output + logic + wire, early) + E of the register
+Read setup   L >= (SRAM access + wire, late) + register setup + U - T + E of the register
+Input setup  L <= T - U - SRAM setup - (register clock-to-output + logic + wire, late) - E of the SRAM
+Read hold    L <= (SRAM access + wire, early) - register hold - U - E of the SRAM
+===========  ===============================================================================================
+
+The window of each corner is the tightest of these bounds over the 16 SRAMs and their 64 clock pins, taken on the
+final layout's extracted wires with the SRAM's and the cells' Liberty of that corner. The least lead is set at every
+corner by the hold of A_DIN behind a pixel register with nothing but wire, where the SRAM needs 0.925 ns of hold at
+the slow corner. At the typical and fast corners the most lead is set by the hold of the bank output register behind
+the shortest read access (2.365 ns at the fast corner), and at the slow corner by the setup of B_ADDR. Read setup
+leaves room at every corner. The bounds on the final layout of run 09, and the window rounded inwards from them, are
+listed below.
+
+==========================================  ============  ============  ============
+Bound (ns)                                  Slow          Typical       Fast
+==========================================  ============  ============  ============
+Input hold, least lead                      0.829         0.522         0.350
+Read setup, least lead                      0.465         -2.787        -4.637
+Input setup, most lead                      5.877         6.507         6.851
+Read hold, most lead                        6.169         3.660         2.222
+Window, rounded inwards                     0.83 to 5.87  0.53 to 3.66  0.36 to 2.22
+Input hold, least lead without hold cells   0.936         0.588         0.397
+==========================================  ============  ============  ============
+
+The lead report judges each SRAM clock pin by its earliest and latest register, which must both lie within the window
+of the corner. Hold cells on an SRAM input let its register lead by less than the window's least lead, and the last
+row gives that bound with their delay taken out.
+
+The lead at the typical corner is about 0.64 times the lead at the slow corner, and at the fast corner about 0.43
+times (0.39 for A_CLK). A mean lead of about 3.0 ns at the slow corner would centre the pins in all three windows,
+about 0.75 ns from both bounds of the fast window. The two SRAM clock roots can't be moved that far, because they
+stop at the core root gate and at the pixel clock mux, where the tree stage measured leads of about 1.4 ns and 1.1 ns
+at the slow corner. The least lead at the fast corner is therefore the bound that sets the targets. With each root's
+pins moving together, every register clears it when the mean lead of the A_CLK pins at the slow corner is at least
+1.18 ns and that of the core clock pins at least 1.01 ns, or 1.30 ns and 1.12 ns without hold cells. The core root
+is therefore placed on the net below the root gate. The write clock gate stays on the net below the clock mux,
+because on the mux's own output the extracted lead fell and the write port needed more hold cells, so a few write
+registers at the typical and fast corners lead by less than the window's least lead and are padded instead.
 
 Hold buffers
 ------------
@@ -267,6 +320,12 @@ three links, and four links add about 260 flops in the crossbar's second stage a
 its budget is about 8,900 um2. Padding the 1,568 live SRAM data and address pins with delay cells (16.3 um2 each)
 would take about 25,600 um2, about three times the top's budget, which is why the clock lead is used. The hold-buffer
 area is measured on each level's final layout.
+
+Hold is repaired at the top only on extracted wires. On the tree's and the global route's estimates the top's
+register leaves arrive 0.33 to 0.4 ns later at the fast corner than once extracted, and the link ports, whose budget
+counts from the registers' mean arrival, were padded for misses that the routed design does not have. The routed
+stage repairs hold in the functional and both scan modes, and the hold ECO on sign-off's parasitics closes every
+mode and corner to 0.05 ns.
 
 Floorplan
 =========
@@ -419,6 +478,16 @@ is read in 8 of 15 cycles only during the 450-cycle window, where the SRAMs draw
 average over the line. The window lasts about 3.5 us, far longer than the grid's time constant, so its drop is
 static. The workload run prints the window's start and end (``window_start_ns`` and ``window_end_ns``), and the power
 and IR checks of both levels count only the activity inside it.
+
+The shift load is formed for each phase of the staggered shift. In a phase, the roots of that phase pass one pulse
+every 50 ns frame and every other root stands still. Each shifting flop toggles once a frame, as with an alternating
+pattern, the clock pins behind a shifting root see its one pulse a frame, and the logic behind the flops follows by
+propagation; a stopped root's cells draw leakage alone. The ports that
+the mode holds by case analysis keep that level in the power model: test_mode is high, so the SRAMs are held off
+and draw only the power of their clock and data pins, and scan_en is high. Phase 0 shifts the top and partition 0
+together and is the heaviest (42.9 mW on the layout of run 10), and each later phase shifts one partition. The drop
+of phase 0 peaks where the channels between SRAM columns 3 and 4 and rows 3 and 4 cross, farthest from the supply
+taps, which lie on the left edge and the left half of the bottom edge only.
 
 Test
 ====

@@ -12,79 +12,85 @@ link training.
 
 ![Routed top: the SRAM arm at the upper left, the notch at the upper right, the four partitions along the bottom edge](doc/images/panel_tx_routed.png)
 
-The picture is the final routed top (commit 1881fa0, after the hold ECO), drawn by
-`make readme-picture`: the sixteen SRAMs in the arm with their two bank
-channels, the notch left empty for the receiver's PHY, the crossbar in the
-vertical channels, and the four partitions along the bottom edge with the
-link pins below them.
+The picture is the final routed top of the clean `make signoff` run (commit
+8e10dcd, run 10, after the hold ECO), drawn by `make readme-picture`: the
+sixteen SRAMs in the arm with their two bank channels, the notch left empty
+for the receiver's PHY, the crossbar in the vertical channels, and the four
+partitions along the bottom edge with the link pins below them.
 
-**Status: not signed off.** The link partition passes sign-off (SIGNOFF PASS).
-The top reaches a routed, merged GDS. On its final layout (commit 1881fa0,
-narrowed bottom taps and the scripted hold ECO) sign-off's slack, IR, grid,
-routing, antenna, electrical, LVS and DRC checks pass; the last full run, on
-the layout just before the taps were narrowed, passed every other check too.
-The project's own scripts still miss the hold-buffer budget, the SRAM clock
-lead's spread at the slow corner, flat timing in capture and shift, and the
-shift-load IR drop. signoff/pending lists every miss with its figure and
-cause.
+**Status: not signed off.** Both levels pass their sign-off runs (SIGNOFF
+PASS) in one `make signoff` from a clean checkout (run 10, commit 8e10dcd).
+Of the project's own scripts, the SRAM clock lead check still fails for the
+write ports of four banks at the typical and fast corners, so `make signoff`
+ends with that step failed; in run 10 the shift IR check failed as well,
+which commit e339fbf corrected (its load model counted each cell twice).
+signoff/pending lists the open miss with its figure and cause.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
-Partition figures come from its full sign-off run at commit 9d7f450
-(runs/03_partition_four_links.rst). Top figures come from sign-off and the own
-scripts on the final layout (runs/09_top_taps.rst, excerpt
-runs/excerpts/panel_tx_signoff_final.txt), and for the checks that this run
-left out from the full run on the layout after the hold ECO with the wider
-taps (runs/08_top_hold_eco.rst, excerpt runs/excerpts/panel_tx_signoff_eco.txt).
-Bench figures come from `make function-top` at commit 51fd8ca.
+All figures come from one `make signoff --record` run from a clean checkout
+of commit 8e10dcd with an empty build folder (run 10,
+runs/10_top_hold_closure.rst, excerpt runs/excerpts/panel_tx_signoff_release.txt),
+except where a row names another run. Bench figures come from the same run's
+bench check.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
-| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.647 ns | setup slack +0.222 ns; flat +0.030 ns | met |
-| Hold at both corners, every mode, stagger included | no negative slack | +0.112 ns | +0.035 ns; flat: func and bist +0.018 ns, capture and shift -0.029 ns | **open in flat timing** |
+| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.647 ns | setup slack +0.086 ns; flat +0.086 ns | met |
+| Hold at all corners, every mode, stagger included | no negative slack | +0.112 ns | +0.028 ns; flat +0.028 ns (all four modes pass) | met |
 | Throughput | 240 pixels a link in at most 600 of 944 cycles (goal bench_payload_cycles at most 600) | - | 450 cycles (run workload) | met |
 | Line start | first symbol on every link in the same cycle, at most 7 cycles after the strobe | - | 6 cycles on all sixteen links | met |
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization | 68% | 68% of the core on the synthesized cells (floorplan check, within 2 points); 73.2% final | - | met as the floorplan figure |
-| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.053% | VDD 0.61%, VSS 0.60% | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.073% | 2.22% in phase 0 (top and partition 0) | **open at the top** |
-| Hold buffers | under 2% of standard-cell area | 0.004% | 5.18% | **open at the top** |
-| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast, within 0.15 ns | - | slow means 1.03 to 1.14 ns, 15 of 64 pins outside the band; fast: all 64 within | **open at the slow corner** |
+| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.053% | VDD 0.62%, VSS 0.64% | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.072% | 0.335% (VDD) and 0.298% (VSS) at 1.25 times the load in phase 0 (top and partition 0), with the check of commit e339fbf | met |
+| Hold buffers | under 2% of standard-cell area | 0.004% | 1.75% (9,850 um2 in 800 cells) | met |
+| SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | slow: all 64 pins in the window; typical: 3 A_CLK pins short by up to 0.048 ns; fast: 4 A_CLK pins short by up to 0.073 ns | **open at the typical and fast corners** |
 | Scan | full scan, chains of at most 1,000 flops, balanced | 4 chains of 497 or 498 flops | 8 chains of up to 641 flops | met; the shift simulation passes on both final netlists with the stagger |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um (layout with the rebuilt grid) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
 | DRC, LVS | no violation, no waiver | pass | pass (main and extra rules) | met |
-| Size | about 25,000 cells a partition, 22,000 in the top | 6,942 cells at synthesis | 18,567 cells at synthesis; 42,999 over all levels | below the estimates (runs/01_first_synthesis.rst) |
+| Size | about 25,000 cells a partition, 22,000 in the top | 6,942 cells at synthesis | 18,547 cells at synthesis; 42,999 over all levels | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
 
 Closed:
 
 - The specification (doc/interface.rst, doc/plan.rst) and the review table
-  (doc/design_review.rst), including the second review's four cases and the
-  review of the change to four links per partition.
+  (doc/design_review.rst), including the second review's four cases, the
+  review of the change to four links per partition, and the closure
+  review's five findings (C1 to C5).
 - The RTL, frozen at commit 73c8f61 with four links per partition; the
   outline it sets is in doc/plan.rst: 6,241.92 by 2,600.64 um, a bounding
-  box of 16.23 mm2 and an L outline of 13.31 mm2.
+  box of 16.23 mm2 and an L outline of 13.31 mm2, within the locked die-area
+  goals of both levels.
 - The testbench: twelve runs pass on the RTL and on both netlists, with line
   coverage over 90% and 29 of 30 mutants caught over all modules.
 - The link partition: full sign-off passes in every mode at both corners.
-- At the top: timing in every mode at every corner, static IR drop under
-  traffic after the grid's rebuild, hold after the ECO, DRC and LVS.
+- The top's sign-off run: every check passes (SIGNOFF PASS), DRC with the extra rules and LVS included.
+- Hold closure of the top on extracted wires: hold cells at 1.75% of the
+  standard-cell area (9,850 um2 in 800 cells); flat timing across both
+  levels passes in every mode at both corners; the global route has no
+  overflow, and its check accepts none.
+- The top's shift-load IR drop: 0.335% (VDD) and 0.298% (VSS) in phase 0 at
+  1.25 times its 42.9 mW load, against 1.25%, once the check counts each
+  cell's power once and shifts at one pulse a frame (commit e339fbf, run on
+  run 10's layout).
 
 Open (signoff/pending holds each with its figure):
 
-- The top's hold-buffer area of 5.18%, mostly the ECO's 0.12 ns margin at the
-  SRAM inputs, which covers the gap between the flow's extraction and
-  sign-off's.
-- The SRAM clock lead's spread at the slow corner (15 of 64 pins).
-- Flat timing in capture and shift: a scan path inside partition 0 reads
-  0.029 ns short of hold flat, against +0.112 ns in the partition's own run.
-- The top's shift-load IR drop in phase 0, whose 177 mW estimate has not been
-  examined part by part.
-- A full sign-off run on the final layout itself, and `make signoff` from a
-  clean checkout, were not made in this session; their steps were run one by
-  one.
+- The SRAM clock lead: the A_CLK pins of the four banks farthest from the
+  write clock gate miss the window's least lead at the typical and fast
+  corners. The write clock gate can't move higher than the net below the
+  pixel clock mux, and those registers meet hold with delay cells; the three
+  attempts are listed in signoff/pending.
+- The router's 245 markers at the pixel pins on the notch's inner edge, which
+  sign-off's routing check does not share, are still set aside by the route
+  check (run record 10).
+
+Commits after 8e10dcd change only scripts that report or check (the stage
+timing report, the shift IR check, a fault of the flat check) and documents;
+the layout of run 10 is theirs.
 
 ## Building and checking
 
