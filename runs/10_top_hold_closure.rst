@@ -114,11 +114,14 @@ clock mux, so the lead of those registers is the open item.
 A third attempt put the write registers that led their A_CLK by less than
 the fast corner's least lead behind a buffer of their own leaf net, in the
 ECO on sign-off's parasitics. It brought the fast corner to 2 pins short by
-0.001 to 0.010 ns and the typical corner into the window, but the ECO times
-the new clock nets on estimated wires: with sg13g2_buf_1 sign-off's clock
-slew rose to 215 ps at the typical corner (limit 150 ps) and hold missed by
-0.017 ns, and with sg13g2_buf_4 hold missed by 0.006 ns at 7 SRAM inputs.
-The step was not kept, and the lead stays in signoff/pending.
+0.001 to 0.010 ns and the typical corner into the window. With
+sg13g2_buf_1, sign-off's clock slew rose to 215 ps at the typical corner
+(limit 150 ps) and hold missed by 0.017 ns. With sg13g2_buf_4, hold missed
+by 0.006 ns at 7 SRAM write inputs, also after a second ECO round on the
+first round's extracted result, whose own timing read those paths as
+meeting 0.05 ns; the cause of that 0.056 ns difference between the layout
+tool's timer and sign-off's on those paths was not found. The step was not
+kept, and the lead stays in signoff/pending.
 
 Flat timing
 -----------
