@@ -487,7 +487,8 @@ the mode holds by case analysis keep that level in the power model: test_mode is
 and draw only the power of their clock and data pins, and scan_en is high. Phase 0 shifts the top and partition 0
 together and is the heaviest (42.9 mW on the layout of run 10), and each later phase shifts one partition. The drop
 of phase 0 peaks where the channels between SRAM columns 3 and 4 and rows 3 and 4 cross, farthest from the supply
-taps, which lie on the left edge and the left half of the bottom edge only.
+taps, which lie on the left edge and the left half of the bottom edge only. The shift IR check draws a map of each
+phase and of the traffic load (doc/images/ir_top_shift_phase0_VDD.png and the others beside it).
 
 Test
 ====

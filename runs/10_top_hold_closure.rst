@@ -180,7 +180,11 @@ Drop at 1.25 times the load, VDD       2.22%       0.335%
 
 The drop peaks at (2935, 1746) um, where the channels between SRAM columns 3
 and 4 and rows 3 and 4 cross, farthest from the supply taps; logic draws
-most of the load near it. The traffic drop of the corrected check is 0.773%
+most of the load near it. The maps of the traffic load and of each shift
+phase on VDD are committed as doc/images/ir_top_func_VDD.png and
+doc/images/ir_top_shift_phase0_VDD.png to ir_top_shift_phase3_VDD.png; the
+shift IR check (tests/ir_shift.tcl, make ir-shift) drew them on run 10's
+layout, and they were reduced to 1,000 pixels wide. The traffic drop of the corrected check is 0.773%
 (VDD) at 1.25 times the load, the same as sign-off's 0.62% at the load.
 
 The clean run
