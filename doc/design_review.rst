@@ -211,9 +211,14 @@ C1   Hold cells took 5.18% of the top's        High      Hold is repaired only o
      them padded the link ports at the tree              repair setup alone, the routed stage      run record Hold closure of the top)
      stage, whose estimate put the top's                 chooses the port budgets' reference
      register leaves 0.33 ns later than                  registers again on the extracted tree,
-     extraction does at the fast corner, and             and the ECO closes every scene to 0.05
-     the ECO kept 0.12 ns at the SRAM inputs.            ns, the SRAM inputs included. The core
-                                                         SRAM root moves to the top of its tree.
+     extraction does at the fast corner, and             and the ECO on sign-off's parasitics
+     the ECO kept 0.12 ns at the SRAM inputs.            closes every scene to 0.05 ns, the SRAM
+                                                         inputs included. The layout tool's own
+                                                         extractor reads the SRAM write inputs'
+                                                         hold about 0.09 ns better than sign-
+                                                         off's, which is why the ECO times on
+                                                         sign-off's parasitics. The core SRAM
+                                                         root moves to the top of its tree.
 C2   The plan's band for the SRAM clock lead   Medium    The window of each corner is derived      Lead check of make signoff on the ECO's
      (1.0 +- 0.15 ns) was not derived, and 15            from the SRAM's and the cells' Liberty    database. Open: a few A_CLK pins miss the
      of 64 pins lay outside it at the slow               on the layout (plan, section on the SRAM  least lead at the typical and fast corners

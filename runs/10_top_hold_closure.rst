@@ -54,14 +54,28 @@ Fixes
 - The lead is judged against a window derived from the SRAM's and the
   cells' Liberty (doc/plan.rst, section on the SRAM clock lead window).
 
-The flow's extraction was compared with sign-off's on one write-data path
-(write_data[121] to A_DIN[1] of bank 4, fast corner). Sign-off gives
-+0.476 ns. The flow's extraction gives +0.552 ns, and +0.470 ns with the
-capacitance lowered by 12% as sign-off's fast corner has it; the kit's
-rules and via resistances are the same in both. The mean clock arrival of
-the core registers at the fast corner agrees within 7 ps once so scaled
-(1.799 against 1.792 ns). The routed repair extracts at the rules' nominal
-capacitance, which the ECO's run on sign-off's parasitics makes up.
+The flow's timing was compared with sign-off's on the final layout of run 10
+at the fast corner in the functional mode, over the worst 100 hold ends of
+each of the four path groups (400 ends, 95 of them SRAM inputs). Slack
+differences against sign-off are listed below (flow less sign-off, ns).
+
+=============================================  ===========  ==========  ================  ===============
+Flow's timing on                               Mean, all    Worst, all  Mean, SRAM pins   Worst, SRAM pins
+=============================================  ===========  ==========  ================  ===============
+Sign-off's SPEF                                +0.000       0.004       +0.000            0.001
+Its own extraction, nominal capacitance        +0.031       0.100       +0.087            0.100
+Its own extraction, capacitance times 0.88     +0.024       0.097       +0.087            0.097
+=============================================  ===========  ==========  ================  ===============
+
+The layout tool's timer agrees with sign-off's once given sign-off's
+parasitics, and both extract with the kit's rules and via resistances. The
+gap lies in the extractors: sign-off runs OpenROAD's extraction, the flow
+the layout tool's own. On the write clock's branch to bank 15, the clock
+gate's output and one tree buffer read 0.05 ns slower each at sign-off, so
+A_CLK arrives 0.109 ns later there and the write inputs' hold is 0.087 ns
+worse. Scaling the capacitance per corner, as sign-off does, does not close
+it. Hold is therefore closed by the ECO on sign-off's own parasitics, and
+the flow's routed repair keeps only its small margin.
 
 Results
 -------
@@ -119,8 +133,9 @@ sg13g2_buf_1, sign-off's clock slew rose to 215 ps at the typical corner
 (limit 150 ps) and hold missed by 0.017 ns. With sg13g2_buf_4, hold missed
 by 0.006 ns at 7 SRAM write inputs, also after a second ECO round on the
 first round's extracted result, whose own timing read those paths as
-meeting 0.05 ns; the cause of that 0.056 ns difference between the layout
-tool's timer and sign-off's on those paths was not found. The step was not
+meeting 0.05 ns: that round extracted with the layout tool's extractor,
+which reads the write inputs' hold about 0.09 ns better than sign-off's
+(above). The step was not
 kept, and the lead stays in signoff/pending.
 
 Flat timing
