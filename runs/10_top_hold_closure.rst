@@ -215,6 +215,17 @@ spacing, the scan shift simulation and the floorplan check passed; the
 shift IR check failed (2.257%, with the double count) and the lead check
 failed as above. runs/signoff.csv holds this run's figures.
 
+Run 11 repeated ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit 1a1ed1a, with the corrected shift IR check and the stage report
+that reads its constraints after the parasitics. It took 65 minutes and
+built the same partition DEF and the same top layout; both levels passed
+sign-off with the same figures, and runs/signoff.csv did not change. Every
+own step passed but the lead check: hold buffers 1.75% at the top and
+0.004% in the partition, shift IR 0.335% and 0.298% at the top and 0.072%
+in the partition, flat timing in all four modes at both corners, TopMetal2
+spacing (closest pair 6.00 um), the scan shift simulation (24 chains,
+every group captures) and the floorplan check.
+
 Not checked
 -----------
 

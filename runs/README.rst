@@ -24,11 +24,12 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 07    Top, grid rebuilt               218461f     routed GDS     +0.176    0            -0.094          -          0      577,300
 08    Top, hold ECO                   1afa303     ECO, GDS       +0.172    0            +0.050          -          0      588,622
 09    Top, taps narrowed, hold ECO    1881fa0     ECO, GDS       +0.222    0            +0.035          -          0      583,470
-10    Top, hold on extracted wires    8e10dcd     sign-off       +0.086    0            +0.028          0          0      564,298
+10    Top, hold on extracted wires    8e10dcd     sign-off PASS  +0.086    0            +0.028          0          0      564,298
+11    Top, clean make signoff again   1a1ed1a     sign-off PASS  +0.086    0            +0.028          0          0      564,298
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
-Run 10 is the clean ``make signoff`` run, whose figures runs/signoff.csv
-holds. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
+Runs 10 and 11 are clean ``make signoff`` runs, which built the same
+layouts; runs/signoff.csv holds their figures. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
 corner); run 06's is on the final layout of 13:06; its overflow is the
 tracks over the capacity that the global route is held to (run 06's record
 says why the flow accepts it), and its DRC is sign-off's routing check.
@@ -52,4 +53,5 @@ The records:
 - 10_top_hold_closure.rst: hold cells by class and their cause, hold repaired
   on extracted wires only, the SRAM clock lead window, the flat check's
   Liberty, the global route's capacity; figures of the clean make signoff
-  run (excerpt excerpts/panel_tx_signoff_release.txt).
+  runs 10 and 11 (excerpts excerpts/panel_tx_signoff_release.txt and
+  excerpts/panel_tx_signoff_release_11.txt).

@@ -12,28 +12,28 @@ link training.
 
 ![Routed top: the SRAM arm at the upper left, the notch at the upper right, the four partitions along the bottom edge](doc/images/panel_tx_routed.png)
 
-The picture is the final routed top of the clean `make signoff` run (commit
-8e10dcd, run 10, after the hold ECO), drawn by `make readme-picture`: the
+The picture is the final routed top of the clean `make signoff` runs (runs
+10 and 11, commits 8e10dcd and 1a1ed1a, after the hold ECO), drawn by `make readme-picture`: the
 sixteen SRAMs in the arm with their two bank channels, the notch left empty
 for the receiver's PHY, the crossbar in the vertical channels, and the four
 partitions along the bottom edge with the link pins below them.
 
 **Status: not signed off.** Both levels pass their sign-off runs (SIGNOFF
-PASS) in one `make signoff` from a clean checkout (run 10, commit 8e10dcd).
-Of the project's own scripts, the SRAM clock lead check still fails for the
-write ports of four banks at the typical and fast corners, so `make signoff`
-ends with that step failed; in run 10 the shift IR check failed as well,
-which commit e339fbf corrected (its load model counted each cell twice).
-signoff/pending lists the open miss with its figure and cause.
+PASS) in one `make signoff` from a clean checkout with an empty build folder
+(run 11, commit 1a1ed1a). Every own script of that run passes but the SRAM
+clock lead check, which fails for the write ports of four banks at the
+typical and fast corners, so `make signoff` ends with that step failed.
+signoff/pending lists the miss with its figure, its cause and the three
+attempts made.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
-All figures come from one `make signoff --record` run from a clean checkout
-of commit 8e10dcd with an empty build folder (run 10,
-runs/10_top_hold_closure.rst, excerpt runs/excerpts/panel_tx_signoff_release.txt),
-except where a row names another run. Bench figures come from the same run's
-bench check.
+All figures come from one `make signoff SIGNOFF_ARGS=--record` run from a
+clean checkout of commit 1a1ed1a with an empty build folder (run 11, record
+runs/10_top_hold_closure.rst, excerpt
+runs/excerpts/panel_tx_signoff_release_11.txt). Run 10, at commit 8e10dcd,
+built the same layouts and gave the same figures.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ bench check.
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization | 68% | 68% of the core on the synthesized cells (floorplan check, within 2 points); 73.2% final | - | met as the floorplan figure |
 | Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.053% | VDD 0.62%, VSS 0.64% | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.072% | 0.335% (VDD) and 0.298% (VSS) at 1.25 times the load in phase 0 (top and partition 0), with the check of commit e339fbf | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the shift load | 0.072% | 0.335% (VDD) and 0.298% (VSS) at 1.25 times the load in phase 0 (top and partition 0) | met |
 | Hold buffers | under 2% of standard-cell area | 0.004% | 1.75% (9,850 um2 in 800 cells) | met |
 | SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | slow: all 64 pins in the window; typical: 3 A_CLK pins short by up to 0.048 ns; fast: 4 A_CLK pins short by up to 0.073 ns | **open at the typical and fast corners** |
 | Scan | full scan, chains of at most 1,000 flops, balanced | 4 chains of 497 or 498 flops | 8 chains of up to 641 flops | met; the shift simulation passes on both final netlists with the stagger |
@@ -74,8 +74,7 @@ Closed:
   overflow, and its check accepts none.
 - The top's shift-load IR drop: 0.335% (VDD) and 0.298% (VSS) in phase 0 at
   1.25 times its 42.9 mW load, against 1.25%, once the check counts each
-  cell's power once and shifts at one pulse a frame (commit e339fbf, run on
-  run 10's layout).
+  cell's power once and shifts at one pulse a frame.
 
 Open (signoff/pending holds each with its figure):
 
@@ -88,9 +87,8 @@ Open (signoff/pending holds each with its figure):
   sign-off's routing check does not share, are still set aside by the route
   check (run record 10).
 
-Commits after 8e10dcd change only scripts that report or check (the stage
-timing report, the shift IR check, a fault of the flat check) and documents;
-the layout of run 10 is theirs.
+Commits after 1a1ed1a change only documents and the pending list; the
+layouts of run 11 are theirs.
 
 ## Building and checking
 
