@@ -224,7 +224,10 @@ own step passed but the lead check: hold buffers 1.75% at the top and
 0.004% in the partition, shift IR 0.335% and 0.298% at the top and 0.072%
 in the partition, flat timing in all four modes at both corners, TopMetal2
 spacing (closest pair 6.00 um), the scan shift simulation (24 chains,
-every group captures) and the floorplan check.
+every group captures) and the floorplan check. Derived again on run 11's
+final layout (make top-lead-window), the window is 0.84 to 5.88 ns at the
+slow corner and unchanged at the others; the lead check keeps the window of
+run 09's layout.
 
 Not checked
 -----------

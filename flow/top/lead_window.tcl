@@ -5,26 +5,7 @@
 
 source [file join [file dirname [info script]] sram_lead_procs.tcl]
 
-# One corner's libraries, as in the lead report
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join $::env(RESULTS_DIR) $::env(LEAD_DB)]
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set corner [lindex $::env(CORNERS) 0]
-if {$::env(LEAD_PARASITICS) eq "extraction"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(OBJECTS_DIR) lead_window_$corner.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-} else {
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] lead_load.tcl]
 
 # -----------------------------------------------------------------------------
 # Bound of one check
