@@ -102,7 +102,7 @@ signs a level off.
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (`.ci/run`): model checks, the bench, coverage and mutants of each level, the four-state and scan shift simulations, both levels through routing with their checks, equivalence and early sign-off |
-| `make signoff` | Both levels from the sources to GDS, the sign-off command on each, the own scripts, the scan shift simulation on the final netlists and the floorplan check |
+| `make signoff` | Both levels from the sources to GDS, the top's hold ECO, the sign-off command on each, the own scripts, the SRAM clock lead check, the scan shift simulation on the final netlists and the floorplan check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, after `make signoff` |
 | `make function-top` | Sign-off's lock, design, bench, coverage and mutants checks of the top |
 | `make model-checks` | Reference-model self-test, polynomial check, model vectors, BIST fault injection |
