@@ -44,9 +44,10 @@ export SLEW_MARGIN             = 30
 export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
 
 # Hold is first repaired on the extracted routes, in the functional and both
-# scan modes, to this margin. The flow extracts every corner at the rules'
-# nominal capacitance, which sign-off lowers by 12% at the fast corner: the
-# margin covers part of that, and the ECO on sign-off's parasitics the rest.
+# scan modes, to this margin. The layout tool's own extraction reads the
+# SRAM write inputs' hold about 0.09 ns better than sign-off's, so the ECO
+# on sign-off's parasitics closes hold, and this margin only keeps the
+# flow's own result clear of its misses.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 export ROUTED_HOLD_MARGIN    = 0.02
 export SCAN_HOLD_MARGIN      = 0.02

@@ -116,7 +116,8 @@ endef
 # every SRAM clock pin must lead the pin by no less than the corner's minimum
 # and no more than its maximum. The windows are derived by lead_window.tcl
 # from the SRAM's and the cells' Liberty on the final layout (top-lead-window),
-# as the plan sets out in section 6.2, and rounded inwards to 10 ps. The
+# as the plan's section on the SRAM clock lead window sets out, and rounded
+# inwards to 10 ps. The
 # report says for each corner whether every pin is inside, and the stage
 # fails only where a report is missing or cut short.
 # $(call top_lead,DB,PARASITICS,NAME)

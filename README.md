@@ -87,9 +87,9 @@ Open (signoff/pending holds each with its figure):
   sign-off's routing check does not share, are still set aside by the route
   check (run record 10).
 
-Commits after 1a1ed1a change only documents, the pending list and the lead
-scripts' shared loading, whose reports on run 11's layout are unchanged;
-the layouts of run 11 are theirs.
+Commits after 1a1ed1a change only documents, the pending list, comments
+in the flow's settings, and the lead scripts' shared loading, whose reports
+on run 11's layout are unchanged; the layouts of run 11 are theirs.
 
 ## Building and checking
 
