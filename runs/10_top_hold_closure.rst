@@ -52,7 +52,7 @@ Fixes
   own output the lead was estimated 0.03 ns longer, but once extracted the
   write port needed 695 hold cells against 384.
 - The lead is judged against a window derived from the SRAM's and the
-  cells' Liberty (doc/plan.rst, section on the SRAM clock lead window).
+  cells' Liberty (the plan, section on the SRAM clock lead window).
 
 The flow's timing was compared with sign-off's on the final layout of run 10
 at the fast corner in the functional mode, over the worst 100 hold ends of
