@@ -387,6 +387,7 @@ partition-equivalence: $(PARTITION_FINAL)/link_partition.def
 
 include $(PROJECT_ROOT)/tests/tests.mk
 include $(PROJECT_ROOT)/tests/scan.mk
+include $(PROJECT_ROOT)/tests/bist.mk
 include $(PROJECT_ROOT)/tests/checks.mk
 include $(PROJECT_ROOT)/tests/signoff.mk
 include $(PROJECT_ROOT)/flow/common/equivalence.mk
