@@ -190,11 +190,11 @@ R1   The plan takes the traffic load as the    Medium    The traffic load is the
      lasts about 3.5 us, far longer than the             window against 10.4 mW over the whole
      grid's time constant, so its drop is                run, and its IR drop is 0.053% (0.6%
      static.                                             allowed).
-R2   In BIST a bank under test is accessed on  Low       None in the design. The requirements      None. No IR map is made for the BIST
-     both ports every cycle, so one group's              bind the IR limit to the traffic and
-     part of the arm draws about 38 mW                   staggered shift loads, and the BIST runs
-     against about 16 mW there in traffic.               with 1.2 ns of read slack. Kept as a
-     Neither IR load of the requirements                 known weakness.
+R2   In BIST a bank under test is accessed on  Low       None in the design. The requirements      The shift IR check's BIST load, an
+     both ports every cycle, so one group's              bind the IR limit to the traffic and      estimate per group of four banks: the
+     part of the arm draws about 38 mW                   staggered shift loads, and the BIST runs  worst group drops 0.704% (VSS) at 1.25
+     against about 16 mW there in traffic.               with 1.2 ns of read slack. Kept as a      times its load, against the top's
+     Neither IR load of the requirements                 known weakness.                           1.25%
      covers this.
 R3   The partition outline is sized at         Low       The plan states that 68% is the           Utilization item of the floorplan check on
      exactly 68% for the synthesized cells,              floorplan figure on the synthesized       the placed partition in CI

@@ -450,8 +450,8 @@ Supply taps
 -----------
 
 Each rail gets five TopMetal2 taps from the chip ring: three on the left edge and two on the left half of the bottom
-edge. The notch side has none, because its supply belongs to the PHY. The taps on the bottom edge are 40 um wide and
-land on the wide straps, at 0.24 and 0.48 of the width. TopMetal2 carries one set of 18 um straps at a 60 um pitch,
+edge. The notch side has none, because its supply belongs to the PHY. The taps on the bottom edge are 28 um wide, below
+the 30 um above which the kit requires slits in TopMetal2, and land on the wide straps, at 0.24 and 0.48 of the width. TopMetal2 carries one set of 18 um straps at a 60 um pitch,
 6 um apart, which is 60% of the layer: each rail then has 414 um of strap width below the notch, so the 3 mm run to
 partition 3 is about 0.1 ohm (TopMetal2 at 0.0145 ohm a square). A VSS and a VDD strap pass either side of the
 partitions' mid-height, and a 10 um TopMetal1 strap covers each of a partition's Metal5 supply straps along its
@@ -490,6 +490,41 @@ of phase 0 peaks where the channels between SRAM columns 3 and 4 and rows 3 and 
 taps, which lie on the left edge and the left half of the bottom edge only. The shift IR check draws a map of each
 phase and of the traffic load (doc/images/ir_top_shift_phase0_VDD.png and the others beside it).
 
+The partition has one shift root, so its shift load is a single phase. Its drops at 1.25 times each load are listed
+below against the partition's 0.75%. The maps are drawn by the shift IR check on the final layouts
+(doc/images/ir_partition_func_VDD.png and doc/images/ir_partition_shift_phase0_VDD.png).
+
+=================  ==========  ==========  ==========
+Partition load     Power       VDD         VSS
+=================  ==========  ==========  ==========
+Traffic            14.8 mW     0.066%      0.062%
+Shift phase 0      9.2 mW      0.072%      0.065%
+=================  ==========  ==========  ==========
+
+The BIST load at the top is an estimate, because no workload run covers the BIST. The BIST tests the banks in four
+groups of four (banks 4q to 4q + 3, one SRAM row) with one access a core cycle, and a load is formed for each group.
+Each SRAM of the group is taken to write in every cycle on its BIST port, since a write costs more than a read in the
+SRAM's Liberty (42.3 pJ against 36.0 pJ), and the timer prices it at 5.57 mW with its pins. The registers of the
+group's banks and of the BIST controller toggle in half of their cycles, and the logic behind them follows by
+propagation. Every clock tree runs, including the pixel-side SRAM clocks that the BIST stops, and the other registers
+and the inputs hold still. Each partition sends blank lines and is given its traffic figure of 14.8 mW. A group then
+draws about 130 mW, of which 22.3 mW is in its SRAMs and 59.4 mW in the partitions. The drops at 1.25 times each
+group's load are listed below against the top's 1.25%.
+
+=======  ============  ==========  ==========  ==========
+Group    Banks         Power       VDD         VSS
+=======  ============  ==========  ==========  ==========
+0        0 to 3        130.7 mW    0.685%      0.693%
+1        4 to 7        130.8 mW    0.649%      0.704%
+2        8 to 11       130.0 mW    0.616%      0.672%
+3        12 to 15      129.6 mW    0.601%      0.626%
+=======  ============  ==========  ==========  ==========
+
+Each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. The worst,
+0.704% on VSS in group 1, passes and stays below the traffic load's 0.773% (VDD) and 0.802% (VSS) at 156 mW. The maps
+are drawn by the shift IR check on the final layouts (doc/images/ir_top_bist_group0_VDD.png to
+doc/images/ir_top_bist_group3_VDD.png).
+
 Test
 ====
 
@@ -519,18 +554,19 @@ backgrounds, 0x00000000, 0xFFFFFFFF, a checkerboard and its inverse, which lie a
 Solid backgrounds alone leave equal values in neighbouring words and hide half of the coupling faults between them,
 which the checkerboards expose. The signature polynomial x^16 + x^12 + x^3 + x + 1 is primitive, whereas the
 reference's x^16 + x^12 + x^3 + 1 has order 32,767. All 16 banks on both ports would draw about 150 mW against about
-62 mW in the payload window of traffic, so the banks are tested four at a time (about 38 mW). Those 38 mW still fall
-in one group's part of the arm, where traffic draws about 16 mW. Neither IR load of the requirements covers this
-case, and no IR map is made for the BIST. It is accepted because the requirements bind the IR limit to the two loads
-and the BIST's reads keep about 1.2 ns of slack. The procedure is given in the interface specification.
+62 mW in the payload window of traffic, so the banks are tested four at a time. Each SRAM of the group under test
+makes one access a core cycle on its BIST port, which its Liberty prices at about 5.6 mW, so the group's SRAMs draw
+about 22 mW in one part of the arm, where traffic draws about 16 mW. Neither IR load of the requirements covers this
+case, so the shift IR check forms an estimated BIST load for each group (section IR drop) and holds it to the top's
+limit. The procedure is given in the interface specification.
 
 Sign-off set-up
 ===============
 
 Each level has a configuration in signoff/ that includes its locked limits: ``panel_tx`` with modes ``func``,
 ``bist``, ``capture`` and ``shift``, and ``link_partition`` with ``func``, ``capture`` and ``shift``. The project's own
-scripts measure the shift load's IR drop, flat timing across the levels, the hold-buffer area, the partition's
-utilization, clock-tree slew and the TopMetal2 spacing.
+scripts measure the IR drop of the shift load and of the estimated BIST load, flat timing across the levels, the
+hold-buffer area, the partition's utilization, clock-tree slew and the TopMetal2 spacing.
 
 Risks
 =====

@@ -114,7 +114,9 @@ hold-buffers-top:
 
 # The top takes each partition's power from the partition's own run of the
 # same load, so the partition runs first. The functional load gives the
-# second map, from sign-off's workload power, and is not judged.
+# second map, from sign-off's workload power, and is not judged. The BIST
+# load is an estimate of one bank group under test, with the partitions at
+# their functional figure, and is judged against the top's share.
 OWN_IR_PARTITION = IR_LEVEL=partition IR_DEF=$(OWN_PARTITION_DEF) \
     IR_SPEF=$(OWN_PARTITION_SPEF)/$(OWN_TYP).spef IR_SDC=$(OWN_ROOT)/constraints/link_partition.sdc \
     IR_LEFS="$(OWN_PARTITION_LEFS)" IR_LIBS="$(OWN_LIBS_TYP)" IR_SUPPLY_V=$(OWN_SUPPLY_V) \
@@ -124,7 +126,7 @@ OWN_IR_TOP = IR_LEVEL=top IR_DEF=$(OWN_TOP_DEF) \
     IR_LEFS="$(OWN_TOP_LEFS)" IR_LIBS="$(OWN_LIBS_TYP)" IR_SUPPLY_V=$(OWN_SUPPLY_V) \
     IR_MACRO_POWER="link_partition $(OWN_BUILD)/ir/partition" IR_OUT=$(OWN_BUILD)/ir/top
 
-OWN_IR_TARGETS := ir-shift-partition ir-func-partition ir-shift-top ir-func-top
+OWN_IR_TARGETS := ir-shift-partition ir-func-partition ir-shift-top ir-func-top ir-bist-top
 
 .PHONY: ir-shift $(OWN_IR_TARGETS)
 ir-shift:
@@ -141,6 +143,9 @@ ir-shift-top:
 
 ir-func-top:
 	$(call own_check,$(OWN_IR_TOP) IR_LOAD=func IR_FUNC_INSTANCES=$(OWN_TOP_POWER),$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/top_func.log)
+
+ir-bist-top:
+	$(call own_check,$(OWN_IR_TOP) IR_LOAD=bist,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,$(OWN_BUILD)/ir/top_bist.log)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
@@ -204,6 +209,8 @@ own-checks-faults:
 	$(call own_fault,hold_area,$(OWN_HOLD_PARTITION) HOLD_DEF=$(OWN_FAULTS)/hold.def,$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,hold_area)
 	env $(OWN_IR_PARTITION) IR_FAULT_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
 	$(call own_fault,ir_taps,$(OWN_IR_PARTITION) IR_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift IR_OUT=$(OWN_FAULTS)/ir,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,shift VDD)
+	env $(OWN_IR_TOP) IR_FAULT_DEF=$(OWN_FAULTS)/ir_top.def IR_LOAD=bist $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
+	$(call own_fault,ir_bist,$(OWN_IR_TOP) IR_DEF=$(OWN_FAULTS)/ir_top.def IR_LOAD=bist IR_OUT=$(OWN_FAULTS)/ir_top,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,bist VDD)
 	$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) --fault $(OWN_FAULTS)/tm2.gds
 	$(call own_fault,tm2_run,,$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_FAULTS)/tm2.gds,TM2.bR)
 	sed -E 's/^\*C_UNIT +[0-9.]+ +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_FAULTS)/flat.spef

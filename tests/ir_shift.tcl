@@ -127,16 +127,18 @@ must read [list read_spef $spef_file]
 
 # Each hardened block is a macro without power in its Liberty, and takes the
 # figures of its own run of this script: IR_MACRO_POWER lists master and
-# output folder pairs.
+# output folder pairs. In BIST the partitions send blank lines and take the
+# figure of their traffic run.
 set load [setting IR_LOAD]
-array set needed {shift {shift idle} func {func}}
+array set needed {shift {shift idle} func {func} bist {func}}
+array set macro_load {shift shift func func bist func}
 if {![info exists needed($load)]} {
-    report FAIL read "IR_LOAD is $load, not shift or func"
+    report FAIL read "IR_LOAD is $load, not shift, func or bist"
     finish
 }
 array set macro_power {}
 foreach {master folder} [optional IR_MACRO_POWER] {
-    set file [readable [file join $folder power_$load.txt] "IR_MACRO_POWER $master"]
+    set file [readable [file join $folder power_$macro_load($load).txt] "IR_MACRO_POWER $master"]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {[regexp {^\s*(shift|idle|func)\s+([0-9.eE+-]+)\s*$} $line -> figure watts]} {
@@ -764,6 +766,188 @@ if {$load eq "shift"} {
     puts $channel [format "shift %.6e" $worst_power]
     puts $channel [format "idle  %.6e" $leakage]
     close $channel
+}
+
+# -----------------------------------------------------------------------------
+# BIST load
+# -----------------------------------------------------------------------------
+
+# The BIST tests the banks in groups of four (banks 4q to 4q + 3) with one
+# access a core cycle. Each SRAM of the group under test is taken to write
+# in every cycle on its BIST port, since a write costs more than a read in
+# the Liberty, and the timer prices it from there. The group's bank logic and
+# the BIST controller toggle in half of their cycles, every clock tree runs,
+# the other registers and the inputs hold still, and each partition takes
+# its traffic figure. This is an estimate of the load, not a workload run.
+if {$load eq "bist"} {
+    set group_banks 4
+    set srams {}
+    set banks {}
+    set active {}
+    set controller {}
+    foreach record $cells {
+        lassign $record cell name class
+        set plain [string map {\\ {}} $name]
+        if {[regexp {^g_bank\[([0-9]+)\]\.u_bank\.} $plain -> bank]} {
+            set group [expr {$bank / $group_banks}]
+            if {$class eq "sram"} {
+                dict lappend srams $group $cell
+                dict lappend banks $group $bank
+            } elseif {$class eq "register"} {
+                dict lappend active $group $cell
+            }
+        } elseif {$class eq "register" && [string match u_mbist.* $plain]} {
+            lappend controller $cell
+        }
+    }
+    set groups [lsort -integer [dict keys $srams]]
+    if {[llength $groups] == 0 || [llength $controller] == 0} {
+        report FAIL read "no bank SRAM or BIST controller register in [file tail $def_file]"
+        finish
+    }
+    foreach group $groups {
+        set count [expr {[dict exists $active $group] ? [llength [dict get $active $group]] : 0}]
+        if {[llength [dict get $srams $group]] != $group_banks || $count == 0} {
+            report FAIL read "BIST group $group has [llength [dict get $srams $group]] SRAMs\
+                and $count registers, not $group_banks SRAMs with their bank logic"
+            finish
+        }
+    }
+
+    # Output pins of each toggling register with its density per ns, from
+    # the clock at its clock pin
+    proc toggling {cells} {
+        set found {}
+        foreach cell $cells {
+            set period 0.0
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                foreach clock [get_property $pin clocks] {
+                    set period [$clock period]
+                }
+            }
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {$period > 0.0 && [llength $outputs] > 0} {
+                lappend found [list $outputs [expr {0.5 / (1e9 * $period)}] $period]
+            }
+        }
+        return $found
+    }
+    must rates {set controller_rates [toggling $controller]}
+    foreach group $groups {
+        must rates {set group_rates($group) [toggling [dict get $active $group]]}
+    }
+
+    proc sram_pins {cell names duty} {
+        foreach name $names {
+            set pins [get_pins -quiet -of_objects $cell -filter "name == $name"]
+            if {[llength $pins] != 1} {
+                error "[get_full_name $cell] has no pin $name"
+            }
+            set_power_activity -pins $pins -density 0.0 -duty $duty
+        }
+    }
+
+    # Ports hold still at the mode's case levels, and the registers' reset
+    # and set pins are held inactive, since the idle registers' outputs
+    # include the reset synchronizers' and would otherwise hold every
+    # register in reset in the power model.
+    set_power_activity -input -density 0.0 -duty 0.0
+    foreach port [all_inputs] {
+        set level [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]]
+        if {$level in {0 1}} {
+            set_power_activity -input_ports $port -density 0.0 -duty $level
+        }
+    }
+    set resets [get_pins -quiet -of_objects [all_registers -cells] -filter "name =~ *SET_B"]
+    if {[llength $resets] > 0} {
+        set_power_activity -pins $resets -density 0.0 -duty 1.0
+    }
+    foreach inst $blocks {
+        set_figure [$inst getName] $macro_power([[$inst getMaster] getName],func)
+    }
+
+    proc set_group {group} {
+        foreach clock [all_clocks] {
+            set registers [register_outputs $clock]
+            if {[llength $registers] > 0} {
+                set_power_activity -pins $registers -density 0.0 -duty 0.0
+            }
+        }
+        foreach item [concat $::group_rates($group) $::controller_rates] {
+            lassign $item pins density
+            set_power_activity -pins $pins -density $density -duty 0.5
+        }
+        dict for {other cells} $::srams {
+            foreach cell $cells {
+                sram_pins $cell {A_BIST_EN B_BIST_EN} 1.0
+                sram_pins $cell {A_BIST_MEN A_BIST_WEN} [expr {$other == $group ? 1.0 : 0.0}]
+                sram_pins $cell {A_MEN A_WEN B_MEN B_REN B_BIST_MEN B_BIST_REN} 0.0
+            }
+        }
+    }
+
+    # Rates that the power model gives a group: its SRAMs' figures and the
+    # toggles a cycle of the registers set toggling
+    proc report_bist_rates {state group} {
+        set scene [sta::cmd_scene]
+        total_power
+        set tested 0.0
+        set others 0.0
+        dict for {other cells} $::srams {
+            foreach cell $cells {
+                set watts [lindex [sta::instance_power $cell $scene] 3]
+                if {$other == $group} {
+                    set tested [expr {$tested + $watts}]
+                } else {
+                    set others [expr {$others + $watts}]
+                }
+            }
+        }
+        set toggles {}
+        foreach item [concat $::group_rates($group) $::controller_rates] {
+            lassign $item pins density period
+            lappend toggles [expr {[lindex [get_property [lindex $pins 0] activity] 0] * $period}]
+        }
+        set tested_count [llength [dict get $::srams $group]]
+        set other_count [expr {[llength [concat {*}[dict values $::srams]]] - $tested_count}]
+        report INFO "$state rates" [format "SRAMs under test %.3f mW each, other SRAMs %.4f mW each;\
+            %d registers toggle %.2f times a cycle" \
+            [expr {1000.0 * $tested / $tested_count}] [expr {1000.0 * $others / max(1, $other_count)}] \
+            [llength $toggles] [expr {[tcl::mathop::+ 0.0 {*}$toggles] / max(1, [llength $toggles])}]]
+    }
+
+    foreach group $groups {
+        set name bist_group$group
+        must power [list set_group $group]
+        set bank_list [lsort -integer [dict get $banks $group]]
+        set state_title($name) [format "BIST group %d (banks %d to %d)" $group [lindex $bank_list 0] \
+            [lindex $bank_list end]]
+        must itemize [list itemize $name]
+        must rates [list report_bist_rates $name $group]
+        foreach {rail type} $rails {
+            must $name [list analyze_rail $name $rail $type]
+        }
+    }
+
+    foreach group $groups {
+        set name bist_group$group
+        set bank_list [lsort -integer [dict get $banks $group]]
+        report INFO $name [format "banks %s: %.3f mW; %s" [join $bank_list {, }] \
+            [expr {1000.0 * $state_load($name)}] \
+            [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop($name,$rail)}] {, }]]
+    }
+
+    foreach {rail type} $rails {
+        set where bist_group[lindex $groups 0]
+        foreach group $groups {
+            if {$drop(bist_group$group,$rail) > $drop($where,$rail)} {
+                set where bist_group$group
+            }
+        }
+        report [expr {$drop($where,$rail) <= $limit_pct ? "PASS" : "FAIL"}] "bist $rail" \
+            [format "%.3f%% (%.2f mV) at %.2f times the load in %s, limit %.2f%%" \
+                $drop($where,$rail) $drop_mv($where,$rail) $load_scale $where $limit_pct]
+    }
 }
 
 # -----------------------------------------------------------------------------
