@@ -95,3 +95,17 @@ reason = "bits 31:30 of each pixel word are zero by the interface, and test_mode
 [power]
 from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+
+# The abstract and timing views that the top reads, as make
+# partition-handoff-views writes them from the routed partition
+[[rebuilt]]
+committed = "views/link_partition/*.lef"
+built     = "build/handoff/link_partition/*.lef"
+
+[[rebuilt]]
+committed = "views/link_partition/*.lib"
+built     = "build/handoff/link_partition/*.lib"

@@ -49,7 +49,7 @@ model = ["tb/sram_2p_512x32_check_model.sv"]
 name = "link_partition"
 lef  = "build/partition/final/link_partition.lef"
 gds  = "build/partition/final/link_partition.gds"
-lib  = { slow = "build/partition/final/link_partition_slow.lib", typical = "build/partition/final/link_partition_typ.lib", fast = "build/partition/final/link_partition_fast.lib" }
+lib  = { slow = "build/handoff/link_partition/link_partition_slow.lib", typical = "build/handoff/link_partition/link_partition_typ.lib", fast = "build/handoff/link_partition/link_partition_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's (drivers and loads of every port,

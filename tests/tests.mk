@@ -32,7 +32,7 @@ function-top:
 # -----------------------------------------------------------------------------
 
 .PHONY: top-early
-top-early: $(BUILD)/top/placed.def partition-views
+top-early: $(BUILD)/top/placed.def partition-views partition-handoff-views
 	signoff run signoff/panel_tx.toml --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/panel_tx.early
 
 CI_TARGETS += model-checks four-state function-top function-partition scan-sim-partition scan-sim-faults-partition \
