@@ -107,3 +107,6 @@ bist-sim-faults: bist-sim
 	$(call bist_fault,other_bank,$(BIST_STUCK) +expect_stuck=$(BIST_OTHER_BANK),bank $(BIST_OTHER_BANK) signatures .*unequal pair)
 	@cat $(BIST_FAULT_BUILD)/results.txt
 	@! grep -q '^MISSED' $(BIST_FAULT_BUILD)/results.txt
+
+# CI runs them on the routed netlists that it builds, after top-final
+CI_TARGETS += bist-sim-faults

@@ -29,6 +29,7 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory own-checks" \
     "$(MAKE) --no-print-directory top-lead-check" \
     "$(MAKE) --no-print-directory scan-sim SCAN_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v SCAN_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
+    "$(MAKE) --no-print-directory bist-sim BIST_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v BIST_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
     "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def"
 
 .PHONY: signoff
