@@ -292,6 +292,63 @@ top-lead-window: $(TOP_FINAL)/panel_tx.def
 	@grep -h '^window \|^TOP_LEAD' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/lead_window_$(corner).txt)
 
 # -----------------------------------------------------------------------------
+# Write clock branches
+# -----------------------------------------------------------------------------
+
+# The tree builder balanced the write clock tree (the A_CLK pins under the
+# write clock gate) on estimated wires. Routed, the pins of the SRAM column
+# farthest from its root came 0.18 ns after the nearest at the fast corner,
+# and their earliest write registers led them by less than the window
+# allows. On the routed top, each A_CLK pin that leads its earliest register
+# by less than the fast corner's least lead and this margin gets its leaf
+# moved onto a branch buffer of its own, fed from the tree's root net.
+TOP_CLOCK         = $(TOP_BUILD)/clock
+TOP_CLOCK_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/clock
+TOP_CLOCK_LOGS    = $(TOP_BUILD)/logs/ihp-sg13g2/panel_tx/clock
+TOP_CLOCK_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/panel_tx/clock
+TOP_CLOCK_FINAL   = $(TOP_CLOCK)/final
+
+TOP_CLOCK_BRANCH_MARGIN = 0.02
+TOP_CLOCK_BRANCH_CELL   = sg13g2_buf_16
+TOP_CLOCK_LEAF_CELL     = sg13g2_buf_8
+
+.PHONY: top-clock
+top-clock: $(TOP_CLOCK_FINAL)/panel_tx.def
+
+$(TOP_BUILD)/stamps/clock: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/clock_branches.tcl \
+    $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/route.mk FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
+	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL))
+
+# Selected and routed at the fast corner on the layout tool's extraction, in
+# a flow variant of its own, from which the final report and GDS merge run
+# as for top-final
+$(TOP_CLOCK_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/clock
+	rm -rf $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_FINAL)
+	mkdir -p $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_FINAL)
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=clock run RUN_SCRIPT=$(TOP_FLOW)/clock_branches.tcl \
+	    RUN_LOG_NAME_STEM=6_0_clock_branches CORNERS=fast LEAD_DB=$(TOP_RESULTS)/6_final.odb \
+	    LEAD_PARASITICS=extraction LEAD_MIN=$(TOP_LEAD_MIN_fast) CLOCK_BRANCH_MARGIN=$(TOP_CLOCK_BRANCH_MARGIN) \
+	    CLOCK_BRANCH_CELL=$(TOP_CLOCK_BRANCH_CELL) CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL)
+	$(call top_router_check,$(TOP_CLOCK_LOGS)/6_0_clock_branches.log,$(TOP_CLOCK_REPORTS)/clock_drc.rpt)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOCK_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOCK_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=clock do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(TOP_BUILD)/reports
+	REPORT_DB=$(TOP_CLOCK_RESULTS)/6_final.odb REPORT_PARASITICS=extraction \
+	    REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl $(TOP_FLOW_MAKE) FLOW_VARIANT=clock run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=clock_timing > $(TOP_BUILD)/reports/clock_timing.txt
+	$(call top_lead,$(TOP_CLOCK_RESULTS)/6_final.odb,extraction,clock)
+	cp $(TOP_CLOCK_RESULTS)/6_final.gds $(TOP_CLOCK_FINAL)/panel_tx.gds
+	cp $(TOP_CLOCK_RESULTS)/6_final.v $(TOP_CLOCK_FINAL)/panel_tx.v
+	cp $(TOP_CLOCK_RESULTS)/6_final.def $@
+
+$(TOP_CLOCK_RESULTS)/6_final.odb: $(TOP_CLOCK_FINAL)/panel_tx.def
+
+CI_TARGETS += top-clock
+
+# -----------------------------------------------------------------------------
 # Hold ECO on sign-off's parasitics
 # -----------------------------------------------------------------------------
 
@@ -301,7 +358,7 @@ top-lead-window: $(TOP_FINAL)/panel_tx.def
 # database on sign-off's own parasitics, every corner in the functional,
 # capture and shift modes at once, pads the misses, and routes the touched
 # nets again. Those parasitics are copied once into the ECO's folder from a
-# sign-off run of the layout that top-final wrote:
+# sign-off run of the layout that top-clock wrote (top-pre-eco copies it):
 #   make top-eco-parasitics TOP_ECO_PARASITICS=build/signoff/RUN/parasitics
 TOP_ECO          = $(TOP_BUILD)/eco
 TOP_ECO_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/eco
@@ -329,18 +386,18 @@ top-eco-parasitics:
 TOP_PRE_ECO = $(TOP_BUILD)/pre_eco
 
 .PHONY: top-pre-eco
-top-pre-eco: $(TOP_FINAL)/panel_tx.def
+top-pre-eco: $(TOP_CLOCK_FINAL)/panel_tx.def
 	mkdir -p $(TOP_PRE_ECO)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_PRE_ECO)/panel_tx.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO)/panel_tx.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_PRE_ECO)/panel_tx.v
+	cp $(TOP_CLOCK_RESULTS)/6_final.def $(TOP_PRE_ECO)/panel_tx.def
+	cp $(TOP_CLOCK_RESULTS)/6_final.gds $(TOP_PRE_ECO)/panel_tx.gds
+	cp $(TOP_CLOCK_RESULTS)/6_final.v $(TOP_PRE_ECO)/panel_tx.v
 
 top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 
 # top-final writes the routed database with its DEF
 $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
-$(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
+$(TOP_BUILD)/stamps/eco: $(TOP_CLOCK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
 
@@ -351,7 +408,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
 	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
-	    ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	    ECO_DB=$(TOP_CLOCK_RESULTS)/6_final.odb \
 	    ECO_SPEF_slow=$(TOP_ECO)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_typ=$(TOP_ECO)/parasitics/typ_1p20V_25C.spef \
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \

@@ -1,0 +1,148 @@
+# =============================================================================
+# clock_branches.tcl
+# Write clock branches to the late SRAM clock pins
+# =============================================================================
+
+source [file join [file dirname [info script]] sram_lead_procs.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] lead_load.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Late A_CLK pins
+# -----------------------------------------------------------------------------
+
+# A pin is late where its earliest write register leads it by less than the
+# corner's least lead and the margin. The tree builder balanced the write
+# clock tree on estimated wires; once routed, the pins of the column farthest
+# from its root came 0.18 ns after the nearest at the fast corner.
+set least  $::env(LEAD_MIN)
+set margin $::env(CLOCK_BRANCH_MARGIN)
+set late_leaves {}
+foreach row [lsort -index 0 -dictionary [sram_lead::measure A_CLK]] {
+    lassign $row sram pin arrival mean earliest latest lead
+    set early [expr {$earliest - $arrival}]
+    if {$early >= $least + $margin} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $sram/$pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set leaf [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        utl::error FLW 970 "Clock branches: $sram/$pin is not driven by a clock buffer."
+    }
+    if {[lsearch $late_leaves $leaf] < 0} {
+        lappend late_leaves $leaf
+    }
+    utl::info FLW 971 [format "Clock branches: %s/%s leads its earliest register by %.3f ns, leaf %s." \
+                           $sram $pin $early [$leaf getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Branches
+# -----------------------------------------------------------------------------
+
+# The root buffer of the write clock tree sits beside the write clock gate
+# and is the gate's only load
+set gate [$block findInst u_line_write.u_sram_clock_gate.u_cell]
+if {$gate eq "NULL"} {
+    utl::error FLW 972 "Clock branches: the write clock gate is missing."
+}
+set loads {}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+    }
+}
+if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    utl::error FLW 972 "Clock branches: the write clock gate does not drive one root buffer."
+}
+set root_net [[[lindex $loads 0] findITerm X] getNet]
+
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_COMMON)/grt_layers.tcl
+remove_fillers
+global_route -start_incremental
+
+# One branch buffer for the late leaves on each side of the back-to-back gap
+# between SRAM rows 2 and 3, fed from the root's net. Each stands in bank
+# channel B just right of vertical channel 1, about 400 um from the root, so
+# that the long wire to the far column hangs on a buffer of its own and the
+# root's net grows by a short stub only. The leaves are sized up to drive
+# their SRAM pins from the longer wire.
+set gap_y [expr {($outline::sram_row_y(2) + $outline::sram_row_y(3) + $outline::sram_height) / 2.0}]
+set branch_y [expr {$outline::sram_row_y(3) - $outline::sram_pin_halo - 2 * $outline::row_height}]
+set groups [dict create]
+foreach leaf $late_leaves {
+    set side [expr {[lindex [$leaf getLocation] 1] > $gap_y * $dbu ? "upper" : "lower"}]
+    dict lappend groups $side $leaf
+}
+
+set moved {}
+set touched [dict create]
+set index 0
+dict for {side leaves} $groups {
+    set x [expr {[outline::column_x 2] + 20.0 + 25.0 * $index}]
+    set name clkbuf_branch_$side
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)] $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($branch_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block clknet_branch_$side]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $branch_net
+    lappend moved $buffer
+    dict set touched [$root_net getName] $root_net
+    dict set touched [$branch_net getName] $branch_net
+
+    foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        dict set touched [[$input getNet] getName] [$input getNet]
+        $input disconnect
+        $input connect $branch_net
+        $leaf swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+        dict set touched [[[$leaf findITerm X] getNet] getName] [[$leaf findITerm X] getNet]
+        lappend moved $leaf
+    }
+    utl::info FLW 973 [format "Clock branches: %s at (%.1f %.1f) drives %s." $name $x $branch_y \
+                           [join [lmap leaf $leaves {$leaf getName}] {, }]]
+    incr index
+}
+if {$index == 0} {
+    utl::info FLW 974 "Clock branches: every A_CLK pin leads its registers by the margin; nothing changed."
+}
+
+# -----------------------------------------------------------------------------
+# Legalization and routing
+# -----------------------------------------------------------------------------
+
+# Only the branch buffers and the resized leaves move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch $moved $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/clock_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
