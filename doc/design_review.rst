@@ -61,8 +61,9 @@ A closure review of the top's remaining misses gave C1 to C5 (run record Hold cl
 repaired only on extracted wires and closed by the ECO at the ordinary margin, which took the top's hold cells from
 5.18% to 1.75% of its standard-cell area. The SRAM clock lead is judged against a window derived from the Liberty,
 flat timing reads the Liberty that sign-off reads, and the global route has no overflow. The shift-load IR drop
-turned out to be an error of the check's load model, and a few write registers' lead at the typical and fast
-corners stays open.
+turned out to be an error of the check's load model. The last write registers whose lead fell short at the typical
+and fast corners were those of the A_CLK pins farthest from the write clock tree's root, and branch buffers on the
+routed top closed them in run 12, where the hold cells take 1.975% (run record Release 1.0).
 
 The findings are listed below with the test or run that covers each.
 
@@ -208,7 +209,7 @@ R4   The plan gives the crossbar's wire as up  Low       Figure corrected in the
      Manhattan.                                          cycle.
 C1   Hold cells took 5.18% of the top's        High      Hold is repaired only on extracted        Own hold-buffer check of make signoff
      standard-cell area (limit 2%). 854 of               wires: the tree and global-route stages   (1.75% on the layout of commit 8e10dcd,
-     them padded the link ports at the tree              repair setup alone, the routed stage      run record Hold closure of the top)
+     them padded the link ports at the tree              repair setup alone, the routed stage      1.975% in run 12 with the clock branches)
      stage, whose estimate put the top's                 chooses the port budgets' reference
      register leaves 0.33 ns later than                  registers again on the extracted tree,
      extraction does at the fast corner, and             and the ECO on sign-off's parasitics
@@ -220,12 +221,15 @@ C1   Hold cells took 5.18% of the top's        High      Hold is repaired only o
                                                          sign-off's parasitics. The core SRAM
                                                          root moves to the top of its tree.
 C2   The plan's band for the SRAM clock lead   Medium    The window of each corner is derived      Lead check of make signoff on the ECO's
-     (1.0 +- 0.15 ns) was not derived, and 15            from the SRAM's and the cells' Liberty    database. Open: a few A_CLK pins miss the
-     of 64 pins lay outside it at the slow               on the layout (plan, section on the SRAM  least lead at the typical and fast corners
-     corner.                                             clock lead window), and the lead report   by up to 0.073 ns
+     (1.0 +- 0.15 ns) was not derived, and 15            from the SRAM's and the cells' Liberty    database: every pin lies in the window at
+     of 64 pins lay outside it at the slow               on the layout (plan, section on the SRAM  all three corners in run 12
+     corner.                                             clock lead window), and the lead report
                                                          judges every register of every SRAM
                                                          clock pin against it at the slow,
-                                                         typical and fast corners.
+                                                         typical and fast corners. The A_CLK
+                                                         pins of the column farthest from the
+                                                         write clock tree's root get branch
+                                                         buffers of their own on the routed top.
 C3   Flat timing read a top scan path 0.064    Medium    The flat check reads the cells' Liberty   Flat timing check of make signoff, every
      ns worse than sign-off and missed hold              that sign-off and the top's flow read.    mode at both corners
      by 0.029 ns.                                        The kit's newer revision gives input

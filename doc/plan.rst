@@ -308,8 +308,20 @@ at the slow corner. The least lead at the fast corner is therefore the bound tha
 pins moving together, every register clears it when the mean lead of the A_CLK pins at the slow corner is at least
 1.18 ns and that of the core clock pins at least 1.01 ns, or 1.30 ns and 1.12 ns without hold cells. The core root
 is therefore placed on the net below the root gate. The write clock gate stays on the net below the clock mux,
-because on the mux's own output the extracted lead fell and the write port needed more hold cells, so a few write
-registers at the typical and fast corners lead by less than the window's least lead and are padded instead.
+because on the mux's own output the extracted lead fell and the write port needed more hold cells.
+
+The tree builder balances the write clock tree under the gate on estimated wires. Once routed, the A_CLK pins of the
+SRAM column farthest from the tree's root (banks 3, 7, 11 and 15) came 0.18 ns after the nearest at the fast corner,
+and their earliest write registers led them by up to 0.073 ns less than the window's least lead. A stage on the routed
+top therefore measures the lead of every A_CLK pin at the fast corner on the extracted routes and gives each pin that
+leads its earliest register by less than the least lead and 0.02 ns a branch of its own. The pin's leaf buffer is
+moved onto a branch buffer (sg13g2_buf_16) fed from the root's net and sized up to sg13g2_buf_8. There is one branch
+buffer for the pins above the back-to-back gap and one for those below, both in bank channel B just right of
+vertical channel 1, about 400 um from the root. The long wire to the far column then hangs on a buffer of its own, and
+the root's net grows by a short stub only. The hold ECO starts from this layout. On run 12 the stage took the pins of
+banks 3, 7, 11 and 15, and the A_CLK pins' spread at the fast corner fell from 0.18 to 0.08 ns. Every register of
+every SRAM clock pin then lies in the window, 0.213, 0.104 and 0.039 ns from its nearest bound at the slow, typical and
+fast corners.
 
 Hold buffers
 ------------
@@ -485,13 +497,14 @@ pattern, the clock pins behind a shifting root see its one pulse a frame, and th
 propagation; a stopped root's cells draw leakage alone. The ports that
 the mode holds by case analysis keep that level in the power model: test_mode is high, so the SRAMs are held off
 and draw only the power of their clock and data pins, and scan_en is high. Phase 0 shifts the top and partition 0
-together and is the heaviest (42.9 mW on the layout of run 10), and each later phase shifts one partition. The drop
+together and is the heaviest (43.0 mW on the layout of run 12), and each later phase shifts one partition. The drop
 of phase 0 peaks where the channels between SRAM columns 3 and 4 and rows 3 and 4 cross, farthest from the supply
 taps, which lie on the left edge and the left half of the bottom edge only. The shift IR check draws a map of each
-phase and of the traffic load (doc/images/ir_top_shift_phase0_VDD.png and the others beside it).
+phase and of the traffic load, drawn on the final layout of run 12 (doc/images/ir_top_shift_phase0_VDD.png and the
+others beside it).
 
 The partition has one shift root, so its shift load is a single phase. Its drops at 1.25 times each load are listed
-below against the partition's 0.75%. The maps are drawn by the shift IR check on the final layouts
+below against the partition's 0.75%. The maps are drawn by the shift IR check on the final layouts of run 12
 (doc/images/ir_partition_func_VDD.png and doc/images/ir_partition_shift_phase0_VDD.png).
 
 =================  ==========  ==========  ==========
@@ -515,14 +528,14 @@ group's load are listed below against the top's 1.25%.
 Group    Banks         Power       VDD         VSS
 =======  ============  ==========  ==========  ==========
 0        0 to 3        130.7 mW    0.685%      0.693%
-1        4 to 7        130.8 mW    0.649%      0.704%
-2        8 to 11       130.0 mW    0.616%      0.672%
+1        4 to 7        130.8 mW    0.650%      0.704%
+2        8 to 11       130.0 mW    0.620%      0.673%
 3        12 to 15      129.6 mW    0.601%      0.626%
 =======  ============  ==========  ==========  ==========
 
 Each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. The worst,
-0.704% on VSS in group 1, passes and stays below the traffic load's 0.773% (VDD) and 0.802% (VSS) at 156 mW. The maps
-are drawn by the shift IR check on the final layouts (doc/images/ir_top_bist_group0_VDD.png to
+0.704% on VSS in group 1, passes and stays below the traffic load's 0.774% (VDD) and 0.803% (VSS) at 156 mW. The maps
+are drawn by the shift IR check on the final layouts of run 12 (doc/images/ir_top_bist_group0_VDD.png to
 doc/images/ir_top_bist_group3_VDD.png).
 
 Test

@@ -26,10 +26,11 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 09    Top, taps narrowed, hold ECO    1881fa0     ECO, GDS       +0.222    0            +0.035          -          0      583,470
 10    Top, hold on extracted wires    8e10dcd     sign-off PASS  +0.086    0            +0.028          0          0      564,298
 11    Top, clean make signoff again   1a1ed1a     sign-off PASS  +0.086    0            +0.028          0          0      564,298
+12    Release 1.0, clock branches     16ad0ff     sign-off PASS  +0.081    0            +0.035          0          0      565,982
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
-Runs 10 and 11 are clean ``make signoff`` runs, which built the same
-layouts; runs/signoff.csv holds their figures. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
+Runs 10, 11 and 12 are clean ``make signoff`` runs; 10 and 11 built the
+same layouts, and runs/signoff.csv holds run 12's figures. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
 corner); run 06's is on the final layout of 13:06; its overflow is the
 tracks over the capacity that the global route is held to (run 06's record
 says why the flow accepts it), and its DRC is sign-off's routing check.
@@ -55,3 +56,8 @@ The records:
   Liberty, the global route's capacity; figures of the clean make signoff
   runs 10 and 11 (excerpts excerpts/panel_tx_signoff_release.txt and
   excerpts/panel_tx_signoff_release_11.txt).
+- 11_release.rst: the write clock branches that close the SRAM clock lead,
+  the partition's timing models on sign-off's extraction, the hand-off
+  views, the BIST and scan runs on the final netlists, and the release run
+  12 (excerpts excerpts/panel_tx_signoff_release_12.txt and
+  excerpts/handoff_release_12.txt).

@@ -20,16 +20,16 @@ panel_tx,bench_line_start_cycles,6
 panel_tx,bench_payload_cycles,450
 panel_tx,bench_window_end_ns,85775.2
 panel_tx,bench_window_start_ns,82245.4
-panel_tx,cell_area_um2,564298
+panel_tx,cell_area_um2,565982
 panel_tx,core_area_um2,1.60394e+07
 panel_tx,die_area_um2,1.6233e+07
 panel_tx,excepted_endpoints,18540
 panel_tx,exceptions,15
-panel_tx,hold_slack_ns,0.027998
+panel_tx,hold_slack_ns,0.034693
 panel_tx,max_delays_ns,31.843
 panel_tx,period_ns,7.843
-panel_tx,power_mw,156.124
-panel_tx,setup_slack_ns,0.085855
+panel_tx,power_mw,156.231
+panel_tx,setup_slack_ns,0.081116
 panel_tx,synth_cells,18547
 panel_tx,timed_endpoints,65138
-panel_tx,wire_length_um,5.99507e+06
+panel_tx,wire_length_um,5.99719e+06
