@@ -171,6 +171,48 @@ The maps of the traffic load, each shift phase and each BIST group are
 drawn from this run's layouts (doc/images). runs/signoff.csv holds the
 run's figures.
 
+Release bars
+------------
+
+With the pending list empty (commit eeb5476), sign-off was run with
+``--release`` on each level of run 12's layouts. Both levels pass:
+``SIGNOFF PASS link_partition: 30 passed`` and ``SIGNOFF PASS panel_tx: 31
+passed``, with the record check holding every figure to runs/signoff.csv
+(excerpt excerpts/signoff_release_bars_12.txt).
+
+Surviving mutants
+-----------------
+
+Run 12 left five mutants alive in the partition's draw and two in the top's.
+The workload run of the testbench now also reads back every lane's CONFIG,
+CONTROL and STATUS in traffic and sends a line one valid cycle short, which
+must go out blank. That catches three of the partition's survivors: an
+inverted bit in the STATUS read multiplexer, a lane select that a read also
+triggers, and blank lines that carried data. The partition's draw is now
+caught 30 of 30 over all modules and 18 of 20 in control logic; the top's
+stays at 29 of 30 and 19 of 20. The four left change nothing that a port
+or a ring read shows, as far as reasoning and a probe of the gearbox's fill
+level on six bench runs go; the equivalence proofs of them were bounded and
+undecided.
+
+- Partition, the register request's previous level stuck at 0: the partition
+  repeats an access and holds ``reg_ready`` for three cycles, but the top's
+  ring node has dropped its request after the first ready.
+- Partition, the gearbox memory written in every cycle: the slot written
+  without a valid word is always free and takes its word before any read.
+- Top, an extra gearbox shift at the last payload cycle: the arbiter no
+  longer reads the gearbox then, and every strobe clears it.
+- Top, the read-issue flop without reset: its stale value after a core reset
+  gives one word pulse while every lane sends its clock pattern.
+
+The bench change came after run 12. Sign-off's bench, gatesim, coverage,
+mutants, power and ir checks were run again with it on run 12's layouts, and
+all pass at both levels with the same figures (payload 450 cycles, power
+14.843 and 156.23 mW).
+
+The interface specification does not say what register bits outside the
+listed fields read, so the bench masks them.
+
 Not checked
 -----------
 
