@@ -68,9 +68,10 @@ Closed:
   box of 16.23 mm2 and an L outline of 13.31 mm2, within the locked die-area
   goals of both levels.
 - The testbench: twelve runs pass on the RTL and on both netlists, with line
-  coverage over 90%. Sign-off's mutant draw is caught 30 of 30 over all
-  modules and 18 of 20 in control logic in the partition, 29 of 30 and 19 of
-  20 in the top.
+  coverage over 90%. With the read-back checks added after run 12 (commit
+  c0dfc1c, rerun on run 12's layouts), sign-off's mutant draw is caught 30 of
+  30 over all modules and 18 of 20 in control logic in the partition, and 29
+  of 30 and 19 of 20 in the top.
 - Both levels' sign-off runs: every check passes (SIGNOFF PASS), DRC with
   the extra rules and LVS included.
 - Hold closure of the top on extracted wires, flat timing across both levels
