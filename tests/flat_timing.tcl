@@ -6,6 +6,9 @@
 # Without FLAT_MODE and FLAT_CORNER the script runs itself once for each mode
 # and corner, in a session of its own, since a generated clock's latency mixes
 # corners that share a session. It then judges the figures of every run.
+# With FLAT_BLOCK_VIEW=model the block is read as its timing model in place
+# of its netlist and parasitics, and FLAT_REFERENCE names the results of a
+# run to set each figure beside.
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -27,6 +30,12 @@ proc readable {name} {
 set out_dir [setting FLAT_OUT]
 file mkdir $out_dir
 
+set block_view [expr {[info exists ::env(FLAT_BLOCK_VIEW)] ? $::env(FLAT_BLOCK_VIEW) : "netlist"}]
+if {$block_view ni {netlist model}} {
+    puts "FAIL  read            FLAT_BLOCK_VIEW: $block_view is neither netlist nor model"
+    exit 1
+}
+
 # =============================================================================
 # One mode at one corner
 # =============================================================================
@@ -42,14 +51,20 @@ if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
     # Netlists
     # -------------------------------------------------------------------------
 
-    foreach lib [setting FLAT_LIBS_$role] {
+    set libs [setting FLAT_LIBS_$role]
+    if {$block_view eq "model"} {
+        lappend libs [readable FLAT_PARTITION_LIB_$role]
+    }
+    foreach lib $libs {
         if {![file readable $lib]} {
             puts "cannot read Liberty $lib"
             exit 1
         }
         read_liberty $lib
     }
-    read_verilog [readable FLAT_PARTITION_NETLIST]
+    if {$block_view eq "netlist"} {
+        read_verilog [readable FLAT_PARTITION_NETLIST]
+    }
     read_verilog [readable FLAT_TOP_NETLIST]
     set top [setting FLAT_TOP]
     if {[catch {link_design $top} message] || [llength [get_cells -quiet *]] == 0} {
@@ -57,17 +72,25 @@ if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
         exit 1
     }
 
-    # The hardened block is linked from its own netlist, never from a timing
-    # view, so every copy must resolve to that module
+    # The hardened block is linked from its own netlist and no timing view,
+    # or in the model run from its timing model alone
     set block [setting FLAT_PARTITION]
     set copies [get_cells -quiet -filter "ref_name == $block" *]
     if {[llength $copies] == 0} {
         puts "no instance of $block in $top"
         exit 1
     }
-    if {[llength [get_lib_cells -quiet */$block]] > 0} {
+    if {$block_view eq "netlist" && [llength [get_lib_cells -quiet */$block]] > 0} {
         puts "a Liberty view of $block was read; the flat run needs its netlist alone"
         exit 1
+    }
+    if {$block_view eq "model"} {
+        foreach copy $copies {
+            if {[llength [get_lib_cells -quiet -of_objects $copy]] == 0} {
+                puts "[get_full_name $copy] is not linked to the timing model of $block"
+                exit 1
+            }
+        }
     }
 
     # -------------------------------------------------------------------------
@@ -82,9 +105,11 @@ if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
     }
 
     read_parasitics [readable FLAT_TOP_SPEF_$role]
-    set block_spef [readable FLAT_PARTITION_SPEF_$role]
-    foreach copy $copies {
-        read_parasitics $block_spef -path [get_full_name $copy]
+    if {$block_view eq "netlist"} {
+        set block_spef [readable FLAT_PARTITION_SPEF_$role]
+        foreach copy $copies {
+            read_parasitics $block_spef -path [get_full_name $copy]
+        }
     }
 
     # -------------------------------------------------------------------------
@@ -165,13 +190,22 @@ if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne ""} {
 set modes   [setting FLAT_MODES]
 set corners [setting FLAT_CORNERS]
 
-foreach name {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_SDC} {
+set reference [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : ""}]
+
+foreach name {FLAT_TOP_NETLIST FLAT_SDC} {
     readable $name
+}
+if {$block_view eq "netlist"} {
+    readable FLAT_PARTITION_NETLIST
 }
 foreach corner $corners {
     set role [string toupper $corner]
     readable FLAT_TOP_SPEF_$role
-    readable FLAT_PARTITION_SPEF_$role
+    if {$block_view eq "netlist"} {
+        readable FLAT_PARTITION_SPEF_$role
+    } else {
+        readable FLAT_PARTITION_LIB_$role
+    }
     foreach lib [setting FLAT_LIBS_$role] {
         if {![file readable $lib]} {
             puts "FAIL  read            FLAT_LIBS_$role: cannot read $lib"
@@ -180,6 +214,14 @@ foreach corner $corners {
     }
 }
 set command [list {*}[setting FLAT_STA] -no_init -no_splash -exit -threads [setting FLAT_THREADS]]
+
+proc read_figures {path} {
+    set channel [open $path]
+    set figures [read $channel]
+    close $channel
+    return $figures
+}
+set keys {setup_wns setup_tns hold_wns hold_tns}
 
 set failures 0
 puts [format "%-4s  %-16s %9s %10s %9s %10s" "" "mode corner" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
@@ -197,9 +239,7 @@ foreach mode $modes {
             incr failures
             continue
         }
-        set channel [open $result]
-        set figures [read $channel]
-        close $channel
+        set figures [read_figures $result]
         set setup_wns [dict get $figures setup_wns]
         set hold_wns  [dict get $figures hold_wns]
         set status PASS
@@ -216,6 +256,22 @@ foreach mode $modes {
         }
         puts [format "%-4s  %-16s %9.3f %10.3f %9.3f %10.3f%s" $status "$mode $corner" \
             $setup_wns [dict get $figures setup_tns] $hold_wns [dict get $figures hold_tns] $note]
+
+        # The reference run's figures of the same mode and corner, and this
+        # run's less them
+        if {$reference ne ""} {
+            set reference_result [file join $reference ${mode}_$corner.result]
+            if {![file readable $reference_result]} {
+                puts [format "FAIL  %-16s no reference result in %s" "$mode $corner" $reference_result]
+                incr failures
+                continue
+            }
+            set other [read_figures $reference_result]
+            puts [format "INFO  %-16s %9.3f %10.3f %9.3f %10.3f  reference" "$mode $corner" \
+                {*}[lmap key $keys {dict get $other $key}]]
+            puts [format "INFO  %-16s %9.3f %10.3f %9.3f %10.3f  difference" "$mode $corner" \
+                {*}[lmap key $keys {expr {[dict get $figures $key] - [dict get $other $key]}}]]
+        }
     }
 }
 

@@ -269,21 +269,17 @@ handoff-views: $(HANDOFF_FILES)
 # -----------------------------------------------------------------------------
 
 # The top on the partition's committed models and sign-off's top extraction,
-# against flat timing's results (make -f tests/checks.mk flat-timing) of the
-# same netlists, each mode at the slow and fast corners
+# run by the flat timing script with the block read as its model, beside
+# flat timing's results (make -f tests/checks.mk flat-timing) of the same
+# netlists, each mode at the slow and fast corners
 HANDOFF_TIMING_OUT  ?= $(HANDOFF)/timing
 HANDOFF_TIMING_FLAT ?= $(OWN_BUILD)/flat
 
-HANDOFF_TIMING = VIEW_TOP=panel_tx VIEW_PARTITION=link_partition \
-    VIEW_TOP_NETLIST=$(OWN_TOP_NETLIST) \
-    VIEW_PARTITION_LIB_SLOW=$(PROJECT_ROOT)/views/link_partition/link_partition_slow.lib \
-    VIEW_PARTITION_LIB_FAST=$(PROJECT_ROOT)/views/link_partition/link_partition_fast.lib \
-    VIEW_TOP_SPEF_SLOW=$(OWN_TOP_SPEF)/$(OWN_SLOW).spef VIEW_TOP_SPEF_FAST=$(OWN_TOP_SPEF)/$(OWN_FAST).spef \
-    VIEW_LIBS_SLOW="$(OWN_LIBS_SLOW)" VIEW_LIBS_FAST="$(OWN_LIBS_FAST)" \
-    VIEW_SDC=$(TOP_SDC) VIEW_MODES="$(OWN_MODES)" VIEW_CORNERS="slow fast" \
-    VIEW_STA=$(OWN_STA) VIEW_THREADS=$(OWN_THREADS) VIEW_OUT=$(HANDOFF_TIMING_OUT) \
-    VIEW_FLAT=$(HANDOFF_TIMING_FLAT)
+HANDOFF_TIMING = $(OWN_FLAT) FLAT_OUT=$(HANDOFF_TIMING_OUT) FLAT_BLOCK_VIEW=model \
+    FLAT_PARTITION_LIB_SLOW=$(PROJECT_ROOT)/views/link_partition/link_partition_slow.lib \
+    FLAT_PARTITION_LIB_FAST=$(PROJECT_ROOT)/views/link_partition/link_partition_fast.lib \
+    FLAT_REFERENCE=$(HANDOFF_TIMING_FLAT)
 
 .PHONY: handoff-timing
 handoff-timing:
-	$(call own_check,$(HANDOFF_TIMING),$(OWN_STA) -no_init -no_splash -exit $(PROJECT_ROOT)/tests/view_timing.tcl,$(HANDOFF_TIMING_OUT)/view.log)
+	$(call own_check,$(HANDOFF_TIMING),$(OWN_STA) -no_init -no_splash -exit $(PROJECT_ROOT)/tests/flat_timing.tcl,$(HANDOFF_TIMING_OUT)/view.log)
