@@ -80,7 +80,7 @@ foreach leaf $late_leaves {
     dict lappend groups $side $leaf
 }
 
-set moved {}
+set moved [dict create]
 set touched [dict create]
 set index 0
 dict for {side leaves} $groups {
@@ -93,7 +93,7 @@ dict for {side leaves} $groups {
     $branch_net setSigType CLOCK
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm X] connect $branch_net
-    lappend moved $buffer
+    dict set moved $name $buffer
     dict set touched [$root_net getName] $root_net
     dict set touched [$branch_net getName] $branch_net
 
@@ -104,7 +104,7 @@ dict for {side leaves} $groups {
         $input connect $branch_net
         $leaf swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
         dict set touched [[[$leaf findITerm X] getNet] getName] [[$leaf findITerm X] getNet]
-        lappend moved $leaf
+        dict set moved [$leaf getName] $leaf
     }
     utl::info FLW 973 [format "Clock branches: %s at (%.1f %.1f) drives %s." $name $x $branch_y \
                            [join [lmap leaf $leaves {$leaf getName}] {, }]]
@@ -119,30 +119,7 @@ if {$index == 0} {
 # -----------------------------------------------------------------------------
 
 # Only the branch buffers and the resized leaves move
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch $moved $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/clock_drc.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+source [file join [file dirname [info script]] eco_procs.tcl]
+eco::legalize_and_route $moved [dict values $touched] $::env(REPORTS_DIR)/clock_drc.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -141,39 +141,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 962 "ECO: [dict size $touched_insts] cells new or resized, [dict size $touched_nets] nets touched."
 
-# Cells that the ECO left alone are locked, so that only its own cells move
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched_insts [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # -----------------------------------------------------------------------------
-# Routing
+# Routing, fill and results
 # -----------------------------------------------------------------------------
 
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
-
-# -----------------------------------------------------------------------------
-# Fill and results
-# -----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+source [file join [file dirname [info script]] eco_procs.tcl]
+eco::legalize_and_route $touched_insts [dict values $touched_nets] $::env(REPORTS_DIR)/eco_drc.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

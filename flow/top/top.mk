@@ -143,6 +143,22 @@ endef
 # A stage's database as DEF: $(call top_def,DB,DEF)
 top_def = STAGE_DB=$(TOP_RESULTS)/$(1) STAGE_DEF=$(2) $(PNR_CMD) $(PROJECT_ROOT)/flow/common/write_def.tcl
 
+# The flow's final report and GDS merge of a variant that a script on the
+# routed top wrote as its fill stage, its timing report, and its GDS and
+# netlist in its final folder: $(call top_variant_final,VARIANT,RESULTS,FINAL,NAME)
+define top_variant_final
+cp $(TOP_RESULTS)/6_final.sdc $(2)/5_route.sdc
+cp $(TOP_RESULTS)/6_final.sdc $(2)/6_1_fill.sdc
+$(TOP_FLOW_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+@mkdir -p $(TOP_BUILD)/reports
+REPORT_DB=$(2)/6_final.odb REPORT_PARASITICS=extraction \
+    REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl $(TOP_FLOW_MAKE) FLOW_VARIANT=$(1) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+    RUN_LOG_NAME_STEM=$(4)_timing > $(TOP_BUILD)/reports/$(4)_timing.txt
+cp $(2)/6_final.gds $(3)/panel_tx.gds
+cp $(2)/6_final.v $(3)/panel_tx.v
+endef
+
 # -----------------------------------------------------------------------------
 # Clock tree: SRAM clock root, tree, SRAM lead, SDC again, timing repair
 # -----------------------------------------------------------------------------
@@ -315,7 +331,7 @@ TOP_CLOCK_LEAF_CELL     = sg13g2_buf_8
 .PHONY: top-clock
 top-clock: $(TOP_CLOCK_FINAL)/panel_tx.def
 
-$(TOP_BUILD)/stamps/clock: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/clock_branches.tcl \
+$(TOP_BUILD)/stamps/clock: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl \
     $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
 	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL))
@@ -331,17 +347,8 @@ $(TOP_CLOCK_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/clock
 	    LEAD_PARASITICS=extraction LEAD_MIN=$(TOP_LEAD_MIN_fast) CLOCK_BRANCH_MARGIN=$(TOP_CLOCK_BRANCH_MARGIN) \
 	    CLOCK_BRANCH_CELL=$(TOP_CLOCK_BRANCH_CELL) CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL)
 	$(call top_router_check,$(TOP_CLOCK_LOGS)/6_0_clock_branches.log,$(TOP_CLOCK_REPORTS)/clock_drc.rpt)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOCK_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOCK_RESULTS)/6_1_fill.sdc
-	$(TOP_FLOW_MAKE) FLOW_VARIANT=clock do-6_final.sdc do-6_report do-gds
-	@mkdir -p $(TOP_BUILD)/reports
-	REPORT_DB=$(TOP_CLOCK_RESULTS)/6_final.odb REPORT_PARASITICS=extraction \
-	    REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl $(TOP_FLOW_MAKE) FLOW_VARIANT=clock run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
-	    RUN_LOG_NAME_STEM=clock_timing > $(TOP_BUILD)/reports/clock_timing.txt
+	$(call top_variant_final,clock,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_FINAL),clock)
 	$(call top_lead,$(TOP_CLOCK_RESULTS)/6_final.odb,extraction,clock)
-	cp $(TOP_CLOCK_RESULTS)/6_final.gds $(TOP_CLOCK_FINAL)/panel_tx.gds
-	cp $(TOP_CLOCK_RESULTS)/6_final.v $(TOP_CLOCK_FINAL)/panel_tx.v
 	cp $(TOP_CLOCK_RESULTS)/6_final.def $@
 
 $(TOP_CLOCK_RESULTS)/6_final.odb: $(TOP_CLOCK_FINAL)/panel_tx.def
@@ -398,7 +405,7 @@ top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_CLOCK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
-    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
+    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
@@ -414,15 +421,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN)
 	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	@mkdir -p $(TOP_BUILD)/reports
-	REPORT_DB=$(TOP_ECO_RESULTS)/6_final.odb REPORT_PARASITICS=extraction \
-	    REPORT_SDC_HOOK=$(TOP_FLOW)/port_reference.tcl $(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
-	    RUN_LOG_NAME_STEM=eco_timing > $(TOP_BUILD)/reports/eco_timing.txt
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_FINAL)/panel_tx.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_FINAL)/panel_tx.v
+	$(call top_variant_final,eco,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL),eco)
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
 # Once the ECO's layout passes sign-off, it replaces top-final's in the
