@@ -26,6 +26,12 @@ Nothing is pending, and sign-off with `--release` passes at both levels on
 the same layouts. doc/release_1.0.rst is the release note, and
 doc/integration.rst holds the integration notes.
 
+Commits after 16ad0ff change documents, add the testbench's read-back
+checks (whose sign-off checks were run again on run 12's layouts), and
+share code between the clock branch stage and the hold ECO and between the
+two timing scripts. Rebuilt from run 12's routed top with the shared code,
+the ECO's layout is byte-identical to run 12's.
+
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
