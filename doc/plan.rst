@@ -438,6 +438,9 @@ Partition ``link_data``, ``link_lock``                   Partition bottom edge, 
 Partition test ports                                     Partition top edge, left end
 =======================================================  ===============================================
 
+Every pin shape lies inside the L. The pixel pins (0.2 by 2 um on Metal3) end on the notch's inner edge, where the PHY
+meets them, and the notch's blockage on the signal layers stands 0.5 um off that edge, so that no pin abuts it.
+
 Power
 =====
 

@@ -785,6 +785,10 @@ if {$fault_name ne ""} {
                 move_pin $bterm [expr {-[[$bterm getBBox] xMin]}] 0
             }
         }
+        pin_notch {
+            # A pixel input moved 1 um to the right, into the notch
+            move_pin [$block findBTerm {pix_data[0]}] $dbu 0
+        }
         lane_order {
             # Bit 0 of the first link moved beside the last link's bits
             set first [$block findBTerm {link_data[0]}]
@@ -1346,6 +1350,62 @@ if {$level eq "top"} {
     }
     check pins.assigned {
         check_assigned pins.assigned [concat $notch_ports $link_ports $left_ports $core_ports]
+    }
+
+    # Every pin shape lies inside the L: within the bounding box and clear of
+    # the notch, which it may touch. The LEF abstract, where CHECK_TOP_LEF
+    # names it, is read against the DEF's outline.
+    check pins.inside {
+        if {$notch eq ""} {
+            error "no notch, since the outline is not an L"
+        }
+        set die [$block getDieArea]
+        set shapes {}
+        foreach bterm [$block getBTerms] {
+            foreach box [pin_boxes $bterm] {
+                lappend shapes [list DEF [$bterm getName] {*}[lrange $box 1 end]]
+            }
+        }
+        set sources DEF
+        if {[info exists ::env(CHECK_TOP_LEF)] && $::env(CHECK_TOP_LEF) ne ""} {
+            read_lef [input_file CHECK_TOP_LEF]
+            set master [[ord::get_db] findMaster [$block getName]]
+            if {$master eq "NULL"} {
+                error "no macro [$block getName] in $::env(CHECK_TOP_LEF)"
+            }
+            if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+                error "abstract of [fmt [um [$master getWidth]]] by [fmt [um [$master getHeight]]] um,\
+                    die of [fmt [um [$die dx]]] by [fmt [um [$die dy]]] um"
+            }
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        lappend shapes [list abstract [$mterm getName] {*}[box_list $box]]
+                    }
+                }
+            }
+            lappend sources abstract
+        }
+        set counts [dict create]
+        set outside {}
+        foreach shape $shapes {
+            lassign $shape source name x0 y0 x1 y1
+            dict incr counts $source
+            if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]
+                || [overlaps [list $x0 $y0 $x1 $y1] $notch]} {
+                lappend outside "$name in the $source at ([fmt [um $x0]] [fmt [um $y0]])-([fmt [um $x1]] [fmt [um $y1]])"
+            }
+        }
+        set totals {}
+        foreach source $sources {
+            lappend totals "[expr {[dict exists $counts $source] ? [dict get $counts $source] : 0}] in the $source"
+        }
+        set figure "[expr {[llength $shapes] - [llength $outside]}] of [llength $shapes] pin shapes\
+            inside the L ([join $totals {, }])"
+        if {[llength $outside]} {
+            append figure ", outside: [name_list $outside 2]"
+        }
+        report [verdict [expr {[llength $shapes] && ![llength $outside]}]] pins.inside $figure
     }
 
     # -------------------------------------------------------------------------

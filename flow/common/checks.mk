@@ -20,6 +20,9 @@ CHECK_ABSTRACT          ?= $(CHECK_ROOT)/build/partition/link_partition.lef
 CHECK_TOP_DEF           ?= $(CHECK_ROOT)/build/top/placed.def
 CHECK_TOP_CONFIG        ?= $(CHECK_ROOT)/flow/top/config.mk
 
+# The top's LEF abstract, whose pin shapes are then checked as well
+CHECK_TOP_LEF           ?=
+
 # Each level is read with the technology LEF of its own flow. The top's flow
 # takes the flow platform's copy, whose generated via rules its DEF names.
 CHECK_PARTITION_TECH_LEF ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -34,7 +37,7 @@ CHECK_PARTITION_INPUTS = CHECK_LEVEL=partition CHECK_DEF=$(CHECK_PARTITION_DEF) 
     CHECK_TECH_LEF=$(CHECK_PARTITION_TECH_LEF) CHECK_NETLIST=$(CHECK_PARTITION_NETLIST) \
     CHECK_CONFIG=$(CHECK_PARTITION_CONFIG)
 CHECK_TOP_INPUTS = CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) CHECK_TECH_LEF=$(CHECK_TOP_TECH_LEF) \
-    CHECK_CONFIG=$(CHECK_TOP_CONFIG)
+    CHECK_CONFIG=$(CHECK_TOP_CONFIG) CHECK_TOP_LEF=$(CHECK_TOP_LEF)
 
 CHECK_RUN = $(CHECK_OPENROAD) -exit -no_init -threads 1 $(CHECK_SCRIPT)
 
@@ -86,6 +89,7 @@ CHECK_TOP_FAULTS := \
     sram_orientation:sram.orientation \
     partition_channel:partitions.row \
     pin_edge:pins.notch_edge \
+    pin_notch:pins.inside \
     lane_order:pins.link_order \
     pin_layer:layers.signals \
     wire_layer:layers.signals \

@@ -153,11 +153,25 @@ foreach box [outline::soft_blockages] {
 }
 
 # The die is an L, but the global router's grid spans its bounding box, so
-# the notch is closed to every signal layer. The blockage stands 0.5 um off
-# the notch's inner edge to keep clear of the pixel pins there. No wire fits
-# in that gap.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+# the notch is closed to every signal layer. The layout tool's own notch
+# obstructions start on the inner edge, where the pixel pins end, and its
+# router counts each of those pins as a short. On the signal layers they are
+# replaced by obstructions 0.5 um off the edge, a gap in which no wire fits.
+set notch_x [to_dbu $outline::notch_x]
+set notch_y [to_dbu $outline::notch_y]
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set replaced 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in $signal_layers
+        && [$box xMin] == $notch_x && [$box yMin] >= $notch_y} {
+        odb::dbObstruction_destroy $obstruction
+        incr replaced
+    }
+}
+foreach layer $signal_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [to_dbu [expr {$outline::notch_x + 0.5}]] [to_dbu $outline::notch_y] \
+        [to_dbu [expr {$outline::notch_x + 0.5}]] $notch_y \
         [to_dbu $outline::width] [to_dbu $outline::height]
 }
+puts "Notch obstructions on the notch edge replaced: $replaced"

@@ -38,9 +38,7 @@ export SLEW_MARGIN             = 30
 # -----------------------------------------------------------------------------
 
 # Antennas left after the global route are cured with metal bridges inside
-# the detailed route. A second route for diodes is left out: on its final
-# check the router counts every notch pin's edge as touching the die's notch
-# (DRT-9950), a marker that sign-off's routing check does not share.
+# the detailed route, and no second route for diodes follows.
 export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
 
 # Hold is first repaired on the extracted routes, in the functional and both

@@ -229,30 +229,10 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)
     $(TOP_FLOW)/scan_mode_routed_hold.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
-# The router counts each pin on the notch's inner edge as touching the die's
-# notch (DRT-9950), since it takes the notch for an obstruction; sign-off's
-# routing check, which judges the layout, has no such marker. Those markers
-# alone are set aside: each must be a port's pin on the notch's edge, and
-# their number must equal the router's own count of them. Any other marker
-# fails, as does a log or report that can't be read.
+# The router's last count and its report must both show no marker of any
+# kind, as for the partition. A log or report that can't be read fails.
 # $(call top_router_check,LOG,REPORT)
-define top_router_check
-@last=$$(grep -oE 'Number of violations = [0-9]+' $(1) | tail -n 1 | grep -oE '[0-9]+' || true); \
-    notch=$$(grep -oE 'DRT-9950\] [0-9]+ violations' $(1) | tail -n 1 | awk '{print $$2}'); \
-    notch_x=$$(SRAM_LEF=$(TOP_SRAM_LEF) PARTITION_LEF=$(TOP_PARTITION_LEF) tclsh $(TOP_FLOW)/outline.tcl \
-        | awk '$$1 == "notch_x" {print $$2}'); \
-    markers=$$(awk -v x="$$notch_x" ' \
-        /^violation type/ {type = $$3} \
-        /srcs:/ {port = ($$0 ~ /srcs: net:[^ ]+ obstruction:$$/)} \
-        /bbox =/ {gsub(/[(),]/, " "); x0 = $$3; x1 = $$5; \
-                  edge = (x0 + 0 >= x - 0.01 && x1 + 0 <= x + 0.01); \
-                  if (type == "Short" && port && edge) notch++; else other++} \
-        END {print other + 0, notch + 0}' $(2)); \
-    other=$${markers% *}; marked=$${markers#* }; \
-    echo "router violations: $${last:-unread}, on the notch edge: $${notch:-0} ($$marked in its report), others in its report: $$other"; \
-    test -n "$$last" && test -n "$$notch_x" && test "$$other" -eq 0 && test "$$marked" -eq "$${notch:-0}" \
-        && test "$$last" -eq "$${notch:-0}"
-endef
+top_router_check = $(call router_check,$(1),$(2))
 
 # Hold in the two scan modes is repaired once more on the routed wires, one
 # mode to a session, and the last route is the one that the check reads
