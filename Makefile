@@ -90,12 +90,13 @@ PLACE_SCRIPTS := \
     flow/common/scan_stitch.tcl \
     flow/common/report_timing.tcl
 
-.PHONY: partition partition-synth partition-floorplan partition-place partition-abstract \
+.PHONY: partition partition-synth partition-floorplan partition-place partition-spares partition-abstract \
     partition-cts partition-grt partition-route partition-final partition-views
 partition: partition-abstract partition-views
 partition-synth: $(PARTITION)/size.txt
 partition-floorplan: $(PARTITION)/floorplan.def
 partition-place: $(PARTITION)/placed.def
+partition-spares: $(PARTITION)/spares.def
 partition-abstract: $(PARTITION)/link_partition.lef \
     $(PARTITION)/link_partition_slow.lib $(PARTITION)/link_partition_fast.lib
 partition-cts: $(PARTITION)/cts.def
@@ -157,10 +158,25 @@ $(PARTITION)/stamps/place: $(PARTITION)/floorplan.def $(PARTITION_CONFIG) $(PLAC
 $(PARTITION)/placed.def: $(PARTITION)/stamps/place
 	rm -f $(PARTITION_ORFS)/[3-6]_*
 	$(ORFS_PARTITION) do-place do-3_6_place_repair_timing 2>&1 | tee $(PARTITION_LOGS)/place.log
-	cp $(PARTITION_ORFS)/3_6_place_repair_timing.odb $(PARTITION_ORFS)/3_place.odb
-	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
+	STAGE_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
 	    $(call partition_run,flow/common/write_def.tcl,placed_def)
-	$(call partition_report,3_place.odb,placement,place)
+	$(call partition_report,3_6_place_repair_timing.odb,placement,place)
+
+# -----------------------------------------------------------------------------
+# Spare cells: fixed groups ahead of the tree, which the tree and router see
+# -----------------------------------------------------------------------------
+
+$(PARTITION)/stamps/spares: $(PARTITION)/placed.def flow/common/spares.tcl flow/common/spares.mk \
+    $(PARTITION_CONFIG) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(PARTITION)/spares.def: $(PARTITION)/stamps/spares
+	rm -f $(PARTITION_ORFS)/3_7_* $(PARTITION_ORFS)/3_place.odb $(PARTITION_ORFS)/[4-6]_*
+	SPARE_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb SPARE_OUT=$(PARTITION_ORFS)/3_7_place_spares.odb \
+	    $(call partition_run,flow/common/spares.tcl,3_7_place_spares)
+	cp $(PARTITION_ORFS)/3_7_place_spares.odb $(PARTITION_ORFS)/3_place.odb
+	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ \
+	    $(call partition_run,flow/common/write_def.tcl,spares_def)
 
 # -----------------------------------------------------------------------------
 # Clock tree: tree, SDC again on the built tree, timing repair
@@ -170,7 +186,7 @@ CTS_SCRIPTS := \
     flow/partition/cts.mk \
     flow/common/post_cts.tcl
 
-$(PARTITION)/stamps/cts: $(PARTITION)/placed.def $(PARTITION_SDC) $(CTS_SCRIPTS) FORCE
+$(PARTITION)/stamps/cts: $(PARTITION)/spares.def $(PARTITION_SDC) $(CTS_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(PARTITION)/cts.def: $(PARTITION)/stamps/cts
@@ -273,12 +289,12 @@ $(PARTITION)/stamps/abstract: $(PARTITION)/placed.def $(PARTITION)/abstract/view
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(PARTITION)/link_partition.lef: $(PARTITION)/stamps/abstract
-	ABSTRACT_DB=$(PARTITION_ORFS)/3_place.odb ABSTRACT_VIEW=lef ABSTRACT_OUT=$@ \
+	ABSTRACT_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb ABSTRACT_VIEW=lef ABSTRACT_OUT=$@ \
 	    $(call partition_run,flow/common/abstract.tcl,abstract_lef)
 
 # Each corner's view in a session of its own
 $(PARTITION)/link_partition_%.lib: $(PARTITION)/stamps/abstract
-	ABSTRACT_DB=$(PARTITION_ORFS)/3_place.odb ABSTRACT_VIEW=$* ABSTRACT_OUT=$@ \
+	ABSTRACT_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb ABSTRACT_VIEW=$* ABSTRACT_OUT=$@ \
 	ABSTRACT_SDC=$(PARTITION)/abstract/view.sdc \
 	    $(call partition_run,flow/common/abstract.tcl,abstract_$*)
 

@@ -77,6 +77,9 @@ array set grid_layers      {partition {Metal5} top {TopMetal1 TopMetal2}}
 array set chain_count      {partition 4 top 8}
 set chain_limit 1000
 
+# Spare flops stay off the chains
+set spare_pattern spare_*
+
 # Standard-cell utilization of the partition core at placement. The core is
 # sized for the synthesized cells at their scan cells' size and rounded up to
 # whole rows, and the flow then resizes some cells and swaps its own buffers
@@ -492,7 +495,7 @@ proc trace_chain {port_name} {
     }
 }
 
-proc check_chains {expected limit exempt_pattern} {
+proc check_chains {expected limit exempt_patterns} {
     set chains {}
     set problems {}
     set on_chain [dict create]
@@ -560,7 +563,12 @@ proc check_chains {expected limit exempt_pattern} {
     set exempt_on_chain {}
     foreach inst [$::block getInsts] {
         set kind [cell_kind [$inst getMaster]]
-        set exempt [expr {$exempt_pattern ne "" && [string match $exempt_pattern [plain_name [$inst getName]]]}]
+        set exempt 0
+        foreach pattern $exempt_patterns {
+            if {[string match $pattern [plain_name [$inst getName]]]} {
+                set exempt 1
+            }
+        }
         if {$exempt} {
             if {[dict exists $on_chain $inst]} {
                 lappend exempt_on_chain [plain_name [$inst getName]]
@@ -1087,7 +1095,7 @@ if {$level eq "partition"} {
     # -------------------------------------------------------------------------
 
     check scan.chains {
-        check_chains $chain_count(partition) $chain_limit ""
+        check_chains $chain_count(partition) $chain_limit [list $spare_pattern]
     }
 }
 
@@ -1488,7 +1496,7 @@ if {$level eq "top"} {
 
     # The phase counter of the shift sequencer is kept out of the chains.
     check scan.chains {
-        check_chains $chain_count(top) $chain_limit {u_scan_phase.phase*}
+        check_chains $chain_count(top) $chain_limit [list u_scan_phase.phase* $spare_pattern]
     }
 
     # Scan ports above the top's own pass straight to the partitions

@@ -109,6 +109,24 @@ hold-buffers-top:
 	$(call own_check,$(OWN_HOLD_TOP),$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,$(OWN_BUILD)/hold/top.log)
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Share of the logic, reach of every logic cell and the ties of each group
+OWN_SPARE_PARTITION = SPARE_DEF=$(OWN_PARTITION_DEF) SPARE_LEFS="$(OWN_PARTITION_LEFS)"
+OWN_SPARE_TOP       = SPARE_DEF=$(OWN_TOP_DEF) SPARE_LEFS="$(OWN_TOP_LEFS)"
+
+.PHONY: spare-cells spare-cells-partition spare-cells-top
+spare-cells:
+	$(call own_targets,spare-cells-partition spare-cells-top)
+
+spare-cells-partition:
+	$(call own_check,$(OWN_SPARE_PARTITION),$(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl,$(OWN_BUILD)/spares/partition.log)
+
+spare-cells-top:
+	$(call own_check,$(OWN_SPARE_TOP),$(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl,$(OWN_BUILD)/spares/top.log)
+
+# -----------------------------------------------------------------------------
 # Static IR drop in shift
 # -----------------------------------------------------------------------------
 
@@ -179,7 +197,8 @@ flat-timing:
 
 .PHONY: own-checks
 own-checks:
-	$(call own_targets,hold-buffers-partition hold-buffers-top $(OWN_IR_TARGETS) tm2-spacing flat-timing)
+	$(call own_targets,hold-buffers-partition hold-buffers-top spare-cells-partition spare-cells-top \
+	    $(OWN_IR_TARGETS) tm2-spacing flat-timing)
 
 # -----------------------------------------------------------------------------
 # Faults

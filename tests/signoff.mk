@@ -192,6 +192,23 @@ $(HANDOFF_TOP)/panel_tx_%.sdc: $(TOP_SDC) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP)/pane
 	    HANDOFF_SPEF=$(HANDOFF_TOP)/panel_tx_slow.spef)
 
 # -----------------------------------------------------------------------------
+# Both levels: spare-cell inventory
+# -----------------------------------------------------------------------------
+
+# Group, location and cells of every spare group, from the signed-off DEF
+$(HANDOFF_PARTITION)/link_partition_spares.txt: $(HANDOFF_PARTITION_DEF) tests/spare_cells.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	SPARE_DEF=$(HANDOFF_PARTITION_DEF) SPARE_LEFS="$(OWN_PARTITION_LEFS)" SPARE_INVENTORY=$@.part \
+	    $(OPENROAD_EXE) -no_init -exit $(PROJECT_ROOT)/tests/spare_cells.tcl > $(HANDOFF_WORK)/link_partition_spares.log 2>&1
+	mv $@.part $@
+
+$(HANDOFF_TOP)/panel_tx_spares.txt: $(HANDOFF_TOP_DEF) tests/spare_cells.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	SPARE_DEF=$(HANDOFF_TOP_DEF) SPARE_LEFS="$(OWN_TOP_LEFS)" SPARE_INVENTORY=$@.part \
+	    $(OPENROAD_EXE) -no_init -exit $(PROJECT_ROOT)/tests/spare_cells.tcl > $(HANDOFF_WORK)/panel_tx_spares.log 2>&1
+	mv $@.part $@
+
+# -----------------------------------------------------------------------------
 # Top: abstract and timing models
 # -----------------------------------------------------------------------------
 
@@ -227,10 +244,10 @@ $(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 
 HANDOFF_FILES := \
     $(HANDOFF_PARTITION_VIEWS) \
-    $(addprefix $(HANDOFF_PARTITION)/link_partition,.gds .v \
+    $(addprefix $(HANDOFF_PARTITION)/link_partition,.gds .v _spares.txt \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
         $(foreach mode,$(HANDOFF_PARTITION_MODES),_$(mode).sdc)) \
-    $(addprefix $(HANDOFF_TOP)/panel_tx,.gds .lef .v \
+    $(addprefix $(HANDOFF_TOP)/panel_tx,.gds .lef .v _spares.txt \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
         $(foreach mode,$(HANDOFF_TOP_MODES),_$(mode).sdc) \
         $(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))

@@ -86,6 +86,10 @@ export SCAN_BAND_ROWS  = 4
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 0.05
 
+# Spare-cell groups, placed after timing repair
+include $(FLOW_COMMON)/spares.mk
+export SPARE_MOVE_NEIGHBOURS = 1
+
 # -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------

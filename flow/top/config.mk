@@ -97,6 +97,14 @@ export SCAN_BAND_ROWS  = 4
 # Setup repair on the placed design, hold left to the clock tree
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
+# Spare-cell groups after placement. Groups beside an SRAM's pins get four
+# more delay cells, for late hold fixes at the SRAM inputs.
+include $(FLOW_COMMON)/spares.mk
+export SPARE_MOVE_NEIGHBOURS = 0
+export SPARE_SRAM_MASTER   = $(TOP_SRAM)
+export SPARE_SRAM_DISTANCE = 60
+export SPARE_SRAM_CELLS    = sg13g2_dlygate4sd1_1 4
+
 # -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------

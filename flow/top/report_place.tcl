@@ -4,7 +4,7 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_5_place_dp.odb 3_place.sdc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -12,14 +12,17 @@
 # eight banks past the mouths of the vertical channels, where the read data
 # and the BIST signatures turn down: at the floorplan's adjustments 3,012
 # gcell edges overflowed there, with a channel 30 um narrower. Metal4 is
-# booked in full and Metal2 to 60%, because the read data and signatures
+# booked in full and Metal2 to 65%, because the read data and signatures
 # run down past the SRAMs' corners beside vertical channel 1, where no cell
 # needs Metal2 for its pins: with 0.45 and 0.10 there, 7 to 78 vertical gcell
 # edges at those corners stayed a track over capacity. The router's region
 # adjustments can only take capacity away, so the layer-wide ones are
-# lowered instead.
+# lowered instead. The spare groups' cells in the channels took the last
+# track at two gcell edges, one on Metal3 in channel B and one on Metal2 in
+# vertical channel 1 above the partitions, until Metal3 and Metal2 gave up
+# 0.05 more.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.40 Metal3 0.20 Metal4 0.00 Metal5 0.05
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.15 Metal4 0.00 Metal5 0.05
 
 # Diodes at the partitions' pins go in with the adjustments, ahead of the
 # global route, and its antenna repair follows

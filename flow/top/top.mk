@@ -83,22 +83,42 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 
 top-place: $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/placed.def
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+# The flow's own copy of the placement, 3_place.odb, is the spare-cell
+# stage's output
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_FLOW_MAKE) do-place
 
 # Slow corner alone, so that the report's worst and total slack are its own
-$(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report_place.tcl
+$(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FLOW)/report_place.tcl
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	    CORNERS=slow > $@.part
 	grep -q "^End of placement report" $@.part
 	mv $@.part $@
 
 # The placement as DEF, for the viewer and the checks
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_5_place_dp.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(PNR_CMD) $(PROJECT_ROOT)/flow/common/write_def.tcl
 
 CI_TARGETS += top-place
+
+# -----------------------------------------------------------------------------
+# Spare cells: fixed groups ahead of the tree, which the tree and router see
+# -----------------------------------------------------------------------------
+
+.PHONY: top-spares
+top-spares: $(TOP_BUILD)/spares.def
+
+$(TOP_BUILD)/stamps/spares: $(TOP_BUILD)/placed.def $(PROJECT_ROOT)/flow/common/spares.tcl \
+    $(PROJECT_ROOT)/flow/common/spares.mk $(TOP_FLOW)/config.mk FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(TOP_BUILD)/spares.def: $(TOP_BUILD)/stamps/spares
+	rm -f $(TOP_RESULTS)/3_6_* $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/spares.tcl RUN_LOG_NAME_STEM=3_6_place_spares \
+	    SPARE_DB=$(TOP_RESULTS)/3_5_place_dp.odb SPARE_OUT=$(TOP_RESULTS)/3_6_place_spares.odb
+	cp $(TOP_RESULTS)/3_6_place_spares.odb $(TOP_RESULTS)/3_place.odb
+	$(call top_def,3_place.odb,$@)
 
 # -----------------------------------------------------------------------------
 # Stage reports
@@ -168,7 +188,7 @@ top-cts: $(TOP_BUILD)/cts.def
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl sram_clock_root.tcl sram_lead_procs.tcl \
                       port_reference.tcl post_cts.tcl)
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/placed.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/spares.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
