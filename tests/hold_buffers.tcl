@@ -20,7 +20,7 @@
 set ::failures 0
 
 proc report {status check figure} {
-    if {$status ne "PASS"} {
+    if {$status ne "PASS" && $status ne "INFO"} {
         set status FAIL
         incr ::failures
     }
@@ -206,14 +206,55 @@ set macro_area 0.0
 set hold_area  0.0
 set hold_count 0
 set hold_masters {}
+set hold_insts {}
 set added_count 0
 set unnamed {}
 set others {}
+
+# Spare cells count only once a later fix has put them to use: a used spare
+# buffer or delay cell counts as a hold pad
+set spare_prefix spare_
+set spares_idle 0
+set spares_used 0
+
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && ![string match $::spare_prefix* [plain_name [[$other getInst] getName]]]} {
+                return 1
+            }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set kind [cell_kind $master]
     set area [area_um2 $master]
+    set spare [string match $spare_prefix* [plain_name [$inst getName]]]
+    if {$spare && $kind eq "logic"} {
+        if {![spare_in_use $inst]} {
+            incr spares_idle
+            continue
+        }
+        incr spares_used
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp $buffer_masters [$master getName]]} {
+            incr hold_count
+            set hold_area [expr {$hold_area + $area}]
+            dict incr hold_masters [$master getName]
+            lappend hold_insts $inst
+        }
+        continue
+    }
     switch $kind {
         macro {
             set macro_area [expr {$macro_area + $area}]
@@ -241,6 +282,7 @@ foreach inst [$block getInsts] {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters [$master getName]
+        lappend hold_insts $inst
     } elseif {$reference ne "" && $added && [regexp $buffer_masters [$master getName]]
               && ![matches_any $name $other_patterns] && ![drives_clock $inst]} {
         lappend unnamed "$name ([$master getName])"
@@ -271,6 +313,96 @@ if {$reference eq ""} {
 # -----------------------------------------------------------------------------
 # Hold-buffer area
 # -----------------------------------------------------------------------------
+
+report INFO spares "$spares_idle unused spare cells left out of both terms, $spares_used in use"
+
+# -----------------------------------------------------------------------------
+# Hold cells by class and place
+# -----------------------------------------------------------------------------
+
+# Each hold cell is traced through the hold cells after it to the pins that
+# it pads. The class is the kind of pin, and the place is the macro or the
+# module that owns it.
+array set is_hold {}
+foreach inst $hold_insts {
+    set is_hold($inst) 1
+}
+
+proc hold_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            foreach bterm [$net getBTerms] {
+                lappend sinks [list port [$bterm getName]]
+            }
+            foreach load [$net getITerms] {
+                set load_inst [$load getInst]
+                if {$load_inst eq $current || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[info exists ::is_hold($load_inst)]} {
+                    lappend queue $load_inst
+                } else {
+                    lappend sinks [list $load_inst [[$load getMTerm] getName]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sink_class {sink} {
+    lassign $sink inst pin
+    if {$inst eq "port"} {
+        return [list "output port" $pin]
+    }
+    set master [$inst getMaster]
+    set name [plain_name [$inst getName]]
+    set bare_pin [regsub {\[[0-9]+\]$|_[0-9]+$} $pin ""]
+    if {[$master isBlock]} {
+        set kind [expr {[string match RM_* [$master getName]] ? "SRAM" : [$master getName]}]
+        return [list "$kind $bare_pin" [lindex [split $name .] 0]]
+    }
+    if {[$master findMTerm CLK] ne "NULL"} {
+        return [list "register $pin" [lindex [split $name .] 0]]
+    }
+    return [list "logic $pin" [lindex [split $name .] 0]]
+}
+
+set classes [dict create]
+set places [dict create]
+foreach inst $hold_insts {
+    set sinks [hold_sinks $inst]
+    if {[llength $sinks] == 0} {
+        set class {unloaded {}}
+    } else {
+        set class [sink_class [lindex $sinks 0]]
+    }
+    dict update classes [lindex $class 0] entry {
+        lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count area
+        set entry [list [expr {$count + 1}] [expr {$area + [area_um2 [$inst getMaster]]}]]
+    }
+    dict incr places "[lindex $class 0] at [lindex $class 1]"
+}
+foreach {class entry} [lsort -stride 2 -index {1 0} -integer -decreasing $classes] {
+    lassign $entry count area
+    report INFO hold_class [format "%-24s %5d cells %9.1f um2" $class $count $area]
+}
+set place_list [lsort -stride 2 -index 1 -integer -decreasing $places]
+foreach {place count} [lrange $place_list 0 19] {
+    report INFO hold_place [format "%-40s %5d cells" $place $count]
+}
 
 set share_pct [expr {$cell_area > 0.0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 set masters [join [lmap {name count} $hold_masters {string cat "$count $name"}] {, }]
