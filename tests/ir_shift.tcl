@@ -298,19 +298,31 @@ set die_microns [list [expr {[$die xMin] / $microns}] [expr {[$die yMin] / $micr
     [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}]]
 set map_resolution [expr {max(0.1, [$die dx] / $microns / 1600.0)}]
 
-# Runs the solver on one rail for the load now set, and keeps the drop in
-# percent of the supply at the judged scale. The solver is built afresh each
-# time, since a reused one kept the first load's currents.
-proc analyze_rail {load rail type} {
-    set voltage_file [file join $::out_dir ${load}_$rail.csv]
+# Runs the solver on one rail for the load now set into the state's voltage
+# file, and returns the worst node. The solver is built afresh each time,
+# since a reused one kept the first load's currents.
+proc solve_rail {state rail type} {
+    set voltage_file [file join $::out_dir ${state}_$rail.csv]
     file delete $voltage_file
     analyze_power_grid -net $rail -voltage_file $voltage_file -source_type FULL
-    lassign [worst_drop $voltage_file $type] drop x y
+    return [worst_drop $voltage_file $type]
+}
+
+# Solves one rail and keeps the drop in percent of the supply at the judged
+# scale, then draws its map
+proc analyze_rail {load rail type} {
+    lassign [solve_rail $load $rail $type] drop x y
     set ::drop($load,$rail) [expr {100.0 * $::load_scale * $drop / $::supply_v}]
     set ::drop_mv($load,$rail) [expr {1000.0 * $::load_scale * $drop}]
 
     set marks [locate $load $rail $drop $x $y]
-    set verdict [expr {$load eq "func" ? "not judged here" : [format "limit %.2f%%" $::limit_pct]}]
+    if {$load eq "shift_frame" || [string match bist_group* $load]} {
+        set verdict [format "limit %.2f%%" $::limit_pct]
+    } elseif {$load eq "func"} {
+        set verdict "not judged here"
+    } else {
+        set verdict "not judged"
+    }
     set titles [list "[$::block getName], $::state_title($load), $rail: static drop at the load" \
         [format "load %.1f mW; worst %.2f mV, %.3f%% at %.2f times the load, %s" \
             [expr {1000.0 * $::state_load($load)}] [expr {1000.0 * $drop}] \
@@ -553,7 +565,10 @@ must classes load_cells
 
 # Each root pulses once a frame (20 MHz), and roots with the same rising edge
 # shift together in one phase of the stagger. The faster tester clock runs
-# the phase sequencer and keeps running.
+# the phase sequencer and keeps running. A scan load lasts about 640 frames,
+# far longer than the grid's time constant, so the judged load is the mean
+# over a frame in which every root pulses once. The stagger moves the peak
+# within the frame and leaves that mean unchanged.
 if {$load eq "shift"} {
     set frame 0.0
     foreach clock [all_clocks] {
@@ -572,6 +587,19 @@ if {$load eq "shift"} {
     set phases [lsort -stride 2 -real -index 0 $phases]
     report INFO shift [format "%d phases, one pulse a root every %.1f ns" [dict size $phases] [expr {1e9 * $frame}]]
 
+    # Net of a pin. A port's own pin gives no net to get_nets, so its net is
+    # taken from the layout.
+    proc pin_net {pin} {
+        if {[$pin is_top_level_port]} {
+            set bterm [$::block findBTerm [get_full_name $pin]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "port [get_full_name $pin] has no net in the layout"
+            }
+            return [get_nets [[$bterm getNet] getName]]
+        }
+        return [get_nets -quiet -of_objects $pin]
+    }
+
     # Cells that a root clocks: the buffers and gates of its tree, and the
     # registers and macros at its leaves
     proc clock_network {clock} {
@@ -580,8 +608,7 @@ if {$load eq "shift"} {
         while {[llength $frontier] > 0} {
             set pin [lindex $frontier end]
             set frontier [lrange $frontier 0 end-1]
-            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
-                              -filter "direction == input"] {
+            foreach load [get_pins -quiet -of_objects [pin_net $pin] -filter "direction == input"] {
                 set cell [get_cells -of_objects $load]
                 set name [get_full_name $cell]
                 if {[dict exists $found $name]} {
@@ -598,15 +625,16 @@ if {$load eq "shift"} {
         return [dict values $found]
     }
 
-    # In each phase the phase's roots shift and every other root stands still.
-    # A shifting flop toggles once a frame, as with an alternating pattern,
-    # and the logic behind it follows by propagation. The rate is given as a
-    # density per ns, since set_power_activity -activity divides by the
-    # fastest clock's period (the tester clock) whatever -clock names. The
-    # clock pins behind a shifting root see its one pulse a frame, where the
-    # timer would give them the tester clock's rate. A stopped root keeps its
-    # clock in the timer, whose power model of a clock gate crashes without
-    # one, so each cell that it clocks is given its leakage alone instead.
+    # The given roots shift and every other root stands still (all of them in
+    # the frame, one phase's alone for information). A shifting flop toggles
+    # once a frame, as with an alternating pattern, and the logic behind it
+    # follows by propagation. The rate is given as a density per ns, since
+    # set_power_activity -activity divides by the fastest clock's period (the
+    # tester clock) whatever -clock names. The clock pins behind a shifting
+    # root see its one pulse a frame, where the timer would give them the
+    # tester clock's rate. A stopped root keeps its clock in the timer, whose
+    # power model of a clock gate crashes without one, so each cell that it
+    # clocks is given its leakage alone instead.
     proc set_phase {clocks} {
         set names [lmap clock $clocks {get_name $clock}]
         foreach other [dict values $::phases] {
@@ -696,14 +724,68 @@ if {$load eq "shift"} {
             [expr {[llength $held] ? [join $held {, }] : "none"}]"
     }
 
-    # With one phase no root ever stops. The clock pins behind each root
-    # include its own output.
-    foreach clock [concat {*}[dict values $phases]] {
-        must network {set clocked [clock_network $clock]}
-        set network([get_name $clock]) {}
-        if {[dict size $phases] > 1} {
-            set network([get_name $clock]) $clocked
+    # Shift power of a root in the load now set: its cells above their
+    # leakage, and the partitions that it clocks above their idle figure
+    proc shift_power {clock} {
+        set scene [sta::cmd_scene]
+        set hardened [lmap inst $::blocks {$inst getName}]
+        set watts 0.0
+        foreach cell $::network([get_name $clock]) {
+            set name [[sta::sta_to_db_inst $cell] getName]
+            if {$name in $hardened} {
+                continue
+            }
+            lassign [sta::instance_power $cell $scene] internal switching leakage total
+            if {[info exists ::cell_figure($name)]} {
+                set total $::cell_figure($name)
+            }
+            set watts [expr {$watts + $total - $leakage}]
         }
+        foreach inst $::blocks {
+            if {[get_name $clock] in [block_clocks $inst]} {
+                set idle $::macro_power([[$inst getMaster] getName],idle)
+                set watts [expr {$watts + $::cell_figure([$inst getName]) - $idle}]
+            }
+        }
+        return $watts
+    }
+
+    # Worst drop of a phase's window, node by node from the voltage files of
+    # the phase and of the stopped load, kept in percent at the judged scale
+    proc window_drop {phase rail type} {
+        set phase_file [file join $::out_dir shift_phase${phase}_$rail.csv]
+        set stopped_file [file join $::out_dir shift_stopped_$rail.csv]
+        set phase_channel [open $phase_file]
+        set stopped_channel [open $stopped_file]
+        gets $phase_channel header
+        gets $stopped_channel header
+        set worst 0.0
+        while {[gets $phase_channel line] >= 0} {
+            if {[gets $stopped_channel other] < 0} {
+                error "$stopped_file has fewer nodes than $phase_file"
+            }
+            set fields [split $line ,]
+            set other_fields [split $other ,]
+            if {[lrange $fields 0 end-1] ne [lrange $other_fields 0 end-1]} {
+                error "nodes of $phase_file and $stopped_file differ: $line"
+            }
+            set voltage [expr {$::windows * [lindex $fields end] - ($::windows - 1.0) * [lindex $other_fields end]}]
+            set drop [expr {$type eq "POWER" ? $::supply_v - $voltage : $voltage}]
+            set worst [expr {max($worst, $drop)}]
+        }
+        if {[gets $stopped_channel other] >= 0} {
+            error "$stopped_file has more nodes than $phase_file"
+        }
+        close $phase_channel
+        close $stopped_channel
+        set ::window_drop($phase,$rail) [expr {100.0 * $::load_scale * $worst / $::supply_v}]
+    }
+
+    # The clock pins behind each root include its own output
+    set roots [concat {*}[dict values $phases]]
+    foreach clock $roots {
+        must network {set clocked [clock_network $clock]}
+        set network([get_name $clock]) $clocked
         set pins [get_property $clock sources]
         foreach cell $clocked {
             foreach pin [get_pins -quiet -of_objects $cell] {
@@ -726,44 +808,105 @@ if {$load eq "shift"} {
             set_power_activity -input_ports $port -density 0.0 -duty $level
         }
     }
+
+    # Frame mean
+    set frame_roots $roots
+    must power {lassign [set_phase $frame_roots] frame_names frame_power}
+    set state_title(shift_frame) [format "shift, mean of a %.0f ns frame (%s)" [expr {1e9 * $frame}] \
+        [join $frame_names {, }]]
+    must itemize {itemize shift_frame}
+    must itemize [list report_rates shift_frame $roots]
+    must roots {
+        total_power
+        foreach clock $roots {
+            set root_power([get_name $clock]) [shift_power $clock]
+        }
+    }
+    foreach {rail type} $rails {
+        must shift_frame [list analyze_rail shift_frame $rail $type]
+    }
+
+    # Phases, for information
     set index 0
     dict for {rise clocks} $phases {
         set name shift_phase$index
-        must power {lassign [set_phase $clocks] roots($index) power($index)}
-        set state_title($name) "shift phase $index ([join $roots($index) {, }])"
+        must power {lassign [set_phase $clocks] names($index) power($index)}
+        set state_title($name) "shift phase $index alone ([join $names($index) {, }])"
         must itemize [list itemize $name]
-        must itemize [list report_rates $name $clocks]
         foreach {rail type} $rails {
             must $name [list analyze_rail $name $rail $type]
         }
         incr index
     }
+
+    # Phase windows, for information. A phase spends a frame's switching in
+    # its own window, so a window draws the stopped load plus the phase's
+    # switching scaled by frame over window. The grid is linear, so the same
+    # sum of the phase's and the stopped load's node voltages gives its drop.
+    if {$index > 1} {
+        set rises [lsort -real [dict keys $phases]]
+        set window [expr {1e9 * $frame - [lindex $rises end] + [lindex $rises 0]}]
+        foreach earlier [lrange $rises 0 end-1] later [lrange $rises 1 end] {
+            set window [expr {min($window, $later - $earlier)}]
+        }
+        set windows [expr {1e9 * $frame / $window}]
+        must power {lassign [set_phase {}] stopped_names stopped_power}
+        foreach {rail type} $rails {
+            must shift_stopped [list solve_rail shift_stopped $rail $type]
+        }
+        for {set phase 0} {$phase < $index} {incr phase} {
+            foreach {rail type} $rails {
+                must shift_window [list window_drop $phase $rail $type]
+            }
+        }
+    }
+
     must power {lassign [total_power] total leakage}
 
-    set worst_power 0.0
     for {set phase 0} {$phase < $index} {incr phase} {
         set name shift_phase$phase
-        set worst_power [expr {max($worst_power, $power($phase))}]
-        report INFO $name [format "roots %s: %.3f mW; %s" [join $roots($phase) {, }] \
-            [expr {1000.0 * $power($phase)}] \
-            [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop($name,$rail)}] {, }]]
+        report INFO $name [format "roots %s: %.3f mW; %s at %.2f times the load, not judged" \
+            [join $names($phase) {, }] [expr {1000.0 * $power($phase)}] \
+            [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop($name,$rail)}] {, }] $load_scale]
+    }
+    if {$index > 1} {
+        report INFO shift_stopped [format "every root stopped: %.3f mW, drawn in every window" \
+            [expr {1000.0 * $stopped_power}]]
+        for {set phase 0} {$phase < $index} {incr phase} {
+            set watts [expr {$windows * $power($phase) - ($windows - 1.0) * $stopped_power}]
+            report INFO shift_window$phase [format "roots %s: about %.1f mW in its %.1f ns window; %s at %.2f times\
+                the load, a static estimate of the peak, not judged" \
+                [join $names($phase) {, }] [expr {1000.0 * $watts}] $window \
+                [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $window_drop($phase,$rail)}] {, }] \
+                $load_scale]
+        }
+    }
+    report INFO shift_frame [format "roots %s: %.3f mW; %s at %.2f times the load" \
+        [join $frame_names {, }] [expr {1000.0 * $frame_power}] \
+        [join [lmap {rail type} $rails {format "%s %.3f%%" $rail $drop(shift_frame,$rail)}] {, }] $load_scale]
+
+    # Every root must draw shift power in the frame, so that no root or
+    # partition is left stopped in the judged load
+    foreach clock $roots {
+        set root [get_name $clock]
+        if {$root_power($root) > 1e-9} {
+            report PASS "shift root" [format "%s draws %.3f mW of shift power in the frame" $root \
+                [expr {1000.0 * $root_power($root)}]]
+        } else {
+            report FAIL "shift root" "$root draws no shift power in the frame"
+        }
     }
 
     foreach {rail type} $rails {
-        set where shift_phase0
-        for {set phase 1} {$phase < $index} {incr phase} {
-            if {$drop(shift_phase$phase,$rail) > $drop($where,$rail)} {
-                set where shift_phase$phase
-            }
-        }
-        report [expr {$drop($where,$rail) <= $limit_pct ? "PASS" : "FAIL"}] "shift $rail" \
-            [format "%.3f%% (%.2f mV) at %.2f times the load in %s, limit %.2f%%" \
-                $drop($where,$rail) $drop_mv($where,$rail) $load_scale $where $limit_pct]
+        report [expr {$drop(shift_frame,$rail) <= $limit_pct ? "PASS" : "FAIL"}] "shift $rail" \
+            [format "%.3f%% (%.2f mV) at %.2f times the frame mean of %.1f mW, limit %.2f%% (%.2f%% at the load)" \
+                $drop(shift_frame,$rail) $drop_mv(shift_frame,$rail) $load_scale [expr {1000.0 * $frame_power}] \
+                $limit_pct [expr {$limit_pct / $load_scale}]]
     }
 
     set channel [open $power_file w]
     puts $channel "# Written by tests/ir_shift.tcl from [file tail $def_file]"
-    puts $channel [format "shift %.6e" $worst_power]
+    puts $channel [format "shift %.6e" $frame_power]
     puts $channel [format "idle  %.6e" $leakage]
     close $channel
 }
