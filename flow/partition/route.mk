@@ -21,5 +21,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# No decap cells, which break the kit's Metal1 rules
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap cells and plain fill go into the free rows ahead of the detailed
+# route, so that the router keeps its Metal1 clear of the decaps'. Their
+# capacitance is in pF at 1.2 V, from the kit's transistor models. The target
+# lies above the 170 pF that the free rows hold, so every gap of four sites
+# or more takes a decap, and only the two narrowest fill cells are needed.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/decap.tcl
+export DECAP_NET            = VDD
+export DECAP_CELLS          = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+export DECAP_TARGET_CAP     = 1000
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

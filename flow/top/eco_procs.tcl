@@ -6,9 +6,9 @@
 namespace eval eco {}
 
 # Every placed cell but the ECO's own (a dict by name) is locked while the
-# placement is legalized, so that only new and resized cells move. The nets
-# that the ECO touched lose their wires and are routed again inside the
-# incremental global route that the caller opened, then fill goes back in.
+# placement is legalized, so that only new and resized cells move. Decaps and
+# fill go back in before the nets that the ECO touched lose their wires and
+# are routed again inside the incremental global route that the caller opened.
 proc eco::legalize_and_route {moved_insts touched_nets drc_report} {
     set block [ord::get_db_block]
     set locked {}
@@ -24,6 +24,12 @@ proc eco::legalize_and_route {moved_insts touched_nets drc_report} {
     }
     check_placement -verbose
 
+    # The caller's remove_fillers took the decaps out with the fill. They go
+    # back ahead of the route, so that the router sees their Metal1, and the
+    # fill cells, narrower than any decap, close the gaps between them.
+    filler_placement [concat [dict keys $::env(DECAP_CELLS)] $::env(FILL_CELLS)]
+    global_connect
+
     foreach net $touched_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -32,8 +38,5 @@ proc eco::legalize_and_route {moved_insts touched_nets drc_report} {
     }
     global_route -end_incremental
     detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $drc_report
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
     check_placement -verbose
 }
