@@ -141,7 +141,7 @@ $(PARTITION)/stamps/floorplan: $(PARTITION_NET) $(PARTITION)/size.txt $(PARTITIO
 
 $(PARTITION)/floorplan.def: $(PARTITION)/stamps/floorplan
 	@mkdir -p $(PARTITION_ORFS) $(PARTITION_LOGS)
-	rm -f $(PARTITION_ORFS)/[1-6]_*
+	rm -f $(PARTITION_ORFS)/[12]_*
 	cp $(PARTITION_NET) $(PARTITION_ORFS)/1_2_yosys.v
 	cp $(PARTITION_SDC) $(PARTITION_ORFS)/1_2_yosys.sdc
 	$(ORFS_PARTITION) do-1_synth do-floorplan 2>&1 | tee $(PARTITION_LOGS)/floorplan.log
@@ -156,7 +156,7 @@ $(PARTITION)/stamps/place: $(PARTITION)/floorplan.def $(PARTITION_CONFIG) $(PLAC
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(PARTITION)/placed.def: $(PARTITION)/stamps/place
-	rm -f $(PARTITION_ORFS)/[3-6]_*
+	rm -f $(PARTITION_ORFS)/3_[1-6]_* $(PARTITION_ORFS)/3_place.*
 	$(ORFS_PARTITION) do-place do-3_6_place_repair_timing 2>&1 | tee $(PARTITION_LOGS)/place.log
 	STAGE_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb STAGE_DEF=$@ STAGE_NETLIST=$(PARTITION)/placed.v \
 	    $(call partition_run,flow/common/write_def.tcl,placed_def)
@@ -166,16 +166,20 @@ $(PARTITION)/placed.def: $(PARTITION)/stamps/place
 # Spare cells: fixed groups ahead of the tree, which the tree and router see
 # -----------------------------------------------------------------------------
 
+# Each stage removes only its own results, so that a stage whose output comes
+# out unchanged leaves the later stages' results standing. The flow's own
+# copy of the placement, 3_place.odb, is written again from the spare stage's
+# database just before the tree.
+
 $(PARTITION)/stamps/spares: $(PARTITION)/placed.def flow/common/spares.tcl flow/common/spares.mk \
     $(PARTITION_CONFIG) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(PARTITION)/spares.def: $(PARTITION)/stamps/spares
-	rm -f $(PARTITION_ORFS)/3_7_* $(PARTITION_ORFS)/3_place.odb $(PARTITION_ORFS)/[4-6]_*
+	rm -f $(PARTITION_ORFS)/3_7_*
 	SPARE_DB=$(PARTITION_ORFS)/3_6_place_repair_timing.odb SPARE_OUT=$(PARTITION_ORFS)/3_7_place_spares.odb \
 	    $(call partition_run,flow/common/spares.tcl,3_7_place_spares)
-	cp $(PARTITION_ORFS)/3_7_place_spares.odb $(PARTITION_ORFS)/3_place.odb
-	STAGE_DB=$(PARTITION_ORFS)/3_place.odb STAGE_DEF=$@ \
+	STAGE_DB=$(PARTITION_ORFS)/3_7_place_spares.odb STAGE_DEF=$@ \
 	    $(call partition_run,flow/common/write_def.tcl,spares_def)
 
 # -----------------------------------------------------------------------------
@@ -190,7 +194,8 @@ $(PARTITION)/stamps/cts: $(PARTITION)/spares.def $(PARTITION_SDC) $(CTS_SCRIPTS)
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(PARTITION)/cts.def: $(PARTITION)/stamps/cts
-	rm -f $(PARTITION_ORFS)/[4-6]_* $(PARTITION_ORFS)/route.guide
+	rm -f $(PARTITION_ORFS)/4_*
+	cp $(PARTITION_ORFS)/3_7_place_spares.odb $(PARTITION_ORFS)/3_place.odb
 	$(ORFS_PARTITION) do-cts 2>&1 | tee $(PARTITION_LOGS)/cts.log
 	STAGE_DB=$(PARTITION_ORFS)/4_cts.odb STAGE_DEF=$@ \
 	    $(call partition_run,flow/common/write_def.tcl,cts_def)
@@ -220,7 +225,7 @@ define overflow_check
 endef
 
 $(PARTITION)/grt.def: $(PARTITION)/stamps/grt
-	rm -f $(PARTITION_ORFS)/[5-6]_* $(PARTITION_ORFS)/route.guide
+	rm -f $(PARTITION_ORFS)/5_1_* $(PARTITION_ORFS)/route.guide
 	$(ORFS_PARTITION) do-5_1_grt 2>&1 | tee $(PARTITION_LOGS)/grt.log
 	$(call overflow_check,$(PARTITION_GRT_LOG))
 	STAGE_DB=$(PARTITION_ORFS)/5_1_grt.odb STAGE_DEF=$@ \
@@ -231,7 +236,7 @@ $(PARTITION)/grt.def: $(PARTITION)/stamps/grt
 # Detailed routing, antenna repair, fill cells
 # -----------------------------------------------------------------------------
 
-$(PARTITION)/stamps/route: $(PARTITION)/grt.def FORCE
+$(PARTITION)/stamps/route: $(PARTITION)/grt.def flow/partition/route.mk flow/common/decap.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 PARTITION_ROUTE_LOG ?= $(PARTITION_LOGS)/5_2_route.log
@@ -248,7 +253,7 @@ define router_check
 endef
 
 $(PARTITION)/routed.def: $(PARTITION)/stamps/route
-	rm -f $(PARTITION_ORFS)/5_[23]_* $(PARTITION_ORFS)/5_route.* $(PARTITION_ORFS)/6_*
+	rm -f $(PARTITION_ORFS)/5_[23]_* $(PARTITION_ORFS)/5_route.*
 	$(ORFS_PARTITION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    2>&1 | tee $(PARTITION_LOGS)/route.log
 	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
@@ -322,7 +327,8 @@ $(PARTITION_FINAL)/link_partition_%.lib: $(PARTITION)/stamps/views
 # -----------------------------------------------------------------------------
 
 # Floorplan, pin, layer and scan targets held against the placed layouts:
-# check-floorplan-partition, check-floorplan-top and their fault runs
+# check-floorplan-partition and check-floorplan-top, whose faults sign-off's
+# faults check plants
 include $(PROJECT_ROOT)/flow/common/checks.mk
 
 # Sign-off's constraint checks on the placed layout

@@ -67,13 +67,14 @@ remove_fillers
 global_route -start_incremental
 
 # One branch buffer for the late leaves on each side of the back-to-back gap
-# between SRAM rows 2 and 3, fed from the root's net. Each stands in bank
-# channel B just right of vertical channel 1, about 400 um from the root, so
-# that the long wire to the far column hangs on a buffer of its own and the
-# root's net grows by a short stub only. The leaves are sized up to drive
-# their SRAM pins from the longer wire.
+# between SRAM rows 2 and 3, fed from the root's net. Each stands just right
+# of vertical channel 1, at the height of its leaves, so that the long wire
+# to the far column runs straight along their bank channel on a buffer of
+# its own and the root's net grows by a short stub only. With both branches
+# in bank channel B, the upper one reached its leaves in channel A over
+# 1.8 mm of wire and gained 0.02 ns against the lower one's 0.09. The leaves
+# are sized up to drive their SRAM pins from the longer wire.
 set gap_y [expr {($outline::sram_row_y(2) + $outline::sram_row_y(3) + $outline::sram_height) / 2.0}]
-set branch_y [expr {$outline::sram_row_y(3) - $outline::sram_pin_halo - 2 * $outline::row_height}]
 set groups [dict create]
 foreach leaf $late_leaves {
     set side [expr {[lindex [$leaf getLocation] 1] > $gap_y * $dbu ? "upper" : "lower"}]
@@ -85,6 +86,7 @@ set touched [dict create]
 set index 0
 dict for {side leaves} $groups {
     set x [expr {[outline::column_x 2] + 20.0 + 25.0 * $index}]
+    set branch_y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex [$leaf getLocation] 1}]] / double([llength $leaves]) / $dbu}]
     set name clkbuf_branch_$side
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)] $name]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($branch_y * $dbu)}]
@@ -120,6 +122,6 @@ if {$index == 0} {
 
 # Only the branch buffers and the resized leaves move
 source [file join [file dirname [info script]] eco_procs.tcl]
-eco::legalize_and_route $moved [dict values $touched] $::env(REPORTS_DIR)/clock_drc.rpt
+eco::legalize_and_route $moved [dict values $touched] $::env(CLOCK_BRANCH_DRC)
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db [file join $::env(RESULTS_DIR) $::env(LEAD_DB)]

@@ -6,7 +6,7 @@
 # The kit's fanout limit of 8 binds the tree's leaves too. The root gates and
 # clock muxes of the shift sequencer are named in the constraints, so the
 # tree builder makes no copies of them.
-export CTS_ARGS = -sink_clustering_size 8 -no_gate_clones
+export CTS_ARGS = -sink_clustering_size 8 -no_gate_clones -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 
 # The bank fences come off and the SRAMs' core clock pins get a root buffer
 # of their own before the tree.

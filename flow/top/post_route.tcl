@@ -7,6 +7,8 @@
 # and the design is routed again. Only the ends that miss the margin are
 # padded: keeping slack in hand at the others added 470 hold cells for 51
 # ends.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
 define_process_corner -ext_model_index 0 X
 
 # The constraints are read again on the extracted tree, so that the port
@@ -25,4 +27,7 @@ source [file join [file dirname [info script]] port_reference.tcl]
 repair_routed_timing -rounds 2 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args $::env(DETAILED_ROUTE_ARGS)
+    -route_args [concat $::env(DETAILED_ROUTE_ARGS) \
+                     [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

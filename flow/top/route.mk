@@ -44,14 +44,20 @@ export SLEW_MARGIN             = 30
 # the detailed route, and no second route for diodes follows.
 export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
 
-# Hold is first repaired on the extracted routes, in the functional and both
-# scan modes, to this margin. The layout tool's own extraction reads the
-# SRAM write inputs' hold about 0.09 ns better than sign-off's, so the ECO
-# on sign-off's parasitics closes hold, and this margin only keeps the
-# flow's own result clear of its misses.
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
-export ROUTED_HOLD_MARGIN    = 0.02
-export SCAN_HOLD_MARGIN      = 0.02
+# Hold is first repaired on the extracted routes, after the write clock
+# branches (top.mk), in the functional and both scan modes, to this margin.
+# The layout tool's own extraction reads the SRAM write inputs' hold about
+# 0.09 ns better than sign-off's, so the ECO on sign-off's parasitics closes
+# hold, and this margin only keeps the flow's own result clear of its misses.
+export ROUTED_HOLD_MARGIN = 0.02
+export SCAN_HOLD_MARGIN   = 0.02
 
-# No decap cells, which break the kit's Metal1 rules
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap cells and plain fill go into the free rows ahead of the detailed
+# route, as in the partition. The target lies above the 7.5 nF that the free
+# rows of run 12's layout hold. Every ECO removes them and lays them again
+# before its own route.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/decap.tcl
+export DECAP_NET            = VDD
+export DECAP_CELLS          = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+export DECAP_TARGET_CAP     = 10000
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -83,10 +83,10 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 
 top-place: $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/placed.def
 
-# The flow's own copy of the placement, 3_place.odb, is the spare-cell
-# stage's output
+# The flow's own copy of the placement, 3_place.odb, is written again from
+# the spare-cell stage's database just before the tree
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb
-	rm -f $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/3_[1-5]_* $(TOP_RESULTS)/3_place.*
 	$(TOP_FLOW_MAKE) do-place
 
 # Slow corner alone, so that the report's worst and total slack are its own
@@ -114,11 +114,10 @@ $(TOP_BUILD)/stamps/spares: $(TOP_BUILD)/placed.def $(PROJECT_ROOT)/flow/common/
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 $(TOP_BUILD)/spares.def: $(TOP_BUILD)/stamps/spares
-	rm -f $(TOP_RESULTS)/3_6_* $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/3_6_*
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/spares.tcl RUN_LOG_NAME_STEM=3_6_place_spares \
 	    SPARE_DB=$(TOP_RESULTS)/3_5_place_dp.odb SPARE_OUT=$(TOP_RESULTS)/3_6_place_spares.odb
-	cp $(TOP_RESULTS)/3_6_place_spares.odb $(TOP_RESULTS)/3_place.odb
-	$(call top_def,3_place.odb,$@)
+	$(call top_def,3_6_place_spares.odb,$@)
 
 # -----------------------------------------------------------------------------
 # Stage reports
@@ -193,6 +192,7 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/spares.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) F
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
+	cp $(TOP_RESULTS)/3_6_place_spares.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW_MAKE) do-cts
 	$(call top_def,4_cts.odb,$@)
 	$(call top_report,4_cts.odb,cts,cts)
@@ -244,22 +244,45 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt
 
 top-route: $(TOP_BUILD)/routed.def
 
+# The tree builder balanced the write clock tree (the A_CLK pins under the
+# write clock gate) on estimated wires. Routed, the pins of the SRAM column
+# farthest from its root came up to 0.18 ns after the nearest at the fast
+# corner, and their earliest write registers led them by less than the
+# window allows. On the routed top, ahead of hold repair, each A_CLK pin
+# that leads its earliest register by less than the fast corner's least lead
+# and this margin gets its leaf moved onto a branch buffer fed from the
+# tree's root net. Built after the repair, as up to release 1.0, the
+# branches left 106 pads on those pins that the repair had sized for the
+# late clock.
+TOP_CLOCK_BRANCH_MARGIN = 0.02
+TOP_CLOCK_BRANCH_CELL   = sg13g2_buf_16
+TOP_CLOCK_LEAF_CELL     = sg13g2_buf_8
+
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)/post_route.tcl \
-    $(TOP_FLOW)/port_reference.tcl \
-    $(TOP_FLOW)/scan_mode_routed_hold.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),)
+    $(PROJECT_ROOT)/flow/common/decap.tcl $(TOP_FLOW)/port_reference.tcl $(TOP_FLOW)/scan_mode_routed_hold.tcl \
+    $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl \
+    $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
+	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL))
 
 # The router's last count and its report must both show no marker of any
 # kind, as for the partition. A log or report that can't be read fails.
 # $(call top_router_check,LOG,REPORT)
 top_router_check = $(call router_check,$(1),$(2))
 
-# Hold in the two scan modes is repaired once more on the routed wires, one
-# mode to a session, and the last route is the one that the check reads
+# The route, the clock branches (selected at the fast corner alone), then
+# hold in the functional mode and in each scan mode, one mode to a session,
+# each routed again. The last route is the one that the check reads.
 $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
 	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.*
 	$(TOP_FLOW_MAKE) do-5_2_route
 	$(call top_router_check,$(TOP_LOGS)/5_2_route.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/clock_branches.tcl RUN_LOG_NAME_STEM=5_2_clock_branches \
+	    CORNERS=fast LEAD_DB=5_2_route.odb LEAD_PARASITICS=extraction LEAD_MIN=$(TOP_LEAD_MIN_fast) \
+	    CLOCK_BRANCH_MARGIN=$(TOP_CLOCK_BRANCH_MARGIN) CLOCK_BRANCH_CELL=$(TOP_CLOCK_BRANCH_CELL) \
+	    CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL) CLOCK_BRANCH_DRC=$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt
+	$(call top_router_check,$(TOP_LOGS)/5_2_clock_branches.log,$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt)
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/post_route.tcl RUN_LOG_NAME_STEM=5_2_hold_func
 	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
 	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold_$(mode) &&) true
 	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
@@ -308,54 +331,6 @@ top-lead-window: $(TOP_FINAL)/panel_tx.def
 	@grep -h '^window \|^TOP_LEAD' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/lead_window_$(corner).txt)
 
 # -----------------------------------------------------------------------------
-# Write clock branches
-# -----------------------------------------------------------------------------
-
-# The tree builder balanced the write clock tree (the A_CLK pins under the
-# write clock gate) on estimated wires. Routed, the pins of the SRAM column
-# farthest from its root came 0.18 ns after the nearest at the fast corner,
-# and their earliest write registers led them by less than the window
-# allows. On the routed top, each A_CLK pin that leads its earliest register
-# by less than the fast corner's least lead and this margin gets its leaf
-# moved onto a branch buffer of its own, fed from the tree's root net.
-TOP_CLOCK         = $(TOP_BUILD)/clock
-TOP_CLOCK_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/clock
-TOP_CLOCK_LOGS    = $(TOP_BUILD)/logs/ihp-sg13g2/panel_tx/clock
-TOP_CLOCK_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/panel_tx/clock
-TOP_CLOCK_FINAL   = $(TOP_CLOCK)/final
-
-TOP_CLOCK_BRANCH_MARGIN = 0.02
-TOP_CLOCK_BRANCH_CELL   = sg13g2_buf_16
-TOP_CLOCK_LEAF_CELL     = sg13g2_buf_8
-
-.PHONY: top-clock
-top-clock: $(TOP_CLOCK_FINAL)/panel_tx.def
-
-$(TOP_BUILD)/stamps/clock: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl \
-    $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/route.mk FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
-	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL))
-
-# Selected and routed at the fast corner on the layout tool's extraction, in
-# a flow variant of its own, from which the final report and GDS merge run
-# as for top-final
-$(TOP_CLOCK_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/clock
-	rm -rf $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_FINAL)
-	mkdir -p $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_FINAL)
-	$(TOP_FLOW_MAKE) FLOW_VARIANT=clock run RUN_SCRIPT=$(TOP_FLOW)/clock_branches.tcl \
-	    RUN_LOG_NAME_STEM=6_0_clock_branches CORNERS=fast LEAD_DB=$(TOP_RESULTS)/6_final.odb \
-	    LEAD_PARASITICS=extraction LEAD_MIN=$(TOP_LEAD_MIN_fast) CLOCK_BRANCH_MARGIN=$(TOP_CLOCK_BRANCH_MARGIN) \
-	    CLOCK_BRANCH_CELL=$(TOP_CLOCK_BRANCH_CELL) CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL)
-	$(call top_router_check,$(TOP_CLOCK_LOGS)/6_0_clock_branches.log,$(TOP_CLOCK_REPORTS)/clock_drc.rpt)
-	$(call top_variant_final,clock,$(TOP_CLOCK_RESULTS),$(TOP_CLOCK_FINAL),clock)
-	$(call top_lead,$(TOP_CLOCK_RESULTS)/6_final.odb,extraction,clock)
-	cp $(TOP_CLOCK_RESULTS)/6_final.def $@
-
-$(TOP_CLOCK_RESULTS)/6_final.odb: $(TOP_CLOCK_FINAL)/panel_tx.def
-
-CI_TARGETS += top-clock
-
-# -----------------------------------------------------------------------------
 # Hold ECO on sign-off's parasitics
 # -----------------------------------------------------------------------------
 
@@ -365,7 +340,7 @@ CI_TARGETS += top-clock
 # database on sign-off's own parasitics, every corner in the functional,
 # capture and shift modes at once, pads the misses, and routes the touched
 # nets again. Those parasitics are copied once into the ECO's folder from a
-# sign-off run of the layout that top-clock wrote (top-pre-eco copies it):
+# sign-off run of the layout that top-final wrote (top-pre-eco copies it):
 #   make top-eco-parasitics TOP_ECO_PARASITICS=build/signoff/RUN/parasitics
 TOP_ECO          = $(TOP_BUILD)/eco
 TOP_ECO_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/eco
@@ -393,18 +368,18 @@ top-eco-parasitics:
 TOP_PRE_ECO = $(TOP_BUILD)/pre_eco
 
 .PHONY: top-pre-eco
-top-pre-eco: $(TOP_CLOCK_FINAL)/panel_tx.def
+top-pre-eco: $(TOP_FINAL)/panel_tx.def
 	mkdir -p $(TOP_PRE_ECO)
-	cp $(TOP_CLOCK_RESULTS)/6_final.def $(TOP_PRE_ECO)/panel_tx.def
-	cp $(TOP_CLOCK_RESULTS)/6_final.gds $(TOP_PRE_ECO)/panel_tx.gds
-	cp $(TOP_CLOCK_RESULTS)/6_final.v $(TOP_PRE_ECO)/panel_tx.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP_PRE_ECO)/panel_tx.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO)/panel_tx.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_PRE_ECO)/panel_tx.v
 
 top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 
 # top-final writes the routed database with its DEF
 $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
-$(TOP_BUILD)/stamps/eco: $(TOP_CLOCK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
+$(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
 
@@ -415,7 +390,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL)
 	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
-	    ECO_DB=$(TOP_CLOCK_RESULTS)/6_final.odb \
+	    ECO_DB=$(TOP_RESULTS)/6_final.odb \
 	    ECO_SPEF_slow=$(TOP_ECO)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_typ=$(TOP_ECO)/parasitics/typ_1p20V_25C.spef \
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
