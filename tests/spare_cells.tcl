@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![string match ${prefix}* $name]} {
-        lappend logic [list $x $y]
+        lappend logic [list $x $y $name]
         set logic_area [expr {$logic_area + [area $master]}]
         continue
     }
@@ -170,7 +170,7 @@ foreach inst [$block getInsts] {
     }
     if {$in_use} {
         lappend used $name
-        lappend logic [list $x $y]
+        lappend logic [list $x $y $name]
         set logic_area [expr {$logic_area + [area $master]}]
     } else {
         set spare_area [expr {$spare_area + [area $master]}]
@@ -230,9 +230,9 @@ dict for {group members} $groups {
 set reach_limit [expr {round($reach_limit_um * $dbu)}]
 set worst 0
 set worst_point {}
-set out_of_reach 0
+set out_of_reach {}
 foreach point $logic {
-    lassign $point x y
+    lassign $point x y name
     set nearest ""
     foreach centre $centres {
         set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
@@ -241,16 +241,17 @@ foreach point $logic {
         }
     }
     if {$nearest > $reach_limit} {
-        incr out_of_reach
+        lappend out_of_reach $name
     }
     if {$nearest > $worst} {
         set worst $nearest
         set worst_point $point
     }
 }
-report [expr {$out_of_reach ? "FAIL" : "PASS"}] reach [format \
-    "%d logic cells farther than %.0f um from a group; farthest %.1f um at (%.1f %.1f)" \
-    $out_of_reach $reach_limit_um [um $worst] [um [lindex $worst_point 0]] [um [lindex $worst_point 1]]]
+report [expr {[llength $out_of_reach] ? "FAIL" : "PASS"}] reach [format \
+    "%d logic cells farther than %.0f um from a group; farthest %.1f um at (%.1f %.1f)%s" \
+    [llength $out_of_reach] $reach_limit_um [um $worst] [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] \
+    [expr {[llength $out_of_reach] ? ", first [join [lrange $out_of_reach 0 3] {, }]" : ""}]]
 
 set spreads [lmap entry $inventory {lindex $entry 3}]
 report INFO spread [format "groups span %.1f to %.1f um (width plus height of their cells' centres)" \

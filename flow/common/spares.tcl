@@ -95,23 +95,61 @@ proc group_area {cells} {
 # Group sites
 # -----------------------------------------------------------------------------
 
-# Candidate sites are the logic cells nearest the centres of squares of the
-# pitch, so that every group lands in rows beside logic. The logic itself is
-# binned to squares of 20 um, and a bin counts as covered when its centre
-# lies within the reach less the bin's own half size and 20 um for the
-# legalizer's moves. Sites are then chosen greedily, each covering the most
-# bins still open.
+# Every row and every placed logic cell must lie within reach of a group,
+# since the tree and repair place their cells later wherever rows are free:
+# the core clock's trunk runs through rows of the lower band that held no
+# logic at placement. Rows and logic are binned to squares of 20 um, and a
+# bin counts as covered when its centre lies within the reach less the
+# bin's own half size and 20 um for the legalizer's moves. Candidate sites
+# are the emptiest bins of squares of the pitch, so that a group lands in
+# free sites without moving the logic, and sites are chosen greedily, each
+# covering the most bins still open.
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
 set bin [expr {round(20 * $dbu)}]
+
+proc bin_of {x y} {
+    return [list [expr {$::x0 + ($x - $::x0) / $::bin * $::bin + $::bin / 2}] \
+                 [expr {$::y0 + ($y - $::y0) / $::bin * $::bin + $::bin / 2}]]
+}
+
+proc square_of {x y} {
+    return [list [expr {($x - $::x0) / $::pitch}] [expr {($y - $::y0) / $::pitch}]]
+}
+
+# Free row area of every bin
+set free [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [expr {$x0 + ([$box xMin] - $x0) / $bin * $bin}]} {$x < [$box xMax]} {incr x $bin} {
+        set overlap [expr {min($x + $bin, [$box xMax]) - max($x, [$box xMin])}]
+        dict incr free [bin_of $x [$box yMin]] [expr {$overlap * ([$box yMax] - [$box yMin]) / 1000}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[dict exists $free $key]} {
+        dict incr free $key [expr {-[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1000}]
+    }
+}
+
 set squares [dict create]
 set bins [dict create]
 foreach point $logic {
     lassign $point x y
-    dict lappend squares [list [expr {($x - $x0) / $pitch}] [expr {($y - $y0) / $pitch}]] $point
-    dict set bins [list [expr {$x0 + ($x - $x0) / $bin * $bin + $bin / 2}] \
-                        [expr {$y0 + ($y - $y0) / $bin * $bin + $bin / 2}]] 1
+    dict lappend squares [square_of $x $y] $point
+    dict set bins [bin_of $x $y] 1
+}
+foreach key [dict keys $free] {
+    dict set bins $key 1
+    if {![dict exists $squares [square_of {*}$key]]} {
+        dict set squares [square_of {*}$key] {}
+    }
 }
 set bins [dict keys $bins]
 set cover_reach [expr {$reach - 2 * $bin}]
@@ -129,29 +167,6 @@ proc nearest {points x y} {
     return $best
 }
 
-# Free row area of every bin, so that each candidate is the emptiest bin of
-# its square and the group lands in free sites without moving the logic
-set free [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    for {set x [expr {$x0 + ([$box xMin] - $x0) / $bin * $bin}]} {$x < [$box xMax]} {incr x $bin} {
-        set overlap [expr {min($x + $bin, [$box xMax]) - max($x, [$box xMin])}]
-        set key [list [expr {$x + $bin / 2}] [expr {$y0 + ([$box yMin] - $y0) / $bin * $bin + $bin / 2}]]
-        dict incr free $key [expr {$overlap * ([$box yMax] - [$box yMin]) / 1000}]
-    }
-}
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set key [list [expr {$x0 + (([$box xMin] + [$box xMax]) / 2 - $x0) / $bin * $bin + $bin / 2}] \
-                  [expr {$y0 + (([$box yMin] + [$box yMax]) / 2 - $y0) / $bin * $bin + $bin / 2}]]
-    if {[dict exists $free $key]} {
-        dict incr free $key [expr {-[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1000}]
-    }
-}
-
 set candidates {}
 dict for {key points} $squares {
     lassign $key column row
@@ -165,11 +180,13 @@ dict for {key points} $squares {
             }
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" && [llength $points] > 0} {
         set best [nearest $points [expr {$x0 + $column * $pitch + $pitch / 2}] \
                       [expr {$y0 + $row * $pitch + $pitch / 2}]]
     }
-    lappend candidates $best
+    if {$best ne ""} {
+        lappend candidates $best
+    }
 }
 
 # Bins that each candidate covers
@@ -210,10 +227,9 @@ while {[dict size $open] > 0} {
         incr index
     }
 
-    # A bin that no candidate reaches gets a site at its own logic
+    # A bin that no candidate reaches gets a site of its own
     if {$best < 0} {
-        set point [lindex $bins [lindex [dict keys $open] 0]]
-        set site [nearest $logic {*}$point]
+        set site [lindex $bins [lindex [dict keys $open] 0]]
         lappend candidates $site
         set covered {}
         set index 0
