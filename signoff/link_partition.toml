@@ -109,3 +109,117 @@ built     = "build/handoff/link_partition/*.lef"
 [[rebuilt]]
 committed = "views/link_partition/*.lib"
 built     = "build/handoff/link_partition/*.lib"
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+
+# Each build writes its fault over the check's own input in sign-off's copy
+# of the project, and the check must then fail on the named item.
+[[fault]]
+name    = "hold_area"
+build   = "make -f tests/checks.mk plant-hold-area"
+command = "make -f tests/checks.mk hold-buffers-partition"
+says    = "FAIL  hold_area"
+needs   = ["build/partition/final/link_partition.def", "build/partition/placed.def"]
+
+[[fault]]
+name    = "spare_groups"
+build   = "make -f tests/checks.mk plant-spare-cells-partition"
+command = "make -f tests/checks.mk spare-cells-partition"
+says    = "FAIL  reach"
+needs   = ["build/partition/final/link_partition.def"]
+
+# The copy keeps no files of sign-off's run folders, so the IR check reads
+# the flow's own extraction of the final layout in place of sign-off's.
+[[fault]]
+name    = "ir_taps"
+build   = "make -f tests/checks.mk plant-ir-taps OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-shift-partition OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_TYP=6_final"
+says    = "FAIL  shift VDD"
+needs   = ["build/partition/final/link_partition.def", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
+
+# -----------------------------------------------------------------------------
+# Faults of the floorplan check
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "floorplan_pin_edge"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-pin_edge"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  pins.top_edge"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_lane_order"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-lane_order"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  pins.lane_order"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_pin_layer"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-pin_layer"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  layers.signals"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_wire_layer"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-wire_layer"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  layers.signals"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_strap_direction"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-strap_direction"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  layers.supply"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_chain_break"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-chain_break"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  scan.chains"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_chain_end_sync"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-chain_end_sync"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  scan.ends"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_utilization"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-utilization"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  partition.utilization"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+[[fault]]
+name    = "floorplan_config"
+build   = "make -f flow/common/checks.mk plant-floorplan-partition-config"
+command = "make -f flow/common/checks.mk check-floorplan-partition"
+says    = "FAIL  flow.routing_layers"
+needs   = ["build/partition/placed.def", "build/partition/synth/link_partition.v"]
+
+# -----------------------------------------------------------------------------
+# Faults of the scan shift simulation
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_enable"
+build   = "make plant-scan-partition-scan_enable"
+command = "make scan-sim-partition"
+says    = "shifted bits"
+needs   = ["build/partition/placed.v"]
+
+[[fault]]
+name    = "scan_chain_break"
+build   = "make plant-scan-partition-chain_break"
+command = "make scan-sim-partition"
+says    = "breaks after"
+needs   = ["build/partition/placed.v"]

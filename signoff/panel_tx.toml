@@ -136,3 +136,159 @@ reason = "the tester reads scan_out only in shift mode"
 [power]
 from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+
+# Each build writes its fault over the check's own input in sign-off's copy
+# of the project, and the check must then fail on the named item. The copy
+# keeps no files of sign-off's run folders, so the IR check reads the flow's
+# own extraction of the final layout in place of sign-off's.
+[[fault]]
+name    = "hold_spare_pads"
+build   = "make -f tests/checks.mk plant-hold-spare-pads"
+command = "make -f tests/checks.mk hold-buffers-top"
+says    = "FAIL  hold_area"
+needs   = ["build/top/final/panel_tx.def", "build/top/placed.def", "build/partition/final/link_partition.lef"]
+
+[[fault]]
+name    = "spare_groups"
+build   = "make -f tests/checks.mk plant-spare-cells-top"
+command = "make -f tests/checks.mk spare-cells-top"
+says    = "FAIL  reach"
+needs   = ["build/top/final/panel_tx.def", "build/partition/final/link_partition.lef"]
+
+[[fault]]
+name    = "ir_bist"
+build   = "make -f tests/checks.mk plant-ir-bist OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-bist-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+says    = "FAIL  bist VDD"
+needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "ir_partitions_stopped"
+patch   = "tests/faults/ir_partitions_stopped.patch"
+command = "make -f tests/checks.mk ir-shift-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+says    = "clk_part1 draws no shift power in the frame"
+needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+release = true
+
+# Flat timing runs on the flow's own netlists and extraction of both levels,
+# which stand in for sign-off's, in the functional mode at the slow corner
+[[fault]]
+name    = "flat_slack"
+build   = "make -f tests/checks.mk plant-flat-slack OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final"
+command = "make -f tests/checks.mk flat-timing OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_PARTITION_NETLIST=build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final OWN_FAST=6_final OWN_MODES=func OWN_FLAT_CORNERS=slow"
+says    = "FAIL  func slow"
+needs   = ["build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
+
+[[fault]]
+name    = "tm2_run"
+build   = "make -f tests/checks.mk plant-tm2-run"
+command = "make -f tests/checks.mk tm2-spacing"
+says    = "FAIL  TM2.bR"
+needs   = ["build/top/final/panel_tx.gds"]
+
+# -----------------------------------------------------------------------------
+# Faults of the floorplan check
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "floorplan_outline"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-outline"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  outline.notch"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_notch_cell"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-notch_cell"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  outline.notch_empty"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_sram_orientation"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-sram_orientation"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  sram.orientation"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_partition_channel"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-partition_channel"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  partitions.row"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_pin_edge"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-pin_edge"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  pins.notch_edge"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_lane_order"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-lane_order"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  pins.link_order"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_pin_layer"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-pin_layer"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  layers.signals"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_wire_layer"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-wire_layer"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  layers.signals"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_strap_direction"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-strap_direction"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  layers.supply"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_chain_break"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-chain_break"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  scan.chains"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_chain_end_sync"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-chain_end_sync"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  scan.ends"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_partition_scan"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-partition_scan"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  scan.partition_ports"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_config"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-config"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  flow.routing_layers"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+[[fault]]
+name    = "floorplan_pin_notch"
+build   = "make -f flow/common/checks.mk plant-floorplan-top-pin_notch"
+command = "make -f flow/common/checks.mk check-floorplan-top"
+says    = "FAIL  pins.inside"
+needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]

@@ -59,7 +59,8 @@ OWN_TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
     $(OWN_PARTITION_LEF)
 
-OWN_MODES := func bist capture shift
+OWN_MODES        ?= func bist capture shift
+OWN_FLAT_CORNERS ?= slow fast
 
 # -----------------------------------------------------------------------------
 # Runner
@@ -130,7 +131,8 @@ spare-cells-top:
 # Static IR drop in shift
 # -----------------------------------------------------------------------------
 
-# The top takes each partition's power from the partition's own run of the
+# The shift load is the mean of a frame in which every root pulses once. The
+# top takes each partition's power from the partition's own run of the
 # same load, so the partition runs first. The functional load gives the
 # second map, from sign-off's workload power, and is not judged. The BIST
 # load is an estimate of one bank group under test, with the partitions at
@@ -184,7 +186,7 @@ OWN_FLAT = FLAT_TOP=panel_tx FLAT_PARTITION=link_partition \
     FLAT_PARTITION_SPEF_SLOW=$(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef \
     FLAT_PARTITION_SPEF_FAST=$(OWN_PARTITION_SPEF)/$(OWN_FAST).spef \
     FLAT_LIBS_SLOW="$(OWN_LIBS_SLOW)" FLAT_LIBS_FAST="$(OWN_LIBS_FAST)" \
-    FLAT_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc FLAT_MODES="$(OWN_MODES)" FLAT_CORNERS="slow fast" \
+    FLAT_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc FLAT_MODES="$(OWN_MODES)" FLAT_CORNERS="$(OWN_FLAT_CORNERS)" \
     FLAT_STA=$(OWN_STA) FLAT_THREADS=$(OWN_THREADS) FLAT_OUT=$(OWN_BUILD)/flat
 
 .PHONY: flat-timing
@@ -204,36 +206,47 @@ own-checks:
 # Faults
 # -----------------------------------------------------------------------------
 
-# Each script is run on a faulted copy of its input and must fail there with
-# the named result line. Results go to a list, and the target fails if a
-# fault was missed.
-OWN_FAULTS := $(OWN_BUILD)/faults
+# Sign-off's faults check runs each target below in its own copy of the
+# project and then the check that must catch the fault. A target writes its
+# fault over the check's own input, so it must never run in a working tree.
+.PHONY: plant-flat-slack plant-hold-area plant-hold-spare-pads plant-spare-cells-partition plant-spare-cells-top \
+    plant-ir-taps plant-ir-bist plant-tm2-run
 
-# $(call own_fault,NAME,ENVIRONMENT,COMMAND,LINE)
-define own_fault
-	@env $(2) $(3) > $(OWN_FAULTS)/$(1).log 2>&1 && status=0 || status=$$?; \
-	    line=$$(grep -m 1 -E '^FAIL  $(4)' $(OWN_FAULTS)/$(1).log || true); \
-	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
-	        echo "rejected  $(1): $$line" >> $(OWN_FAULTS)/results.txt; \
-	    else \
-	        echo "MISSED    $(1): exit $$status, no '$(4)' failure" >> $(OWN_FAULTS)/results.txt; \
-	    fi
+# Unplaced hold-named delay cells worth 3% of the partition's cell area
+plant-hold-area:
+	env $(OWN_HOLD_PARTITION) HOLD_FAULT_DEF=$(OWN_PARTITION_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
+	mv $(OWN_PARTITION_DEF).fault $(OWN_PARTITION_DEF)
 
-endef
+# Every spare buffer, inverter and delay cell of the top in use as a pad
+plant-hold-spare-pads:
+	env $(OWN_HOLD_TOP) HOLD_FAULT_SPARE_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
+	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
 
-.PHONY: own-checks-faults
-own-checks-faults:
-	@rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)
-	env $(OWN_HOLD_PARTITION) HOLD_FAULT_DEF=$(OWN_FAULTS)/hold.def $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
-	$(call own_fault,hold_area,$(OWN_HOLD_PARTITION) HOLD_DEF=$(OWN_FAULTS)/hold.def,$(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl,hold_area)
-	env $(OWN_IR_PARTITION) IR_FAULT_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
-	$(call own_fault,ir_taps,$(OWN_IR_PARTITION) IR_DEF=$(OWN_FAULTS)/ir.def IR_LOAD=shift IR_OUT=$(OWN_FAULTS)/ir,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,shift VDD)
-	env $(OWN_IR_TOP) IR_FAULT_DEF=$(OWN_FAULTS)/ir_top.def IR_LOAD=bist $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
-	$(call own_fault,ir_bist,$(OWN_IR_TOP) IR_DEF=$(OWN_FAULTS)/ir_top.def IR_LOAD=bist IR_OUT=$(OWN_FAULTS)/ir_top,$(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl,bist VDD)
-	$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) --fault $(OWN_FAULTS)/tm2.gds
-	$(call own_fault,tm2_run,,$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_FAULTS)/tm2.gds,TM2.bR)
-	sed -E 's/^\*C_UNIT +[0-9.]+ +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_FAULTS)/flat.spef
-	$(call own_fault,flat_slack,$(OWN_FLAT) FLAT_OUT=$(OWN_FAULTS)/flat FLAT_MODES=func FLAT_CORNERS=slow \
-	    FLAT_PARTITION_SPEF_SLOW=$(OWN_FAULTS)/flat.spef,$(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/flat_timing.tcl,func slow)
-	@cat $(OWN_FAULTS)/results.txt
-	@! grep -q '^MISSED' $(OWN_FAULTS)/results.txt
+# Every second spare group taken out
+plant-spare-cells-partition:
+	env $(OWN_SPARE_PARTITION) SPARE_FAULT_DEF=$(OWN_PARTITION_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
+	mv $(OWN_PARTITION_DEF).fault $(OWN_PARTITION_DEF)
+
+plant-spare-cells-top:
+	env $(OWN_SPARE_TOP) SPARE_FAULT_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
+	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
+
+# One supply tap left to each rail
+plant-ir-taps:
+	env $(OWN_IR_PARTITION) IR_LOAD=shift IR_FAULT_DEF=$(OWN_PARTITION_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
+	mv $(OWN_PARTITION_DEF).fault $(OWN_PARTITION_DEF)
+
+plant-ir-bist:
+	env $(OWN_IR_TOP) IR_LOAD=bist IR_FAULT_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/ir_shift.tcl
+	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
+
+# A TopMetal2 line 4 um beside a wide one. KLayout takes the format of the
+# copy from its name, which must end in .gds.
+plant-tm2-run:
+	$(OWN_PYTHON) $(OWN_ROOT)/tests/tm2_spacing.py $(OWN_TOP_GDS) --fault $(OWN_TOP_GDS:.gds=.fault.gds)
+	mv $(OWN_TOP_GDS:.gds=.fault.gds) $(OWN_TOP_GDS)
+
+# The partition's slow-corner parasitics scaled a thousandfold
+plant-flat-slack:
+	sed -E 's/^\*C_UNIT +[0-9.]+ +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_PARTITION_SPEF)/$(OWN_SLOW).fault.spef
+	mv $(OWN_PARTITION_SPEF)/$(OWN_SLOW).fault.spef $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef

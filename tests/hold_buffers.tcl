@@ -165,6 +165,48 @@ if {[info exists ::env(HOLD_FAULT_DEF)] && $::env(HOLD_FAULT_DEF) ne ""} {
     exit 0
 }
 
+# With HOLD_FAULT_SPARE_DEF set, every unused spare buffer, inverter and
+# delay cell is put in use as a pad in front of one load of a signal net in
+# a copy of the DEF, as a later fix would, and the script stops
+if {[info exists ::env(HOLD_FAULT_SPARE_DEF)] && $::env(HOLD_FAULT_SPARE_DEF) ne ""} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![string match spare_* [$net getName]]
+            && [llength [$net getITerms]] >= 2 && [llength [$net getBTerms]] == 0} {
+            lappend signal_nets $net
+        }
+        if {[llength $signal_nets] >= 5000} {
+            break
+        }
+    }
+    set padded 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match spare_* [plain_name [$inst getName]]] || ![regexp $buffer_masters [$master getName]]} {
+            continue
+        }
+        set net [lindex $signal_nets [expr {$padded % [llength $signal_nets]}]]
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load $iterm
+            }
+        }
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set pad_net [odb::dbNet_create $block "spare_pad_$padded"]
+        $input disconnect
+        $input connect $net
+        $load disconnect
+        $load connect $pad_net
+        $output connect $pad_net
+        incr padded
+    }
+    write_def $::env(HOLD_FAULT_SPARE_DEF)
+    puts "Wrote $::env(HOLD_FAULT_SPARE_DEF) with $padded spare cells in use as pads"
+    exit 0
+}
+
 # -----------------------------------------------------------------------------
 # Reference before hold repair
 # -----------------------------------------------------------------------------

@@ -138,3 +138,11 @@ scan-sim-faults-partition: scan-sim-partition
 scan-sim-faults-top: private TOOL_THREADS := 2
 scan-sim-faults-top: scan-sim-top
 	$(call scan_faults,top)
+
+# Sign-off's faults check runs this in its own copy of the project, then
+# scan-sim-partition. It writes the fault over the partition's netlist, so it
+# must never run in a working tree.
+plant-scan-partition-%:
+	$(SCAN_CHAINS) -top $(SCAN_partition_MODULE) -fault $* -faulty $(SCAN_PARTITION_NETLIST).fault \
+	    $(SCAN_partition_NETLISTS)
+	mv $(SCAN_PARTITION_NETLIST).fault $(SCAN_PARTITION_NETLIST)

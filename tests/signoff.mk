@@ -33,7 +33,7 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def"
 
 .PHONY: signoff
-signoff: partition-final partition-views partition-handoff-views top-final
+signoff: partition-final partition-abstract partition-views partition-handoff-views top-final
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "==== $$step"; \
@@ -41,6 +41,20 @@ signoff: partition-final partition-views partition-handoff-views top-final
 	done; \
 	if [ -n "$$failed" ]; then echo -e "sign-off steps that failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+
+# Sign-off's faults check alone, on whatever layouts the build holds, so that
+# CI plants every registered fault of the own checks that is not marked for
+# the release run
+.PHONY: signoff-faults
+signoff-faults: partition-final top-final
+	signoff run signoff/link_partition.toml --only faults -j 2 --out $(SIGNOFF_OUT)/faults_partition
+	signoff run signoff/panel_tx.toml --only faults -j 2 --out $(SIGNOFF_OUT)/faults_top
+
+CI_TARGETS += spare-cells signoff-faults
 
 # -----------------------------------------------------------------------------
 # Hand-off views

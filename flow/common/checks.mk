@@ -70,91 +70,28 @@ check-floorplan-top: $(CHECK_TOP_DEF) $(CHECK_ABSTRACT)
 # Faults
 # -----------------------------------------------------------------------------
 
-# Each fault is written into a copy of the level's placed DEF, and the check
-# must then exit non-zero with the named check failing, where that check
-# passes on the DEF itself. Entries are fault:check.
-CHECK_PARTITION_FAULTS := \
-    pin_edge:pins.top_edge \
-    lane_order:pins.lane_order \
-    pin_layer:layers.signals \
-    wire_layer:layers.signals \
-    strap_direction:layers.supply \
-    chain_break:scan.chains \
-    chain_end_sync:scan.ends \
-    utilization:partition.utilization
-
-CHECK_TOP_FAULTS := \
-    outline:outline.notch \
-    notch_cell:outline.notch_empty \
-    sram_orientation:sram.orientation \
-    partition_channel:partitions.row \
-    pin_edge:pins.notch_edge \
-    pin_notch:pins.inside \
-    lane_order:pins.link_order \
-    pin_layer:layers.signals \
-    wire_layer:layers.signals \
-    strap_direction:layers.supply \
-    chain_break:scan.chains \
-    chain_end_sync:scan.ends \
-    partition_scan:scan.partition_ports
-
-CHECK_FAULTS := $(CHECK_BUILD)/faults
-
-# Results go to a list, and the target fails at the end if any fault was
-# missed or could not be shown.
-# $(call check_fault,LEVEL,INPUTS,FAULT,CHECK)
-define check_fault
-	@cd $(CHECK_FAULTS); \
-	    if ! grep -q '^PASS  $(4) ' $(1)_base.log; then \
-	        echo "UNSHOWN   $(1) $(3): $(4) fails without the fault" >> $(1)_results.txt; \
-	    elif ! env $(CHECK_LEFS) $(2) CHECK_FAULT=$(3) CHECK_FAULT_DEF=$(CHECK_FAULTS)/$(1)_$(3).def \
-	            $(CHECK_RUN) > $(1)_$(3)_write.log 2>&1; then \
-	        echo "UNSHOWN   $(1) $(3): $$(grep -m 1 '^FAIL' $(1)_$(3)_write.log)" >> $(1)_results.txt; \
-	    else \
-	        env $(CHECK_LEFS) $(2) CHECK_DEF=$(CHECK_FAULTS)/$(1)_$(3).def \
-	            $(CHECK_RUN) > $(1)_$(3).log 2>&1 && status=0 || status=$$?; \
-	        line=$$(grep -m 1 '^FAIL  $(4) ' $(1)_$(3).log || true); \
-	        if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
-	            echo "rejected  $(1) $(3): $$line" >> $(1)_results.txt; \
-	        else \
-	            echo "MISSED    $(1) $(3): exit $$status, $(4) not failed" >> $(1)_results.txt; \
-	        fi; \
-	    fi
-
+# Sign-off's faults check runs each target below in its own copy of the
+# project and then the level's check, which must fail on the named item. A
+# target writes its fault over the level's own input, so it must never run
+# in a working tree. The fault names are those of the check's CHECK_FAULT.
+# $(call plant_fault,INPUTS,DEF,FAULT)
+define plant_fault
+env $(CHECK_LEFS) $(1) CHECK_FAULT=$(3) CHECK_FAULT_DEF=$(2).fault $(CHECK_RUN)
+mv $(2).fault $(2)
 endef
 
-# The flow settings are checked against a copy with the wrong top layer.
-# $(call check_config_fault,LEVEL,INPUTS,CONFIG)
-define check_config_fault
-	@cd $(CHECK_FAULTS); \
-	    sed -E 's/^(\s*(export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*).*/\1TopMetal2/' $(3) > $(1)_config.mk; \
-	    env $(CHECK_LEFS) $(2) CHECK_CONFIG=$(CHECK_FAULTS)/$(1)_config.mk \
-	        $(CHECK_RUN) > $(1)_config.log 2>&1 && status=0 || status=$$?; \
-	    line=$$(grep -m 1 '^FAIL  flow.routing_layers ' $(1)_config.log || true); \
-	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
-	        echo "rejected  $(1) config: $$line" >> $(1)_results.txt; \
-	    else \
-	        echo "MISSED    $(1) config: exit $$status, flow.routing_layers not failed" >> $(1)_results.txt; \
-	    fi
+plant-floorplan-partition-%:
+	$(call plant_fault,$(CHECK_PARTITION_INPUTS),$(CHECK_PARTITION_DEF),$*)
 
-endef
+plant-floorplan-top-%:
+	$(call plant_fault,$(CHECK_TOP_INPUTS),$(CHECK_TOP_DEF),$*)
 
-# $(call check_faults,LEVEL,INPUTS,FAULTS,CONFIG)
-define check_faults
-	@mkdir -p $(CHECK_FAULTS)
-	@rm -f $(CHECK_FAULTS)/$(1)_*
-	@env $(CHECK_LEFS) $(2) $(CHECK_RUN) > $(CHECK_FAULTS)/$(1)_base.log 2>&1 || true
-	$(foreach entry,$(3),$(call check_fault,$(1),$(2),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))
-	$(call check_config_fault,$(1),$(2),$(4))
-	@cat $(CHECK_FAULTS)/$(1)_results.txt
-	@! grep -q -E '^(MISSED|UNSHOWN)' $(CHECK_FAULTS)/$(1)_results.txt
-endef
+# Signals allowed up to TopMetal2 in the level's flow settings
+CHECK_LAYER_FAULT := s/^(\s*(export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*).*/\1TopMetal2/
 
-.PHONY: check-floorplan-faults check-floorplan-faults-partition check-floorplan-faults-top
-check-floorplan-faults: check-floorplan-faults-partition check-floorplan-faults-top
+.PHONY: plant-floorplan-partition-config plant-floorplan-top-config
+plant-floorplan-partition-config:
+	sed -i -E '$(CHECK_LAYER_FAULT)' $(CHECK_PARTITION_CONFIG)
 
-check-floorplan-faults-partition: $(CHECK_PARTITION_DEF) $(CHECK_PARTITION_NETLIST)
-	$(call check_faults,partition,$(CHECK_PARTITION_INPUTS),$(CHECK_PARTITION_FAULTS),$(CHECK_PARTITION_CONFIG))
-
-check-floorplan-faults-top: $(CHECK_TOP_DEF) $(CHECK_ABSTRACT)
-	$(call check_faults,top,$(CHECK_TOP_INPUTS),$(CHECK_TOP_FAULTS),$(CHECK_TOP_CONFIG))
+plant-floorplan-top-config:
+	sed -i -E '$(CHECK_LAYER_FAULT)' $(CHECK_TOP_CONFIG)
