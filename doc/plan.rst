@@ -310,18 +310,18 @@ pins moving together, every register clears it when the mean lead of the A_CLK p
 is therefore placed on the net below the root gate. The write clock gate stays on the net below the clock mux,
 because on the mux's own output the extracted lead fell and the write port needed more hold cells.
 
-The tree builder balances the write clock tree under the gate on estimated wires. Once routed, the A_CLK pins of the
-SRAM column farthest from the tree's root (banks 3, 7, 11 and 15) came 0.18 ns after the nearest at the fast corner,
-and their earliest write registers led them by up to 0.073 ns less than the window's least lead. A stage on the routed
-top therefore measures the lead of every A_CLK pin at the fast corner on the extracted routes and gives each pin that
-leads its earliest register by less than the least lead and 0.02 ns a branch of its own. The pin's leaf buffer is
-moved onto a branch buffer (sg13g2_buf_16) fed from the root's net and sized up to sg13g2_buf_8. There is one branch
-buffer for the pins above the back-to-back gap and one for those below, both in bank channel B just right of
-vertical channel 1, about 400 um from the root. The long wire to the far column then hangs on a buffer of its own, and
-the root's net grows by a short stub only. The hold ECO starts from this layout. On run 12 the stage took the pins of
-banks 3, 7, 11 and 15, and the A_CLK pins' spread at the fast corner fell from 0.18 to 0.08 ns. Every register of
-every SRAM clock pin then lies in the window, 0.213, 0.104 and 0.039 ns from its nearest bound at the slow, typical and
-fast corners.
+The tree builder balances the write clock tree under the gate on estimated wires, and it is held to buffers
+(sg13g2_buf_1 to sg13g2_buf_16), because a tree with inverters left the write clock gate no net to move up to. Once
+routed, the A_CLK pins of the SRAM column farthest from the tree's root (banks 3, 7, 11 and 15) came up to 0.18 ns
+after the nearest at the fast corner, and their earliest write registers led them by up to 0.073 ns less than the
+window's least lead. A step of the routing stage therefore measures the lead of every A_CLK pin at the fast corner on
+the extracted routes, before hold is repaired, and gives each pin that leads its earliest register by less than the
+least lead and 0.02 ns a branch of its own. The pin's leaf buffer is moved onto a branch buffer (sg13g2_buf_16) fed
+from the root's net and sized up to sg13g2_buf_8. There is one branch buffer for the pins above the back-to-back gap
+and one for those below, each just right of vertical channel 1 at the height of its leaves. The long wire to the far
+column then runs along the leaves' bank channel on a buffer of its own, and the root's net grows by a short stub
+only. Hold repair and the hold ECO see the final tree. Up to release 1.0 the branches were built on the finished
+layout, after hold repair had padded the late pins' inputs for a clock that the branches then moved.
 
 Hold buffers
 ------------
@@ -441,6 +441,42 @@ Partition test ports                                     Partition top edge, lef
 Every pin shape lies inside the L. The pixel pins (0.2 by 2 um on Metal3) end on the notch's inner edge, where the PHY
 meets them, and the notch's blockage on the signal layers stands 0.5 um off that edge, so that no pin abuts it.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for fixes after tape-out that change the metal layers only. Each group holds the
+cells listed below, all of kinds that the design already uses, at small drives.
+
+=========================  =====  ============================================================
+Cell                       Count  Use
+=========================  =====  ============================================================
+sg13g2_nand2_1             2      Logic
+sg13g2_nor2_1              2      Logic
+sg13g2_inv_1               2      Logic
+sg13g2_mux2_1              1      Logic
+sg13g2_and2_1              1      Logic
+sg13g2_or2_1               1      Logic
+sg13g2_xor2_1              1      Logic
+sg13g2_sdfrbpq_1           2      Register, the scan flop with reset of the design's registers
+sg13g2_buf_4               1      Buffer
+sg13g2_dlygate4sd1_1       2      Hold pad, the delay cell that hold repair uses most
+sg13g2_dlygate4sd1_1       4      Top only, in groups within 60 um of an SRAM
+sg13g2_tielo, sg13g2_tiehi 5      Ties, at most eight inputs each
+=========================  =====  ============================================================
+
+Every spare input is tied to a tie cell of its group at its inactive level (RESET_B high, the flops' D, SCD, SCE and
+CLK low), and the outputs are left open. The spare flops therefore stay off the clock tree and out of the scan chains.
+Every spare is placed fixed, the gates and tie cells are dont_touch, and every name starts with ``spare_``.
+
+Groups are placed after placement and before the clock tree, so that the tree and the router see them. Every logic
+cell must lie within 200 um (Manhattan) of a group's centre, and the unused spares must take at least 2% of the level's
+standard-cell area. The groups cover every row, not only the logic placed so far, because the tree and the repairs
+place cells later wherever rows are free (the core clock's trunk runs through rows of the lower band). Candidate sites
+are the emptiest 20 um bins of 60 um squares that hold rows, and sites are chosen greedily, each covering the most
+bins still out of reach, with 40 um of the reach kept for the legalizer and the bins. The top's rows lie along its
+channels and strips, so coverage alone sets its number of groups, and its spares take several times the required
+share. Unused spares count in neither term of the hold-buffer share.
+
 Power
 =====
 
@@ -494,28 +530,48 @@ average over the line. The window lasts about 3.5 us, far longer than the grid's
 static. The workload run prints the window's start and end (``window_start_ns`` and ``window_end_ns``), and the power
 and IR checks of both levels count only the activity inside it.
 
-The shift load is formed for each phase of the staggered shift. In a phase, the roots of that phase pass one pulse
-every 50 ns frame and every other root stands still. Each shifting flop toggles once a frame, as with an alternating
-pattern, the clock pins behind a shifting root see its one pulse a frame, and the logic behind the flops follows by
-propagation; a stopped root's cells draw leakage alone. The ports that
-the mode holds by case analysis keep that level in the power model: test_mode is high, so the SRAMs are held off
-and draw only the power of their clock and data pins, and scan_en is high. Phase 0 shifts the top and partition 0
-together and is the heaviest (43.0 mW on the layout of run 12), and each later phase shifts one partition. The drop
-of phase 0 peaks where the channels between SRAM columns 3 and 4 and rows 3 and 4 cross, farthest from the supply
-taps, which lie on the left edge and the left half of the bottom edge only. The shift IR check draws a map of each
-phase and of the traffic load, drawn on the final layout of run 12 (doc/images/ir_top_shift_phase0_VDD.png and the
-others beside it).
+The shift load is the mean over a 50 ns frame of the staggered shift. In every frame each root passes one pulse in its
+own phase: the top's root and partition 0's in phase 0, and partition k's in phase k. A scan load lasts about 641
+frames (about 32 us), far longer than the grid's time constant, so the frame is the averaging period and the drop of
+its mean is static. The stagger moves the peak current within the frame and leaves the mean unchanged. Dynamic drop
+within the frame is not judged.
 
-The partition has one shift root, so its shift load is a single phase. Its drops at 1.25 times each load are listed
-below against the partition's 0.75%. The maps are drawn by the shift IR check on the final layouts of run 12
-(doc/images/ir_partition_func_VDD.png and doc/images/ir_partition_shift_phase0_VDD.png).
+In the frame, each shifting flop toggles once, as with an alternating pattern, the clock pins behind every root see
+its one pulse, and the logic behind the flops follows by propagation. The ports that the mode holds by case analysis
+keep that level in the power model: test_mode is high, so the SRAMs are held off and draw only the power of their
+clock and data pins, and scan_en is high. At the top each partition is given the shift figure of its own run. The
+shift IR check fails if any root draws no shift power in the frame, because a root or partition left stopped would
+lower the judged load.
 
-=================  ==========  ==========  ==========
-Partition load     Power       VDD         VSS
-=================  ==========  ==========  ==========
-Traffic            14.8 mW     0.066%      0.062%
-Shift phase 0      9.2 mW      0.072%      0.065%
-=================  ==========  ==========  ==========
+The frame means at 1.25 times the load, measured on run 12's layouts with the new check, are listed below.
+
+=========  ==========  ==========  ==========  ==========
+Level      Power       VDD         VSS         Limit
+=========  ==========  ==========  ==========  ==========
+Top        73.8 mW     0.377%      0.370%      1.25%
+Partition  10.0 mW     0.074%      0.066%      0.75%
+=========  ==========  ==========  ==========  ==========
+
+Of the top's load, 40.0 mW is drawn in the four partitions. Its drop peaks where the channels between SRAM columns 3
+and 4 and rows 3 and 4 cross, farthest from the supply taps, which lie on the left edge and the left half of the bottom
+edge only. The partition's traffic load of 14.8 mW gives 0.066% on VDD and 0.062% on VSS. The shift IR check draws
+the maps of the frame mean (doc/images/ir_top_shift_frame_VDD.png and doc/images/ir_partition_shift_frame_VDD.png),
+and those of the phases and of traffic lie beside them.
+
+For information, the shift IR check also solves each phase alone with the other roots stopped, and estimates the
+peak of each 12.5 ns phase window. A phase spends a frame's switching within its own window, so the window draws the
+0.3 mW of the stopped load plus four times the phase's switching above it. The window figures are static estimates of
+a dynamic peak and are not judged. The top's figures at 1.25 times each load, measured on run 12's layouts with the
+new check, are listed below.
+
+=====  ===================  ==========  ==============  ==========  ==============
+Phase  Roots                Phase       VDD, VSS        Window      VDD, VSS
+=====  ===================  ==========  ==============  ==========  ==============
+0      Top, partition 0     43.8 mW     0.336%, 0.300%  174 mW      1.340%, 1.196%
+1      Partition 1          10.3 mW     0.048%, 0.063%  40.3 mW     0.193%, 0.220%
+2      Partition 2          10.3 mW     0.089%, 0.070%  40.3 mW     0.353%, 0.277%
+3      Partition 3          10.3 mW     0.155%, 0.117%  40.3 mW     0.615%, 0.465%
+=====  ===================  ==========  ==============  ==========  ==============
 
 The BIST load at the top is an estimate, because no workload run covers the BIST. The BIST tests the banks in four
 groups of four (banks 4q to 4q + 3, one SRAM row) with one access a core cycle, and a load is formed for each group.
