@@ -17,7 +17,8 @@ if {[info exists ::env(LAYOUT_RESOLUTION)]} {
 }
 
 # Whole die with cells, macros and pins, without the supply straps, which
-# would hide the cells. The display controls work only inside the viewer's
+# would hide the cells. LAYOUT_HIGHLIGHT names instances to highlight, such
+# as the spare cells. The display controls work only inside the viewer's
 # window, so the picture is taken there.
 set picture_commands {
     gui::fit
@@ -25,6 +26,9 @@ set picture_commands {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+        select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+    }
     save_image -resolution $::picture_resolution $::env(LAYOUT_PICTURE)
 }
 gui::show $picture_commands false

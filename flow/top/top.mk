@@ -461,3 +461,4 @@ README_PICTURE_DEF ?= $(TOP_FINAL)/panel_tx.def
 .PHONY: readme-picture
 readme-picture: $(README_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(abspath $(README_PICTURE_DEF)),$(PROJECT_ROOT)/doc/images/panel_tx_routed.png,LAYOUT_RESOLUTION=5.0)
+	$(call top_picture,$(abspath $(README_PICTURE_DEF)),$(PROJECT_ROOT)/doc/images/panel_tx_spares.png,LAYOUT_RESOLUTION=5.0 LAYOUT_HIGHLIGHT=spare_*)
