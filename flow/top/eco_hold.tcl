@@ -1,6 +1,6 @@
 # =============================================================================
 # eco_hold.tcl
-# Hold ECO of the routed top on sign-off parasitics
+# Setup sizing and hold ECO of the top on sign-off parasitics
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -81,6 +81,55 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_COMMON)/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Setup sizing
+# -----------------------------------------------------------------------------
+
+# Sign-off's parasitics and its 5% OCV read a few long paths worse than the
+# flow did, and the worst of them ran through small drivers on long wires,
+# with slews of 1.3 ns at the slow corner. The general setup repair took
+# every such move back, since the ends that already missed hold at the fast
+# corner got no better. Each driver on a path under the setup margin whose
+# output slew passes the limit is sized up in place, a few rounds over.
+proc eco_larger_master {name} {
+    if {![regexp {^(.*_)([0-9]+)$} $name -> stem drive]} {
+        return ""
+    }
+    set sizes [expr {[regexp {^sg13g2_(buf|inv)_$} $stem] ? {4 8} : {2 4}}]
+    foreach size $sizes {
+        if {$size > $drive && [get_lib_cells -quiet */$stem$size] ne ""} {
+            return $stem$size
+        }
+    }
+    return ""
+}
+
+set setup_scenes [lmap mode $modes {string cat ${mode}_slow}]
+for {set round 1} {$round <= 3} {incr round} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -scenes $setup_scenes -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                || [get_property $pin slew_max] < $::env(ECO_SETUP_SLEW)} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set larger [eco_larger_master [get_property $cell ref_name]]
+            if {$larger ne "" && [lsearch $sized [get_full_name $cell]] < 0} {
+                replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+                lappend sized [get_full_name $cell]
+            }
+        }
+    }
+    utl::info FLW 963 "ECO setup sizing, round $round: [llength $sized] drivers sized up."
+    if {[llength $sized] == 0} {
+        break
+    }
+}
+report_scenes sized
 
 # -----------------------------------------------------------------------------
 # SRAM input margin

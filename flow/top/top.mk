@@ -355,6 +355,11 @@ TOP_ECO_SPEF     = $(foreach corner,$(TOP_ECO_CORNERS),$(TOP_ECO)/parasitics/$(c
 TOP_ECO_HOLD_MARGIN      = 0.05
 TOP_ECO_SRAM_HOLD_MARGIN = 0.05
 
+# Drivers on paths under this setup slack are sized up where their output
+# slew passes the limit (ns)
+TOP_ECO_SETUP_MARGIN = 0.05
+TOP_ECO_SETUP_SLEW   = 0.6
+
 .PHONY: top-eco top-eco-parasitics top-eco-final
 
 top-eco-parasitics:
@@ -381,7 +386,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
+	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
 # which the flow's final report and GDS merge run as for top-final. The
@@ -394,7 +400,8 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_SPEF_slow=$(TOP_ECO)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_typ=$(TOP_ECO)/parasitics/typ_1p20V_25C.spef \
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN)
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW)
 	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
 	$(call top_variant_final,eco,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL),eco)
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
