@@ -176,13 +176,14 @@ needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_t
 release = true
 
 # Flat timing runs on the flow's own netlists and extraction of both levels,
-# which stand in for sign-off's, in the functional mode at the slow corner
+# which stand in for sign-off's, in the functional mode at the slow corner.
+# The top's are those of top-final, which CI builds too.
 [[fault]]
 name    = "flat_slack"
 build   = "make -f tests/checks.mk plant-flat-slack OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final"
-command = "make -f tests/checks.mk flat-timing OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_PARTITION_NETLIST=build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final OWN_FAST=6_final OWN_MODES=func OWN_FLAT_CORNERS=slow"
+command = "make -f tests/checks.mk flat-timing OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/base/6_final.v OWN_PARTITION_NETLIST=build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/base OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final OWN_FAST=6_final OWN_MODES=func OWN_FLAT_CORNERS=slow"
 says    = "FAIL  func slow"
-needs   = ["build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
+needs   = ["build/top/results/ihp-sg13g2/panel_tx/base/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/base/6_final.spef", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
 
 [[fault]]
 name    = "tm2_run"
