@@ -452,14 +452,22 @@ foreach chain $chains {
         set on_chain([lindex $member 0]) 1
     }
 }
+# Spare flops, whose names start with spare_, stay off every chain
 set missing {}
+set spares_on_chain {}
 foreach flop [scan_flops $top {}] {
-    if {![info exists on_chain($flop)]} {
+    set spare [string match spare_* [lindex $flop end]]
+    if {$spare && [info exists on_chain($flop)]} {
+        lappend spares_on_chain [join $flop /]
+    } elseif {!$spare && ![info exists on_chain($flop)]} {
         lappend missing [join $flop /]
     }
 }
 if {[llength $missing]} {
     fail "[llength $missing] scan flip-flops on no chain, first [lindex $missing 0]"
+}
+if {[llength $spares_on_chain]} {
+    fail "[llength $spares_on_chain] spare flip-flops on a chain, first [lindex $spares_on_chain 0]"
 }
 
 # -----------------------------------------------------------------------------
