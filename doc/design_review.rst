@@ -65,6 +65,9 @@ turned out to be an error of the check's load model. The last write registers wh
 and fast corners were those of the A_CLK pins farthest from the write clock tree's root, and branch buffers on the
 routed top closed them in run 12, where the hold cells take 1.975% (run record Release 1.0).
 
+A reading of release 1.0's documents, run records, settings and routed picture gave P1 to P6, which release 1.1
+closes with a re-spin of every layer and the RTL unchanged (run record Release 1.1). P4 also ends the allowance of C5.
+
 The findings are listed below with the test or run that covers each.
 
 ===  ========================================  ========  ========================================  ==========================================
@@ -253,4 +256,38 @@ C5   The top's route checks accepted up to 50  Low       Metal2 and Metal4 are b
                                                          the die's notch, which sign-off's
                                                          routing check does not. That allowance
                                                          is kept as narrow as before.
+P1   The shift IR check formed phase k's load  Medium    The check judges the frame mean with all  Own check ir-shift-top and ir-shift-
+     with every other root stopped, so the               five roots pulsing, partitions 1 to 3     partition, and sign-off's fault
+     judged phase-0 load (43.0 mW on run 12)             drawing their own shift power, and fails  ir_partitions_stopped (release 1.0's
+     left out partitions 1 to 3, although                when a root that shifts draws none.       formation): in run 15 the top's frame mean
+     each root pulses once in every 50 ns                Phases and 12.5 ns windows are unjudged   of 74.1 mW drops 0.401% (VDD) at 1.25
+     frame of a load that lasts about 641                estimates.                                times, the partition's 0.081%
+     frames.
+P2   Neither level held a spare cell, so no    Medium    A flow stage after placement places       Own check spare-cells (share, reach, ties)
+     fix after tape-out could be made in the             fixed groups of small gates, two scan     and its fault spare_groups, the spare
+     metal layers alone.                                 flops, a buffer and delay cells, tied to  inventory of make handoff: run 15 holds 18
+                                                         their inactive levels, within 200 um of   groups (2.78%) in the partition and 209
+                                                         every row and logic cell.                 (11.49%) in the top, every logic cell
+                                                                                                   within 181 um
+P3   Both levels filled their rows with plain  Low       A trial on the partition found no rule    Run record Decap cells in the partition
+     fill cells on the untested claim that               broken with decaps placed before or       (DRC, LVS and routing clean), and sign-
+     the kit's decap cells break its Metal1              after routing. Both levels now place      off's DRC and LVS of both levels: run 15
+     rules.                                              decaps in every free gap of four sites    holds 4,954 decaps (157 pF) in the
+                                                         or more ahead of the detailed route.      partition and 210,697 (7.36 nF) in the
+                                                                                                   top, and both pass
+P4   The router reported 245 markers at the    Low       The layout tool's own notch obstructions  Router check of every top route (0
+     pixel pins on the notch's inner edge,               started on the inner edge, where the      markers), floorplan item pins.inside and
+     and the top's route check set them aside            pins end. They are replaced on the        its fault pin_notch
+     by a rule that matched exactly them.                signal layers by ones 0.5 um off the
+                                                         edge, and the route check accepts no
+                                                         marker.
+P5   The top's hold cells took 1.975% against  Medium    The branches are built in the route       Own check hold-buffers-top, its fault
+     the 2% limit, and the write clock                   stage before hold repair, so that repair  hold_spare_pads: 0.671% in run 15 (335
+     branches came after hold repair, which              and the ECO see the final tree. The hold  cells), of which 5 pad SRAM inputs
+     had padded the late pins for a clock                check lists the cells by class and place
+     that the branches then moved.                       and leaves unused spares out.
+P6   The project planted the faults of its     Low       Every fault of the own checks is a        Sign-off's faults check: 14 of 14 faults
+     own checks in its own harness (make own-            [[fault]] of its level's configuration,   caught in the partition and 18 of 18 in
+     checks-faults), leaving sign-off's                  and the harnesses are gone.               the top in run 15, and the top's two
+     faults check N/A at both levels.                                                              release faults in the release run
 ===  ========================================  ========  ========================================  ==========================================

@@ -305,7 +305,9 @@ Partition k, chains 1 to 3     9 + 4 k to 11 + 4 k          ``clk_part[k]``, k  
 
 The top's chains hold 5,127 flops and each partition's 1,989. No chain inverts its data. Every chain holds at most
 1,000 flops, and the chains of a level are balanced within one flop. A chain never leaves its level or its shift
-phase and never ends on a synchronizer's first stage.
+phase and never ends on a synchronizer's first stage. The spare flops (two in each spare group, named
+``spare_g<n>_sdfrbpq_1_<k>``) stay off the chains. Their scan enable, scan data, data and clock pins are tied low and
+their reset high, so they hold 0 in every mode.
 
 Pattern generation
 ------------------
@@ -349,6 +351,22 @@ Every line sent from the first strobe after the start write up to and including 
 is blank, while a line whose strobe came before the write is sent in full. A core reset ends the run, and
 BIST_STATUS then reads 0. A pixel reset does not disturb it.
 
+Spare cells and decoupling
+==========================
+
+Both levels hold groups of spare cells for a later fix that changes the metal layers only. Each group holds two
+nand2, nor2 and inverters, one mux2, and2, or2 and xor2, two scan flops with reset, one sg13g2_buf_4 and two
+sg13g2_dlygate4sd1_1, with its own tie cells. The top's groups within 60 um of an SRAM hold four more delay cells for
+hold fixes at the SRAM inputs. Every spare is placed fixed, its inputs are tied within its group at their inactive
+levels, its outputs are open, and its name starts with ``spare_``. Every logic cell and every row lies within 200 um
+of a group's centre. A fix connects a spare by rewiring its inputs from the group's tie nets and routing its output,
+and sign-off's frozen check then holds the base layers to the released layout. The groups, their locations and their
+cells are listed by ``make handoff`` in ``link_partition_spares.txt`` and ``panel_tx_spares.txt``.
+
+The free rows of both levels hold the kit's decap cells (sg13g2_decap_4 and sg13g2_decap_8) between the supplies,
+placed before detailed routing, and the gaps narrower than four sites hold fill cells. Their capacitance is given in
+the plan, section IR drop.
+
 Hand-off views
 ==============
 
@@ -386,6 +404,8 @@ SPEF                   ``link_partition_<corner>.spef``  ``panel_tx_<corner>.spe
                                                                                            per corner
 SDC                    ``link_partition_<mode>.sdc``     ``panel_tx_<mode>.sdc``           Each mode resolved from the
                                                                                            level's constraints
+Spare inventory        ``link_partition_spares.txt``     ``panel_tx_spares.txt``           Group, centre and cells of
+                                                                                           every spare group
 =====================  ================================  ================================  ============================
 
 Every timing model is written on sign-off's extraction of its level, one corner to a session, and from constraints
@@ -407,11 +427,13 @@ below.
 =============================================  ==========================================================
 Figure                                         Final run
 =============================================  ==========================================================
-Run and commit                                 Run 12, commit 16ad0ff, make signoff from a clean checkout
-Top setup slack, slow corner                   +0.081 ns
-Top hold slack, worst over modes and corners   +0.035 ns (fast corner, func)
-Partition setup slack, slow corner             +2.647 ns
-Partition hold slack, worst                    +0.112 ns
+Run and commit                                 Run 15, commit 9f0cd36, make signoff from a clean checkout
+Top setup slack, slow corner                   +0.214 ns
+Top hold slack, worst over modes and corners   +0.043 ns (fast corner, func)
+Partition setup slack, slow corner             +2.601 ns
+Partition hold slack, worst                    +0.124 ns
+Spare groups                                   18 in the partition, 209 in the top
+Decap capacitance                              157 pF in the partition, 7.36 nF in the top
 =============================================  ==========================================================
 
 Nothing is open against the specification's targets. Every register of every SRAM clock pin leads it within the
@@ -424,13 +446,14 @@ Item                                   State
 Scan capture unknowns                  The 512 bank output registers capture an unknown value in every capture frame
                                        and must be masked (section 4.4)
 BIST current                           A group of four banks under test draws about 131 mW with the partitions, 22 mW
-                                       of it in its four SRAMs. The estimated BIST load drops 0.704% at 1.25 times
-                                       (VSS, group 1), within the top's 1.25%
-Router markers at the notch edge       The layout tool's router reports 245 markers at the pixel pins on the notch's
-                                       inner edge, where it takes the notch for an obstruction that the pins touch.
-                                       Sign-off's routing check finds nothing there
-Hold-buffer area                       1.975% of the top's standard-cell area against the 2% limit, so an ECO that adds
-                                       hold cells has little room
+                                       of it in its four SRAMs. The estimated BIST load drops BIST_WORST at 1.25 times,
+                                       within the top's 1.25%
+Shift current                          The staggered shift draws 74.1 mW over a frame. Within phase 0's 12.5 ns window
+                                       the top and partition 0 draw about 174 mW, an unjudged static estimate of a
+                                       dynamic peak that the decaps smooth
+Hold-buffer area                       0.671% of the top's standard-cell area against the 2% limit
+Spare area                             The top's spares take 11.5% of its standard-cell area, because every row must lie
+                                       within 200 um of a group
 Not checked                            The netlists with supply pins were neither simulated nor compared by LVS. The
                                        BIST and scan runs on the final netlists are zero-delay
 =====================================  ================================================================================

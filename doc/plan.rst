@@ -543,34 +543,35 @@ clock and data pins, and scan_en is high. At the top each partition is given the
 shift IR check fails if any root draws no shift power in the frame, because a root or partition left stopped would
 lower the judged load.
 
-The frame means at 1.25 times the load, measured on run 12's layouts with the new check, are listed below.
+The frame means at 1.25 times the load, measured by the shift IR check on the final layouts of run 15, are listed
+below.
 
 =========  ==========  ==========  ==========  ==========
 Level      Power       VDD         VSS         Limit
 =========  ==========  ==========  ==========  ==========
-Top        73.8 mW     0.377%      0.370%      1.25%
-Partition  10.0 mW     0.074%      0.066%      0.75%
+Top        74.1 mW     0.401%      0.367%      1.25%
+Partition  10.1 mW     0.081%      0.083%      0.75%
 =========  ==========  ==========  ==========  ==========
 
-Of the top's load, 40.0 mW is drawn in the four partitions. Its drop peaks where the channels between SRAM columns 3
+Of the top's load, 40.3 mW is drawn in the four partitions. Its drop peaks where the channels between SRAM columns 3
 and 4 and rows 3 and 4 cross, farthest from the supply taps, which lie on the left edge and the left half of the bottom
-edge only. The partition's traffic load of 14.8 mW gives 0.066% on VDD and 0.062% on VSS. The shift IR check draws
+edge only. The partition's traffic load of 14.9 mW gives 0.061% in sign-off's IR check. The shift IR check draws
 the maps of the frame mean (doc/images/ir_top_shift_frame_VDD.png and doc/images/ir_partition_shift_frame_VDD.png),
 and those of the phases and of traffic lie beside them.
 
 For information, the shift IR check also solves each phase alone with the other roots stopped, and estimates the
 peak of each 12.5 ns phase window. A phase spends a frame's switching within its own window, so the window draws the
 0.3 mW of the stopped load plus four times the phase's switching above it. The window figures are static estimates of
-a dynamic peak and are not judged. The top's figures at 1.25 times each load, measured on run 12's layouts with the
-new check, are listed below.
+a dynamic peak and are not judged. The top's figures at 1.25 times each load, measured on the final layout of run
+14, are listed below.
 
 =====  ===================  ==========  ==============  ==========  ==============
 Phase  Roots                Phase       VDD, VSS        Window      VDD, VSS
 =====  ===================  ==========  ==============  ==========  ==============
-0      Top, partition 0     43.8 mW     0.336%, 0.300%  174 mW      1.340%, 1.196%
-1      Partition 1          10.3 mW     0.048%, 0.063%  40.3 mW     0.193%, 0.220%
-2      Partition 2          10.3 mW     0.089%, 0.070%  40.3 mW     0.353%, 0.277%
-3      Partition 3          10.3 mW     0.155%, 0.117%  40.3 mW     0.615%, 0.465%
+0      Top, partition 0     43.9 mW     0.360%, 0.297%  174 mW      1.429%, 1.180%
+1      Partition 1          10.6 mW     0.049%, 0.058%  40.9 mW     0.194%, 0.222%
+2      Partition 2          10.6 mW     0.089%, 0.071%  40.9 mW     0.354%, 0.279%
+3      Partition 3          10.6 mW     0.156%, 0.117%  40.9 mW     0.616%, 0.462%
 =====  ===================  ==========  ==============  ==========  ==============
 
 The BIST load at the top is an estimate, because no workload run covers the BIST. The BIST tests the banks in four
@@ -579,23 +580,44 @@ Each SRAM of the group is taken to write in every cycle on its BIST port, since 
 SRAM's Liberty (42.3 pJ against 36.0 pJ), and the timer prices it at 5.57 mW with its pins. The registers of the
 group's banks and of the BIST controller toggle in half of their cycles, and the logic behind them follows by
 propagation. Every clock tree runs, including the pixel-side SRAM clocks that the BIST stops, and the other registers
-and the inputs hold still. Each partition sends blank lines and is given its traffic figure of 14.8 mW. A group then
-draws about 130 mW, of which 22.3 mW is in its SRAMs and 59.4 mW in the partitions. The drops at 1.25 times each
+and the inputs hold still. Each partition sends blank lines and is given its traffic figure of 14.9 mW. A group then
+draws about 131 mW, of which 22.3 mW is in its SRAMs and 59.5 mW in the partitions. The drops at 1.25 times each
 group's load are listed below against the top's 1.25%.
 
 =======  ============  ==========  ==========  ==========
 Group    Banks         Power       VDD         VSS
 =======  ============  ==========  ==========  ==========
-0        0 to 3        130.7 mW    0.685%      0.693%
-1        4 to 7        130.8 mW    0.650%      0.704%
-2        8 to 11       130.0 mW    0.620%      0.673%
-3        12 to 15      129.6 mW    0.601%      0.626%
+0        0 to 3        131.1 mW    0.796%      0.692%
+1        4 to 7        131.2 mW    0.796%      0.682%
+2        8 to 11       130.4 mW    0.807%      0.651%
+3        12 to 15      130.0 mW    0.827%      0.627%
 =======  ============  ==========  ==========  ==========
 
-Each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. The worst,
-0.704% on VSS in group 1, passes and stays below the traffic load's 0.774% (VDD) and 0.803% (VSS) at 156 mW. The maps
-are drawn by the shift IR check on the final layouts of run 12 (doc/images/ir_top_bist_group0_VDD.png to
-doc/images/ir_top_bist_group3_VDD.png).
+On VSS each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. On
+VDD every group peaks at the same node, at the lower end of vertical channel 1 (1,675 um, 1,413 um). The worst, 0.827% on VDD in group 3, passes and stays close to the traffic load's 0.822% (VDD) and 0.771% (VSS) at
+156.6 mW. The maps are drawn by the shift IR check on the final layouts of run 15 (doc/images/ir_top_bist_group0_VDD.png
+to doc/images/ir_top_bist_group3_VDD.png).
+
+The free rows of both levels hold the kit's decap cells, placed ahead of the detailed route in every gap of four
+sites or more, and the narrower gaps hold fill cells. A decap is an NMOS and a PMOS of 1 um gate length, each with its
+gate on one supply and its channel on the other. In the kit's cell netlist their widths are 0.42 and 1.0 um in
+sg13g2_decap_4 and twice that in sg13g2_decap_8. A small-signal AC run of that netlist on the kit's MOS models at the
+typical corner (1.2 V, 25 C) gives 17.9 fF and 35.5 fF between the supplies, about 4.7% less at the slow corner and
+4.1% more at the fast one. The grid's time constant is R_eff times the level's decap capacitance, where R_eff is the
+worst static drop divided by the level's supply current at the same load. The figures of run 15 are listed below.
+
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+Level       Decap cells  Capacitance  R_eff,       tau,         R_eff,       tau,
+                                      traffic      traffic      shift        shift
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+Partition   4,954        157 pF       59 mohm      9 ps         93 mohm      15 ps
+Top         210,697      7.36 nF      60 mohm      0.44 ns      62 mohm      0.46 ns
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+
+The drops are sign-off's for traffic and the shift IR check's frame mean for shift, on VDD. With the four partitions'
+0.63 nF counted at the top as well, its time constants become 0.48 and 0.50 ns. The cells' own capacitance between
+the supplies is not counted, so both the capacitance and the time constants are lower bounds. Every time constant
+lies more than three orders below the 3.5 us payload window and the 32 us scan load, so both loads are static.
 
 Test
 ====
