@@ -27,10 +27,19 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 10    Top, hold on extracted wires    8e10dcd     sign-off PASS  +0.086    0            +0.028          0          0      564,298
 11    Top, clean make signoff again   1a1ed1a     sign-off PASS  +0.086    0            +0.028          0          0      564,298
 12    Release 1.0, clock branches     16ad0ff     sign-off PASS  +0.081    0            +0.035          0          0      565,982
+13    Re-spin: spares, decaps, pins   29ce7bb     sign-off FAIL  -0.007    -0.014       pass            0          0      557,645
+14    ECO setup sizing                4b19cf9     sign-off PASS  +0.214    0            +0.043          0          0      557,683
+15    Release 1.1, scan check         9f0cd36     sign-off PASS  +0.214    0            +0.043          0          0      557,683
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
-Runs 10, 11 and 12 are clean ``make signoff`` runs; 10 and 11 built the
-same layouts, and runs/signoff.csv holds run 12's figures. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
+Runs 10 to 15 are clean ``make signoff`` runs; 10 and 11 built the same
+layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures.
+Run 14 passed sign-off at both levels, but its scan shift simulation
+failed on the spare flops. Runs 13 and 14 built the same layouts up to the
+ECO; run 13's top sign-off was stopped by the
+machine's memory limit after its slack check, so it holds no hold figure
+beyond that check's pass, and its area leaves out the spare cells, as every
+later area does. Runs 06 to 08 give sign-off's slack (07 and 08 the worst over every mode and
 corner); run 06's is on the final layout of 13:06; its overflow is the
 tracks over the capacity that the global route is held to (run 06's record
 says why the flow accepts it), and its DRC is sign-off's routing check.
@@ -61,3 +70,11 @@ The records:
   views, the BIST and scan runs on the final netlists, and the release run
   12 (excerpts excerpts/panel_tx_signoff_release_12.txt and
   excerpts/handoff_release_12.txt).
+- 12_decap_trial.rst: the kit's decap cells in the partition, after routing
+  and before it, through sign-off's DRC, LVS and routing checks (excerpt
+  excerpts/decap_trial_partition.txt).
+- 13_release_1_1.rst: the re-spin of release 1.1 (spare groups, decaps,
+  pins at the notch, the write clock tree and branches), run 13's setup
+  miss and the ECO's setup sizing, run 14's scan shift failure, and the
+  release run 15 (excerpts excerpts/panel_tx_signoff_release_15.txt and
+  excerpts/handoff_release_15.txt).
