@@ -129,7 +129,7 @@ VSS   Bottom  3,006.00 to 3,034.00    0.00 to 10.00           28
 The TopMetal2 straps inside are 18 um wide at a 60 um pitch, 6 um apart. The kit's rule TM2.bR (5 um between lines
 over 5 um wide that run side by side for over 50 um) also binds the ring's connections to these taps. The SRAMs'
 periphery and array supplies are both tied to VDD, so the block has one supply pair. In the payload window of steady
-traffic the block draws 156.2 mW (run 12).
+traffic the block draws 156.6 mW (run 15).
 
 Clocks and resets
 =================
@@ -344,7 +344,7 @@ Polls spaced 24 ring cycles or more apart, byte 0 to byte 0, are never answered 
 meaning only when done is set.
 
 A run takes at most 65,536 core cycles (514 us at 127.5 MHz) from the start write to the fall of busy. The
-gate-level run on the final netlists of run 12 saw busy fall 49,573 cycles after the start write (between 49,195 and
+gate-level run on the final netlists of run 15 saw busy fall 49,573 cycles after the start write (between 49,195 and
 49,675 by its polling). The banks are tested
 in four groups of four (banks 4 q to 4 q + 3), with four backgrounds each. The line buffer's contents are lost.
 Every line sent from the first strobe after the start write up to and including the second strobe after busy falls
