@@ -83,10 +83,10 @@ scan-sim-top:
 
 # Each fault goes into a copy of the level's netlist (length goes into the
 # chain package instead), and the run must then fail with a line that holds
-# the named text. Entries are fault:text.
+# the named text. Entries are fault:text. The partition's scan_enable and
+# chain_break faults are planted by sign-off's faults check (plant-scan-
+# partition below), so only length, which has no file to plant in, runs here.
 SCAN_partition_FAULTS := \
-    scan_enable:missed \
-    chain_break:breaks \
     length:missed
 
 SCAN_top_FAULTS := \
