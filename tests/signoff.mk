@@ -50,7 +50,7 @@ signoff: partition-final partition-abstract partition-views partition-handoff-vi
 # CI plants every registered fault of the own checks that is not marked for
 # the release run
 .PHONY: signoff-faults
-signoff-faults: partition-final top-final
+signoff-faults: partition-final partition-abstract top-final
 	signoff run signoff/link_partition.toml --only faults -j 2 --out $(SIGNOFF_OUT)/faults_partition
 	signoff run signoff/panel_tx.toml --only faults -j 2 --out $(SIGNOFF_OUT)/faults_top
 
