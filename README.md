@@ -37,7 +37,9 @@ mean of a frame with every root pulsing, the pixel pins clear of the
 notch's obstruction, the write clock branches ahead of hold repair, a setup
 sizing step in the top's ECO, and every fault of the own checks planted by
 sign-off's faults check. Commits after 9f0cd36 change documents, runs/
-and the pictures only.
+and the pictures, and two of them change targets that only CI and a
+standalone faults check run (the partition's scan fault harness and
+`make signoff-faults`), none of which `make signoff` runs.
 
 ## Targets and results
 
