@@ -291,7 +291,8 @@ Registers
 =========
 
 The ring address space has 16 bits. The blocks are listed below. An unmapped address inside a mapped block reads 0
-and ignores writes with status 0, and so does a write to a read-only register.
+and ignores writes with status 0, and so does a write to a read-only register. In every register, top and partition,
+a bit that no field below names reads 0 and ignores writes.
 
 ==========================  ===================================================
 Address                     Block
@@ -326,8 +327,30 @@ r    Name        Type  Reset    Fields
 0    CONFIG      RW    0        [31:0] sent in the configuration packet
 1    CONTROL     RW    0        [7:0] sent in the control packet
 2    EQ_CYCLES   RW    1024     [15:0] length of EQ training in cycles
-3    STATUS      R     0        [1:0] training state (section 7), [2] synchronized lock
+3    STATUS      R     0        [1:0] training state (section 7), [2] synchronized lock, [3] LOCK_LOST
+                                (new in release 1.2; a write of 1 clears it, bits [2:0] stay read-only)
 ===  ==========  ====  =======  =======================================================================
+
+LOCK_LOST (STATUS bit 3, new in release 1.2) tells after the fact whether a lane lost lock while it was sending
+data. Each lane has its own flag: a lock loss on one lane never sets another lane's flag, and a write to one lane's
+STATUS never clears another's. The flag behaves as listed below.
+
+==================================================  ================================================
+Event                                               LOCK_LOST
+==================================================  ================================================
+Core reset                                          0
+The lane in DATA sees its synchronized lock low     Set to 1, in the cycle in which the lane leaves
+                                                    DATA for CLOCK
+Lock seen low in CLOCK, EQ or WAIT                  Unchanged
+Lock returns, the lane trains and re-enters DATA    Unchanged (it stays 1 until cleared)
+A write to the lane's STATUS, data bit 3 = 1        Cleared. The write answers status 0, as writes
+                                                    to STATUS do, and bits [2:0] stay read-only
+The same write with data bit 3 = 0                  Unchanged
+Set and clear in the same cycle                     Stays 1 (set wins)
+==================================================  ================================================
+
+STATUS reads return the flag in bit 3. The cycles in which a write and a set take effect are given at the
+partition's register port in section 14.
 
 Memory BIST
 ===========
@@ -421,7 +444,12 @@ BIST end during traffic                     Lines stay blank up to and including
                                             falls (section 10). Pixel writes resume before busy falls
 Core reset during the BIST                  The BIST ends, BIST_STATUS reads 0. No SRAM access comes within one
                                             cycle of an enable change. Lines resume as after any core reset
-Lock lost mid-line                          The lane cuts the line (section 7). Other lanes are not affected
+Lock lost mid-line                          The lane cuts the line (section 7) and sets its LOCK_LOST (section 9).
+                                            Other lanes are not affected
+LOCK_LOST set and cleared in one cycle      Set wins: the flag stays 1 (new in release 1.2; the cycles at the
+                                            partition's register port are in section 14)
+STATUS read in LOCK_LOST's set cycle        The read returns the flag's value from before the set, with the
+                                            training state DATA and bit 2 = 0; later reads return 1 (section 14)
 Marker under 800 cycles after a strobe      Dropped (section 5.1). The line that ended at it is never sent and
                                             the next line is blank
 Line shorter than 270 pixel cycles          The line before it, if valid, can carry pixels of the line after it
@@ -497,3 +525,14 @@ partition gives no backpressure and counts the line number itself from ``line_fr
 The master raises ``reg_request`` with ``reg_write``, ``reg_address`` and ``reg_write_data`` and holds them until
 ``reg_ready``, which is high for exactly one cycle, 1 to 4 cycles after ``reg_request`` rises. The master then drops
 ``reg_request`` for at least one cycle.
+
+Let A be the first cycle in which ``reg_request`` is high at the partition's port. The partition performs the access
+in cycle A + 1: a write changes its register at the end of cycle A + 1, and a read returns the values that the
+registers hold in cycle A + 1. ``reg_ready`` is high in cycle A + 2, with the read data.
+
+Let S be the cycle in which a lane in DATA sees its synchronized lock low (the lane is in CLOCK from cycle S + 1).
+With ``link_lock`` first sampled low at the end of cycle K, S is cycle K + 2, or K + 3 when the sampling flop resolves
+late. LOCK_LOST (new in release 1.2) is set at the end of cycle S and reads 1 from cycle S + 1. A STATUS write with
+bit 3 = 1 whose access is in cycle S (A + 1 = S) leaves the flag at 1: set wins. A STATUS read whose access is in
+cycle S returns the flag's value from before the set (0 unless an earlier loss set it), with bits [1:0] = 3 (DATA)
+and bit 2 = 0; a read whose access is in cycle S + 1 or later returns bit 3 = 1.
