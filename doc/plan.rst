@@ -447,22 +447,22 @@ Spare cells
 Both levels hold groups of spare cells for fixes after tape-out that change the metal layers only. Each group holds the
 cells listed below, all of kinds that the design already uses, at small drives.
 
-=========================  =====  ============================================================
-Cell                       Count  Use
-=========================  =====  ============================================================
-sg13g2_nand2_1             2      Logic
-sg13g2_nor2_1              2      Logic
-sg13g2_inv_1               2      Logic
-sg13g2_mux2_1              1      Logic
-sg13g2_and2_1              1      Logic
-sg13g2_or2_1               1      Logic
-sg13g2_xor2_1              1      Logic
-sg13g2_sdfrbpq_1           2      Register, the scan flop with reset of the design's registers
-sg13g2_buf_4               1      Buffer
-sg13g2_dlygate4sd1_1       2      Hold pad, the delay cell that hold repair uses most
-sg13g2_dlygate4sd1_1       4      Top only, in groups within 60 um of an SRAM
-sg13g2_tielo, sg13g2_tiehi 5      Ties, at most eight inputs each
-=========================  =====  ============================================================
+==========================  =====  ============================================================
+Cell                        Count  Use
+==========================  =====  ============================================================
+sg13g2_nand2_1              2      Logic
+sg13g2_nor2_1               2      Logic
+sg13g2_inv_1                2      Logic
+sg13g2_mux2_1               1      Logic
+sg13g2_and2_1               1      Logic
+sg13g2_or2_1                1      Logic
+sg13g2_xor2_1               1      Logic
+sg13g2_sdfrbpq_1            2      Register, the scan flop with reset of the design's registers
+sg13g2_buf_4                1      Buffer
+sg13g2_dlygate4sd1_1        2      Hold pad, the delay cell that hold repair uses most
+sg13g2_dlygate4sd1_1        4      Top only, in groups within 60 um of an SRAM
+sg13g2_tielo, sg13g2_tiehi  5      Ties, at most eight inputs each
+==========================  =====  ============================================================
 
 Every spare input is tied to a tie cell of its group at its inactive level (RESET_B high, the flops' D, SCD, SCE and
 CLK low), and the outputs are left open. The spare flops therefore stay off the clock tree and out of the scan chains.
@@ -476,6 +476,70 @@ are the emptiest 20 um bins of 60 um squares that hold rows, and sites are chose
 bins still out of reach, with 40 um of the reach kept for the legalizer and the bins. The top's rows lie along its
 channels and strips, so coverage alone sets its number of groups, and its spares take several times the required
 share. Unused spares count in neither term of the hold-buffer share.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds LOCK_LOST, STATUS bit 3 of each lane (interface specification, sections Registers and Ports of
+link_partition), to release 1.1's routed partition as a change of the metal layers alone. The RTL change is a patch on
+release 1.1's register block, and the layout change wires spare cells of release 1.1's groups to each other and to
+existing nets. No cell is added, removed, moved or resized, and the decap and fill cells stay where they are.
+
+Each lane's flag is a spare scan flop whose next state is ``clear ? set : flag | set``, so that a set in the cycle of
+a clear wins. The logic taps nets that release 1.1 already holds. These are listed below.
+
+====================================================  =======================================================================
+Net of release 1.1                                    Function
+====================================================  =======================================================================
+``current[1:0]`` of each lane                         Training state, DATA = 3 (register outputs)
+``u_lock_synchronizer.stage[1]``                      Synchronized lock of each lane (register output)
+``_03148_``, ``_03144_``, ``_03145_``, ``_03147_``    STATUS of lane 0 to 3 selected (address 16 l + 3), from the read select
+``_00461_``                                           Not (access and write), from the write enables
+``reg_write_data_q[3]``                               Write data bit 3 (register output)
+``_03209_``                                           Read data bit 3 before the flag, the D input of ``read_data[3]``
+====================================================  =======================================================================
+
+The cells used in each group are listed below. The read select and the shared write decode sit in group 8, beside the
+read data register, and each lane's flag in the group nearest its training state.
+
+=========  =====  =====================================================================================
+Group      Lane   Cells and function
+=========  =====  =====================================================================================
+g017       0      nand2 and nor2 (set), and2 (clear), or2 and mux2 (next state), nand2 (read), flop
+g001       1      As lane 0
+g010       2      As lane 0, and the buf_4 that clocks the flags of lanes 2 and 3
+g016       3      As lane 0
+g008       all    inv and nor2 (write of bit 3 to STATUS), two nand2, or2, nor2 and inv (read select)
+=========  =====  =====================================================================================
+
+The flags are clocked in every cycle, also when no register access comes, so each takes a leaf of the core clock's
+tree that no clock gate drives. The tree's leaves at four levels feed clock gates and arrive about 0.3 ns before the
+registers, which breaks the port skew bound of 0.3 ns, so the flags take leaves at six levels that clock registers
+already. Such a leaf with room for a load lies near lanes 0 and 1 only. Lanes 2 and 3 share a spare buf_4 that
+splits leaf 88, which has room for one more load. The flags' connections are listed below, as the edit's report
+gives them. Each sits in a different chain, so that the chains stay balanced.
+
+=====  ========================  ======================  ===========================================
+Lane   Clock                     Reason                  Scan chain
+=====  ========================  ======================  ===========================================
+0      ``clknet_leaf_73_clk``    Register leaf, 5 loads  Chain 3, ahead of ``symbol_0[7]`` of lane 1
+1      ``clknet_leaf_73_clk``    Register leaf, 6 loads  Chain 0, ahead of ``link_config[117]``
+2      ``eco_lock_lost_clock``   buf_4 on leaf 88        Chain 1, ahead of ``symbol_1[6]`` of lane 2
+3      ``eco_lock_lost_clock``   buf_4 on leaf 88        Chain 2, ahead of ``line_number[2]``
+=====  ========================  ======================  ===========================================
+
+Reset and scan enable come from the nearest nets of the core reset and scan enable trees with room for a load, and
+every tapped net keeps within the fanout limit of 8. The chains grow from 498, 497, 497 and 497 flops to 499, 498, 498
+and 498.
+
+The stage runs on release 1.1's routed database in four steps. The edit connects the pins and writes the list of the
+nets whose pins it changed (89). The router then runs in a scratch session read from the DEF, in which every other
+net's wiring is held as special wiring, so that no neighbour or clock trunk moves. Release 1.1's router ran wires of
+13 nets over spare pins that were open then, and a held wire there leaves the pin without access, so those nets are
+released and routed again too. Their routing is spliced into the edited layout, and the flow's final report and GDS
+merge run on the result as a variant of their own. The bound on rerouted nets is that list of 102 nets
+(``flow/partition/eco_nets.txt``), and the ECO configuration holds sign-off's ``nets_rerouted`` to it.
+
 
 Power
 =====

@@ -19,8 +19,8 @@ gds   = "build/partition_eco/final/link_partition.gds"
 [frozen]
 start  = "build/partition/final/link_partition.def"
 keep   = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
-except = ["spare_g017_sdfrbpq_1_0", "spare_g001_sdfrbpq_1_0", "spare_g010_sdfrbpq_1_0", "spare_g016_sdfrbpq_1_0"]
-reason = "each LOCK_LOST flag is a spare flop wired to an ungated leaf of the core clock"
+except = ["spare_g017_sdfrbpq_1_0", "spare_g001_sdfrbpq_1_0", "spare_g010_sdfrbpq_1_0", "spare_g016_sdfrbpq_1_0", "spare_g010_buf_4_0"]
+reason = "each LOCK_LOST flag is a spare flop on an ungated register leaf of the core clock, two of them behind a spare buffer on one leaf"
 
 # -----------------------------------------------------------------------------
 # Modes

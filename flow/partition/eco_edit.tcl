@@ -344,19 +344,31 @@ proc nearest_with_room {inst nets what} {
     return $best
 }
 
-# Leaves of the core clock's tree that no clock gate drives: every flag is
-# clocked in every cycle, also without a register access
-set leaves {}
-foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_clk [$net getName]]} {
-        continue
-    }
+# Clocks of the flags. Each flag is clocked in every cycle, also without a
+# register access, so it takes a leaf of the core clock's tree that no clock
+# gate drives and that clocks registers already: the tree's shallower leaves
+# feed clock gates and arrive about 0.3 ns before the registers. Lanes 0 and
+# 1 join leaf 73, which has room; lanes 2 and 3 share a spare buf_4 that
+# splits leaf 88, which has room for one more load only.
+array set flag_clock {0 clknet_leaf_73_clk 1 clknet_leaf_73_clk 2 split 3 split}
+set split_leaf   clknet_leaf_88_clk
+set split_group  spare_g010
+
+proc register_leaf {name} {
+    set net [find_net $name]
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $net
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            if {[string match *lgcp* [$master getName]]} {
+                eco_error "clock leaf $name is driven by a clock gate"
+            }
+        } elseif {[$master findMTerm D] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+            eco_error "clock leaf $name drives [[$iterm getInst] getName], which is no register"
         }
     }
+    return $net
 }
+
 set resets  [nets_on_pin RESET_B]
 set enables [nets_on_pin SCE]
 
@@ -463,7 +475,19 @@ foreach pair [lsort -integer -index 0 $pairs] {
 
 foreach lane $lanes {
     set flop $flag($lane)
-    set leaf [nearest_with_room $flop $leaves "clock leaf"]
+    if {$flag_clock($lane) eq "split"} {
+        if {![info exists split_net]} {
+            set split_buffer [take_spare $split_group sg13g2_buf_4]
+            set split_net [new_net eco_lock_lost_clock]
+            $split_net setSigType CLOCK
+            connect $split_buffer A [register_leaf $split_leaf]
+            connect $split_buffer X $split_net
+            note "clock: [$split_buffer getName] on $split_leaf drives eco_lock_lost_clock"
+        }
+        set leaf $split_net
+    } else {
+        set leaf [register_leaf $flag_clock($lane)]
+    }
     connect $flop CLK $leaf
     set reset [nearest_with_room $flop $resets reset]
     connect $flop RESET_B $reset
