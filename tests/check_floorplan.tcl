@@ -77,8 +77,10 @@ array set grid_layers      {partition {Metal5} top {TopMetal1 TopMetal2}}
 array set chain_count      {partition 4 top 8}
 set chain_limit 1000
 
-# Spare flops stay off the chains
+# Unused spare flops stay off the chains. A spare flop that a fix has put to
+# use, judged without its scan pins, is an ordinary scan flop.
 set spare_pattern spare_*
+source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
 
 # Standard-cell utilization of the partition core at placement. The core is
 # sized for the synthesized cells at their scan cells' size and rounded up to
@@ -557,21 +559,33 @@ proc check_chains {expected limit exempt_patterns} {
 
     # Every flop on a chain once
     set scan_flops 0
+    set used_spares 0
     set off_chain {}
     set plain_flops {}
     set twice {}
     set exempt_on_chain {}
+    set spares_on_chain {}
     foreach inst [$::block getInsts] {
         set kind [cell_kind [$inst getMaster]]
+        set name [plain_name [$inst getName]]
         set exempt 0
         foreach pattern $exempt_patterns {
-            if {[string match $pattern [plain_name [$inst getName]]]} {
+            if {[string match $pattern $name]} {
                 set exempt 1
             }
         }
-        if {$exempt} {
+        set spare [expr {!$exempt && [string match $::spare_pattern $name]}]
+        if {$spare && $kind eq "scan_flop" && [spare_in_use $inst 1]} {
+            incr used_spares
+            set spare 0
+        }
+        if {$spare} {
             if {[dict exists $on_chain $inst]} {
-                lappend exempt_on_chain [plain_name [$inst getName]]
+                lappend spares_on_chain $name
+            }
+        } elseif {$exempt} {
+            if {[dict exists $on_chain $inst]} {
+                lappend exempt_on_chain $name
             }
         } elseif {$kind eq "scan_flop"} {
             incr scan_flops
@@ -585,15 +599,16 @@ proc check_chains {expected limit exempt_patterns} {
         }
     }
     set stitched [expr {$scan_flops - [llength $off_chain]}]
-    set figure "$stitched of $scan_flops scan flops on chains, [llength $plain_flops] flops without scan"
+    set figure "$stitched of $scan_flops scan flops on chains, $used_spares used spares among them,\
+        [llength $plain_flops] flops without scan"
     foreach {label names} [list "off chains" $off_chain "on two chains" $twice "without scan" $plain_flops \
-                               "kept out but on a chain" $exempt_on_chain] {
+                               "kept out but on a chain" $exempt_on_chain "unused spares on a chain" $spares_on_chain] {
         if {[llength $names]} {
             append figure "; $label: [name_list $names 2]"
         }
     }
-    report [verdict [expr {$scan_flops > 0 && ![llength $off_chain] && ![llength $twice]
-                           && ![llength $plain_flops] && ![llength $exempt_on_chain]}]] scan.coverage $figure
+    report [verdict [expr {$scan_flops > 0 && ![llength $off_chain] && ![llength $twice] && ![llength $plain_flops]
+                           && ![llength $exempt_on_chain] && ![llength $spares_on_chain]}]] scan.coverage $figure
 }
 
 # -----------------------------------------------------------------------------
@@ -891,6 +906,55 @@ if {$fault_name ne ""} {
                 }
             }
         }
+        spare_chain - spare_chain_used {
+            # The first unused spare flop by name stitched into the middle
+            # of the first shortest chain, ahead of a flop with reset. The
+            # fault joins its scan pins alone. The used form also takes the
+            # clock, reset and scan enable of the flop after it and its
+            # shift input as data, as a fix would, and must pass the check.
+            set chains {}
+            for {set chain 0} {$chain < $chain_count($level)} {incr chain} {
+                lassign [trace_chain "scan_in\[$chain\]"] status flops end
+                if {$status ne "ok"} {
+                    error "chain $chain $status"
+                }
+                lappend chains $flops
+            }
+            set lengths [lmap flops $chains {llength $flops}]
+            set flops [lindex $chains [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]]
+            set next ""
+            foreach flop [lrange $flops [expr {[llength $flops] / 2}] end] {
+                if {[$flop findITerm RESET_B] ne "NULL"} {
+                    set next $flop
+                    break
+                }
+            }
+            set spares {}
+            foreach inst [$block getInsts] {
+                set name [plain_name [$inst getName]]
+                if {[string match $spare_pattern $name] && [cell_kind [$inst getMaster]] eq "scan_flop"
+                    && ![spare_in_use $inst 1]} {
+                    lappend spares [list $name $inst]
+                }
+            }
+            if {$next eq "" || ![llength $spares]} {
+                error "needs a flop with reset in the second half of a chain and an unused spare flop"
+            }
+            set spare [lindex [lsort -index 0 $spares] 0 1]
+            set shift_net [[$next findITerm SCD] getNet]
+            set spare_net [odb::dbNet_create $block spare_chain_q]
+            [$next findITerm SCD] disconnect
+            [$next findITerm SCD] connect $spare_net
+            [$spare findITerm Q] connect $spare_net
+            set pins [list SCD $shift_net SCE [[$next findITerm SCE] getNet]]
+            if {$fault_name eq "spare_chain_used"} {
+                lappend pins D $shift_net CLK [[$next findITerm CLK] getNet] RESET_B [[$next findITerm RESET_B] getNet]
+            }
+            foreach {pin net} $pins {
+                [$spare findITerm $pin] disconnect
+                [$spare findITerm $pin] connect $net
+            }
+        }
         utilization {
             # A quarter of the rows taken away
             set rows [$block getRows]
@@ -1095,7 +1159,7 @@ if {$level eq "partition"} {
     # -------------------------------------------------------------------------
 
     check scan.chains {
-        check_chains $chain_count(partition) $chain_limit [list $spare_pattern]
+        check_chains $chain_count(partition) $chain_limit {}
     }
 }
 
@@ -1496,7 +1560,7 @@ if {$level eq "top"} {
 
     # The phase counter of the shift sequencer is kept out of the chains.
     check scan.chains {
-        check_chains $chain_count(top) $chain_limit [list u_scan_phase.phase* $spare_pattern]
+        check_chains $chain_count(top) $chain_limit [list u_scan_phase.phase*]
     }
 
     # Scan ports above the top's own pass straight to the partitions

@@ -209,7 +209,8 @@ own-checks:
 # Sign-off's faults check runs each target below in its own copy of the
 # project and then the check that must catch the fault. A target writes its
 # fault over the check's own input, so it must never run in a working tree.
-.PHONY: plant-flat-slack plant-hold-area plant-hold-spare-pads plant-spare-cells-partition plant-spare-cells-top \
+.PHONY: plant-flat-slack plant-hold-area plant-hold-spare-pads plant-hold-spare-chain \
+    plant-spare-cells-partition plant-spare-cells-top plant-spare-cross-tie-partition plant-spare-cross-tie-top \
     plant-ir-taps plant-ir-bist plant-tm2-run
 
 # Unplaced hold-named delay cells worth 3% of the partition's cell area
@@ -222,6 +223,11 @@ plant-hold-spare-pads:
 	env $(OWN_HOLD_TOP) HOLD_FAULT_SPARE_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
 	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
 
+# The same cells of every top group chained between spares alone
+plant-hold-spare-chain:
+	env $(OWN_HOLD_TOP) HOLD_FAULT_SPARE_CHAIN_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/hold_buffers.tcl
+	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
+
 # Every second spare group taken out
 plant-spare-cells-partition:
 	env $(OWN_SPARE_PARTITION) SPARE_FAULT_DEF=$(OWN_PARTITION_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
@@ -229,6 +235,15 @@ plant-spare-cells-partition:
 
 plant-spare-cells-top:
 	env $(OWN_SPARE_TOP) SPARE_FAULT_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
+	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
+
+# Every spare cell with one input on the next group's tie
+plant-spare-cross-tie-partition:
+	env $(OWN_SPARE_PARTITION) SPARE_FAULT_CROSS_DEF=$(OWN_PARTITION_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
+	mv $(OWN_PARTITION_DEF).fault $(OWN_PARTITION_DEF)
+
+plant-spare-cross-tie-top:
+	env $(OWN_SPARE_TOP) SPARE_FAULT_CROSS_DEF=$(OWN_TOP_DEF).fault $(OWN_TCL) $(OWN_ROOT)/tests/spare_cells.tcl
 	mv $(OWN_TOP_DEF).fault $(OWN_TOP_DEF)
 
 # One supply tap left to each rail

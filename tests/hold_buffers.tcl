@@ -55,6 +55,8 @@ proc readable {path what} {
 
 set limit_pct 2.0
 
+source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+
 set hold_pattern {^hold[0-9]+$}
 
 # Names of the flow's other insertions: clock tree, design repair, setup
@@ -207,6 +209,65 @@ if {[info exists ::env(HOLD_FAULT_SPARE_DEF)] && $::env(HOLD_FAULT_SPARE_DEF) ne
     exit 0
 }
 
+# With HOLD_FAULT_SPARE_CHAIN_DEF set, the buffers, inverters and delay
+# cells of every spare group are chained in a copy of the DEF from a spare
+# gate's output to a spare flop's D, so that no other cell touches the
+# chain, and the script stops
+proc signal_pin {inst output} {
+    foreach iterm [$inst getITerms] {
+        if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no signal [expr {$output ? "output" : "input"}]"
+}
+
+if {[info exists ::env(HOLD_FAULT_SPARE_CHAIN_DEF)] && $::env(HOLD_FAULT_SPARE_CHAIN_DEF) ne ""} {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set group [spare_group [$inst getName]]
+        if {$group ne "" && [[$inst getMaster] getName] ni $spare_tie_masters} {
+            dict lappend groups $group [list [plain_name [$inst getName]] $inst]
+        }
+    }
+    set chained 0
+    dict for {group members} $groups {
+        set gate ""
+        set flop ""
+        set pads {}
+        foreach member [lsort -index 0 $members] {
+            set inst [lindex $member 1]
+            set master [$inst getMaster]
+            if {[$master findMTerm CLK] ne "NULL"} {
+                set flop [expr {$flop eq "" ? $inst : $flop}]
+            } elseif {[regexp $buffer_masters [$master getName]]} {
+                lappend pads $inst
+            } elseif {$gate eq ""} {
+                set gate $inst
+            }
+        }
+        if {$gate eq "" || $flop eq "" || [llength $pads] == 0} {
+            puts stderr "hold_buffers.tcl: group $group lacks a gate, a flop or a pad"
+            exit 1
+        }
+        set net [odb::dbNet_create $block "spare_${group}_chain_0"]
+        [signal_pin $gate 1] connect $net
+        foreach pad $pads {
+            set input [signal_pin $pad 0]
+            $input disconnect
+            $input connect $net
+            set net [odb::dbNet_create $block "spare_${group}_chain_[incr chained]"]
+            [signal_pin $pad 1] connect $net
+        }
+        set data [$flop findITerm D]
+        $data disconnect
+        $data connect $net
+    }
+    write_def $::env(HOLD_FAULT_SPARE_CHAIN_DEF)
+    puts "Wrote $::env(HOLD_FAULT_SPARE_CHAIN_DEF) with $chained spare pads chained in [dict size $groups] groups"
+    exit 0
+}
+
 # -----------------------------------------------------------------------------
 # Reference before hold repair
 # -----------------------------------------------------------------------------
@@ -253,29 +314,12 @@ set added_count 0
 set unnamed {}
 set others {}
 
-# Spare cells count only once a later fix has put them to use: a used spare
-# buffer or delay cell counts as a hold pad
+# Spare cells count only once a later fix has put them to use, by the rule
+# that the spare-cell check shares: a used spare buffer or delay cell counts
+# as a hold pad
 set spare_prefix spare_
 set spares_idle 0
 set spares_used 0
-
-proc spare_in_use {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            if {$other ne $iterm && ![string match $::spare_prefix* [plain_name [[$other getInst] getName]]]} {
-                return 1
-            }
-        }
-        if {[llength [$net getBTerms]] > 0} {
-            return 1
-        }
-    }
-    return 0
-}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -26,13 +26,15 @@ SCAN_PACKAGE := $(SCAN_ROOT)/rtl/panel_tx_pkg.sv
 SCAN_BENCH   := $(SCAN_ROOT)/tests/scan_shift_tb.sv
 SCAN_CHAINS  := tclsh $(SCAN_ROOT)/tests/scan_chains.tcl
 
-# Each level's top module, netlists (its own first) and models
+# Each level's top module, netlists (its own first) and models. The runs
+# start in their own folder, so a netlist given by a relative path is made
+# absolute.
 SCAN_partition_MODULE   := link_partition
-SCAN_partition_NETLISTS  = $(SCAN_PARTITION_NETLIST)
+SCAN_partition_NETLISTS  = $(abspath $(SCAN_PARTITION_NETLIST))
 SCAN_partition_MODELS    = $(SCAN_CELL_MODELS)
 
 SCAN_top_MODULE         := panel_tx
-SCAN_top_NETLISTS        = $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+SCAN_top_NETLISTS        = $(abspath $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
 SCAN_top_MODELS          = $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS)
 
 # -----------------------------------------------------------------------------

@@ -452,11 +452,36 @@ foreach chain $chains {
         set on_chain([lindex $member 0]) 1
     }
 }
-# Spare flops, whose names start with spare_, stay off every chain
+# Spare flops, whose names start with spare_, stay off every chain unless
+# a fix has put them to use, judged without their scan pins by the rule that
+# the layout checks share. A used spare is an ordinary scan flop.
+source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+
+proc used_spares {module path} {
+    if {![info exists ::spare_names($module)]} {
+        set ports {}
+        foreach key [array names ::direction $module,*] {
+            lappend ports {*}[bus_bits $module [string range $key [string length $module,] end]]
+        }
+        set ::spare_names($module) [spare_used_in_module $::instances($module) $ports $::assigns($module) 1]
+    }
+    set found [lmap name $::spare_names($module) {concat $path [list $name]}]
+    foreach entry $::instances($module) {
+        lassign $entry cell name
+        if {$cell in $::modules} {
+            lappend found {*}[used_spares $cell [concat $path [list $name]]]
+        }
+    }
+    return $found
+}
+foreach flop [used_spares $top {}] {
+    set used_spare($flop) 1
+}
+
 set missing {}
 set spares_on_chain {}
 foreach flop [scan_flops $top {}] {
-    set spare [string match spare_* [lindex $flop end]]
+    set spare [expr {[string match spare_* [lindex $flop end]] && ![info exists used_spare($flop)]}]
     if {$spare && [info exists on_chain($flop)]} {
         lappend spares_on_chain [join $flop /]
     } elseif {!$spare && ![info exists on_chain($flop)]} {
@@ -467,7 +492,7 @@ if {[llength $missing]} {
     fail "[llength $missing] scan flip-flops on no chain, first [lindex $missing 0]"
 }
 if {[llength $spares_on_chain]} {
-    fail "[llength $spares_on_chain] spare flip-flops on a chain, first [lindex $spares_on_chain 0]"
+    fail "[llength $spares_on_chain] unused spare flip-flops on a chain, first [lindex $spares_on_chain 0]"
 }
 
 # -----------------------------------------------------------------------------
@@ -481,7 +506,18 @@ if {[llength $spares_on_chain]} {
 #   registered_enable  root gate enables taken from registers, so that the
 #                      capture after a pulse-free frame keeps the shift
 #                      stagger (design review, finding S2)
+#   spare_chain        first unused spare flip-flop by name stitched into
+#                      the middle of the first shortest chain by its scan
+#                      pins alone, its clock, reset and data left on ties
+# The kind spare_chain_used writes the same stitch with the clock, reset and
+# scan enable of the flip-flop after the spare and its shift input as data,
+# as a fix would use the spare, and that netlist must pass.
 # The kind length instead writes the package with chain 0 one flip-flop short.
+
+# An escaped name as the netlist needs it, ended by a space
+proc net_text {net} {
+    return [expr {[string index $net 0] eq "\\" ? "$net " : $net}]
+}
 
 # The text of one instance statement in the netlist, as {start end}
 proc statement_range {text name} {
@@ -563,6 +599,48 @@ proc write_fault {kind path chains} {
 }
             set end [string last "endmodule" $text]
             set text [string replace $text $end [expr {$end + 8}] "${logic}endmodule"]
+        }
+        spare_chain - spare_chain_used {
+            set lengths [lmap chain $chains {llength [lindex $chain 0]}]
+            set members [lindex $chains [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]] 0]
+            set next ""
+            foreach member [lrange $members [expr {[llength $members] / 2}] end] {
+                if {[llength [lindex $member 0]] == 1 && [string match sg13g2_sdfrb* [lindex $member 1]]} {
+                    set next [lindex $member 0 0]
+                    break
+                }
+            }
+            set spares [lsort [lmap entry $::instances($::top) {
+                expr {[string match spare_* [lindex $entry 1]] && [cell_kind [lindex $entry 0]] eq "scan_flop"
+                      && ![info exists ::used_spare([list [lindex $entry 1]])] ? [lindex $entry 1] : [continue]}
+            }]]
+            if {$next eq "" || ![llength $spares]} {
+                fail "$kind needs a flip-flop with reset in the second half of a chain and an unused spare flip-flop"
+            }
+            set spare [lindex $spares 0]
+
+            set range [statement_range $text $next]
+            set shift [pin_net $text $range SCD]
+            set pins [dict create SCD $shift SCE [pin_net $text $range SCE]]
+            if {$kind eq "spare_chain_used"} {
+                dict set pins D $shift
+                dict set pins CLK [pin_net $text $range CLK]
+                dict set pins RESET_B [pin_net $text $range RESET_B]
+            }
+            set text [set_pin $text $next SCD spare_chain_q]
+
+            lassign [statement_range $text $spare] start end
+            foreach pin {CLK RESET_B D} {
+                if {![dict exists $pins $pin]} {
+                    dict set pins $pin [pin_net $text [list $start $end] $pin]
+                }
+            }
+            dict set pins Q spare_chain_q
+            set connections [lmap {pin net} $pins {string cat ".$pin\([net_text $net]\)"}]
+            set text [string replace $text $start $end " $spare ([join $connections {, }]);"]
+
+            set header [string first ";" $text [string first "module $::top " $text]]
+            set text [string replace $text $header $header ";\n wire spare_chain_q;"]
         }
         default {
             fail "unknown fault $kind"

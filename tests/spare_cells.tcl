@@ -34,8 +34,8 @@ proc setting {name} {
 set share_limit_pct 2.0
 set reach_limit_um  200.0
 set prefix          spare_
-set group_pattern   {^spare_(g[0-9]+)_}
-set tie_masters     {sg13g2_tielo sg13g2_tiehi}
+
+source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -76,7 +76,7 @@ proc tie_of {net} {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
             set master [[$driver getMaster] getName]
-            if {$master in $::tie_masters && [regexp $::group_pattern [plain_name [$driver getName]] -> group]} {
+            if {$master in $::spare_tie_masters && [regexp $::spare_group_pattern [plain_name [$driver getName]] -> group]} {
                 return [list $group [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]]
             }
             return ""
@@ -99,7 +99,7 @@ proc inactive_level {pin} {
 if {[info exists ::env(SPARE_FAULT_DEF)] && $::env(SPARE_FAULT_DEF) ne ""} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {[regexp $group_pattern [plain_name [$inst getName]] -> group]
+        if {[regexp $spare_group_pattern [plain_name [$inst getName]] -> group]
             && [scan [string range $group 1 end] %d] % 2 == 1} {
             odb::dbInst_destroy $inst
             incr removed
@@ -107,6 +107,40 @@ if {[info exists ::env(SPARE_FAULT_DEF)] && $::env(SPARE_FAULT_DEF) ne ""} {
     }
     write_def $::env(SPARE_FAULT_DEF)
     puts "Wrote $::env(SPARE_FAULT_DEF) without $removed spare cells of the odd groups"
+    exit 0
+}
+
+# With SPARE_FAULT_CROSS_DEF set, one input of every spare gate, buffer and
+# flop is moved in a copy of the DEF to the tie net of the same level in the
+# next group, and the script stops
+if {[info exists ::env(SPARE_FAULT_CROSS_DEF)] && $::env(SPARE_FAULT_CROSS_DEF) ne ""} {
+    set tie_nets [dict create]
+    foreach net [$block getNets] {
+        set tie [tie_of $net]
+        if {$tie ne "" && ![dict exists $tie_nets $tie]} {
+            dict set tie_nets $tie $net
+        }
+    }
+    set group_list [lsort -unique [lmap key [dict keys $tie_nets] {lindex $key 0}]]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [spare_group [$inst getName]]
+        if {$group eq "" || [[$inst getMaster] getName] in $spare_tie_masters} {
+            continue
+        }
+        set next [lindex $group_list [expr {([lsearch -exact $group_list $group] + 1) % [llength $group_list]}]]
+        foreach iterm [$inst getITerms] {
+            set tie [expr {[$iterm isInputSignal] ? [tie_of [$iterm getNet]] : ""}]
+            if {[lindex $tie 0] eq $group && [dict exists $tie_nets [list $next [lindex $tie 1]]]} {
+                $iterm disconnect
+                $iterm connect [dict get $tie_nets [list $next [lindex $tie 1]]]
+                incr moved
+                break
+            }
+        }
+    }
+    write_def $::env(SPARE_FAULT_CROSS_DEF)
+    puts "Wrote $::env(SPARE_FAULT_CROSS_DEF) with $moved spare inputs tied in the next group"
     exit 0
 }
 
@@ -137,7 +171,7 @@ foreach inst [$block getInsts] {
         set logic_area [expr {$logic_area + [area $master]}]
         continue
     }
-    if {![regexp $group_pattern $name -> group]} {
+    if {![regexp $spare_group_pattern $name -> group]} {
         lappend misnamed $name
         continue
     }
@@ -146,23 +180,20 @@ foreach inst [$block getInsts] {
     }
     dict lappend groups $group [list $inst $x $y]
 
-    # A spare in use drives a net or takes a signal other than its group's
-    # ties, and then counts as logic
-    set in_use 0
+    # A spare in use counts as logic, by the rule that the hold-buffer check
+    # shares
+    set in_use [spare_in_use $inst]
     set levels {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$master getName] ni $tie_masters} {
-            set in_use 1
-        } elseif {[$iterm isInputSignal]} {
-            set tie [tie_of [$iterm getNet]]
-            if {[$iterm getNet] eq "NULL"} {
-                lappend loose "$name/$pin"
-            } elseif {[lindex $tie 0] ne $group} {
-                set in_use 1
-            } elseif {[lindex $tie 1] ne [inactive_level $pin]} {
-                lappend levels "$name/$pin"
-            }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set tie [tie_of [$iterm getNet]]
+        if {[$iterm getNet] eq "NULL"} {
+            lappend loose "$name/$pin"
+        } elseif {[lindex $tie 0] eq $group && [lindex $tie 1] ne [inactive_level $pin]} {
+            lappend levels "$name/$pin"
         }
     }
     if {!$in_use} {
