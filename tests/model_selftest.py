@@ -10,7 +10,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import coding, line_buffer, mbist  # noqa: E402
+from model import coding, lane_status, line_buffer, mbist  # noqa: E402
+from model.lane_status import (  # noqa: E402
+    CLOCK, CONFIG, DATA, EQ, EQ_CYCLES, LANES, LOCK_LOST, LOCK_SEEN, STATUS, WAIT, PartitionPort)
 from model.panel_tx_model import (  # noqa: E402
     LINE_CYCLES, Line, LinkError, clock_words, decode_line, decode_words, encode_line, encode_pairs,
     idle_words, line_characters, read_lead, scramble, training_words)
@@ -200,8 +202,173 @@ def check_mbist():
     return failures
 
 
+# =============================================================================
+# Lane registers at the partition's ports
+# =============================================================================
+
+LINE_PERIOD = 944
+STROBE_OFFSET = 100
+
+
+class PortMaster:
+    """Lock inputs, a line strobe every LINE_PERIOD cycles and one register access at a time."""
+
+    def __init__(self, port):
+        self.port = port
+        self.cycle = 0
+        self.lock = 0
+        self.lock_edges = {}
+
+    def run(self, cycles, **inputs):
+        outputs = None
+        for _ in range(cycles):
+            for lane, value in self.lock_edges.pop(self.cycle, []):
+                self.lock = self.lock & ~(1 << lane) | value << lane
+            strobe = int(self.cycle % LINE_PERIOD == STROBE_OFFSET)
+            outputs = self.port.step(self.lock, strobe, **inputs)
+            self.cycle += 1
+        return outputs
+
+    def lock_at(self, lane, value, cycle=None):
+        self.lock_edges.setdefault(self.cycle if cycle is None else cycle, []).append((lane, value))
+
+    def run_to_line_position(self, position):
+        self.run((STROBE_OFFSET + position - self.cycle) % LINE_PERIOD)
+
+    def access(self, write, lane, register, data=0, access_cycle=None):
+        """Access performed in access_cycle (A + 1), or as soon as possible; returns the read data."""
+        first = self.cycle if access_cycle is None else access_cycle - 1
+        if first < self.cycle:
+            raise ValueError(f"access in cycle {first}, already at {self.cycle}")
+        self.run(first - self.cycle)
+        inputs = dict(request=1, write=write, address=16 * lane + register, write_data=data)
+        early = self.run(2, **inputs)[0]
+        ready, value = self.run(1, **inputs)
+        if early or not ready or self.run(1)[0]:
+            raise AssertionError(f"reg_ready not alone in cycle A + 2 of the access in cycle {first}")
+        return value
+
+
+def lock_lost_failures(port):
+    """The LOCK_LOST events and cycles of the interface specification, run on one model."""
+    failures = []
+    master = PortMaster(port)
+
+    def expect(lane, expected, what, access_cycle=None, mask=0xFFFFFFFF):
+        value = master.access(0, lane, STATUS, access_cycle=access_cycle)
+        if value & mask != expected & mask:
+            failures.append(f"lane {lane}, {what}: STATUS {value:#010x}, expected {expected:#010x}")
+
+    def relock(lanes):
+        for lane in lanes:
+            master.lock_at(lane, 1)
+        master.run(LINE_PERIOD + 20)
+
+    # first access after the reset, short training
+    master.run(1)
+    expect(0, CLOCK, "first access after the reset")
+    for lane in range(LANES):
+        master.access(1, lane, EQ_CYCLES, 3 + lane)
+    relock(range(LANES))
+    for lane in range(LANES):
+        expect(lane, LOCK_SEEN | DATA, "trained")
+
+    # reads around the set cycle S = K + 2 of three lanes
+    lost = master.cycle + 4
+    for lane, delay in ((0, 0), (1, 3), (2, 9)):
+        master.lock_at(lane, 0, lost + delay)
+    expect(0, DATA, "read in S", lost + 2)
+    expect(1, LOCK_LOST | CLOCK, "read in S + 1", lost + 6)
+    expect(2, LOCK_SEEN | DATA, "read in S - 1", lost + 10)
+    expect(3, LOCK_SEEN | DATA, "locks of other lanes lost")
+    relock(range(3))
+    for lane in range(3):
+        expect(lane, LOCK_LOST | LOCK_SEEN | DATA, "back in DATA")
+
+    # writes that leave the flag, then the clear of one lane
+    master.access(1, 0, STATUS, 0xFFFFFFF7)
+    master.access(1, 0, CONFIG, 0xFFFFFFFF)
+    expect(0, LOCK_LOST | LOCK_SEEN | DATA, "write of 0 to bit 3 and of another register")
+    master.access(1, 1, STATUS, LOCK_LOST)
+    for lane, expected in ((0, LOCK_LOST), (1, 0), (2, LOCK_LOST)):
+        expect(lane, expected | LOCK_SEEN | DATA, "after the clear of lane 1")
+    master.access(1, 0, STATUS, 0xFFFFFFFF)
+    master.access(1, 2, STATUS, LOCK_LOST)
+
+    # set and clear in S, a clear in CLOCK with lock still low
+    lost = master.cycle + 4
+    master.lock_at(3, 0, lost)
+    master.access(1, 3, STATUS, LOCK_LOST, access_cycle=lost + 2)
+    expect(3, LOCK_LOST | CLOCK, "set and clear in one cycle")
+    master.access(1, 3, STATUS, LOCK_LOST)
+    master.run(20)
+    expect(3, CLOCK, "cleared in CLOCK")
+
+    # lock lost in EQ and in WAIT, after the flags of the drops out of DATA are cleared
+    master.access(1, 1, EQ_CYCLES, 600)
+    master.lock_at(1, 0)
+    master.lock_at(2, 0)
+    master.run(10)
+    master.access(1, 1, STATUS, LOCK_LOST)
+    master.access(1, 2, STATUS, LOCK_LOST)
+    master.lock_at(1, 1)
+    master.run(10)
+    expect(1, LOCK_SEEN | EQ, "training")
+    master.lock_at(1, 0)
+    master.run(10)
+    expect(1, CLOCK, "lock lost in EQ")
+    master.run_to_line_position(5)
+    master.lock_at(2, 1)
+    master.run(20)
+    expect(2, LOCK_SEEN | WAIT, "waiting for a line")
+    master.lock_at(2, 0)
+    master.run(10)
+    expect(2, CLOCK, "lock lost in WAIT")
+
+    # core reset
+    master.lock_at(0, 0)
+    master.run(10)
+    expect(0, LOCK_LOST | CLOCK, "before the reset")
+    port.reset()
+    expect(0, CLOCK, "first access after the core reset")
+    return failures
+
+
+class ClearWins(lane_status.Lane):
+    def update_lock_lost(self, clear):
+        if clear:
+            self.lock_lost = 0
+        elif self.lock_lost_set():
+            self.lock_lost = 1
+
+
+class ReadAfterSet(lane_status.Lane):
+    @property
+    def status(self):
+        return super().status | (LOCK_LOST if self.lock_lost_set() else 0)
+
+
+class SetOutsideData(lane_status.Lane):
+    def lock_lost_set(self):
+        return not self.lock_seen
+
+
+def check_lock_lost():
+    return lock_lost_failures(PartitionPort())
+
+
+def check_lock_lost_rejects():
+    failures = []
+    for wrong in (ClearWins, ReadAfterSet, SetOutsideData):
+        port = type(wrong.__name__, (PartitionPort,), {"lane_class": wrong})()
+        if not lock_lost_failures(port):
+            failures.append(f"the LOCK_LOST checks pass a wrong model ({wrong.__name__})")
+    return failures
+
+
 CHECKS = [check_known_code_groups, check_code_table, check_crc, check_scrambler, check_link_words,
-          check_line_round_trip, check_decoder_rejects, check_line_buffer, check_mbist]
+          check_line_round_trip, check_decoder_rejects, check_line_buffer, check_mbist, check_lock_lost,
+          check_lock_lost_rejects]
 
 
 def main():
