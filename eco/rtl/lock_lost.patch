@@ -1,7 +1,7 @@
 LOCK_LOST, STATUS bit 3 of each lane (release 1.2, a metal-only change of
 release 1.1's link partition). The interface specification gives the flag in
 the sections Registers, Where requests meet and Ports of link_partition.
-Applied by eco/eco.mk to a copy of rtl/ under build/eco/rtl.
+Applied by eco/sources.mk to a copy of rtl/ under build/eco/rtl.
 
 --- a/rtl/link_registers.sv
 +++ b/rtl/link_registers.sv
