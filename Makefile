@@ -413,6 +413,9 @@ include $(PROJECT_ROOT)/tests/bist.mk
 include $(PROJECT_ROOT)/tests/checks.mk
 include $(PROJECT_ROOT)/tests/signoff.mk
 include $(PROJECT_ROOT)/flow/common/equivalence.mk
+include $(PROJECT_ROOT)/eco/sources.mk
+include $(PROJECT_ROOT)/flow/partition/eco.mk
+include $(PROJECT_ROOT)/tests/signoff_eco.mk
 
 # =============================================================================
 # Continuous integration

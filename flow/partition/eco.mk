@@ -42,16 +42,22 @@ $(PARTITION_ECO_NET): $(PARTITION_ECO)/stamps/synth
 # -----------------------------------------------------------------------------
 
 PARTITION_ECO_SCRIPTS := flow/partition/eco_edit.tcl flow/partition/eco_route.tcl \
-    flow/partition/eco_splice.py flow/partition/eco_final.tcl flow/partition/eco.mk \
+    flow/partition/eco_splice.py flow/partition/eco_final.tcl \
     flow/common/fastroute.tcl flow/common/grt_layers.tcl
 
 $(PARTITION_ECO)/stamps/edit: $(PARTITION_FINAL)/link_partition.def $(PARTITION_ECO_SCRIPTS) \
     $(PARTITION_CONFIG) FORCE
 	$(call content_stamp,$(PARTITION_ORFS)/6_final.odb $(filter-out FORCE,$^),)
 
+# The edit names nets and cells of release 1.1's routed partition, as run 15
+# signed it off, so it starts only from that layout
+PARTITION_ECO_BASE_SHA256 := 1fbebdbc4ac6fe02907acc3f799a2bfd77ee5b274097a46ec3d329ad09dc59df
+
 # The edit and its lists: changed nets (pins moved), then the nets that the
 # routing releases from spare pins, which together are every rerouted net
 $(PARTITION_ECO)/spliced.def: $(PARTITION_ECO)/stamps/edit
+	echo "$(PARTITION_ECO_BASE_SHA256)  $(PARTITION_FINAL)/link_partition.def" | sha256sum --check --quiet \
+	    || { echo "FAIL  $(PARTITION_FINAL)/link_partition.def is not release 1.1's routed partition"; exit 1; }
 	rm -rf $(PARTITION_ECO_ORFS) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS) $(PARTITION_ECO)/*.def
 	mkdir -p $(PARTITION_ECO_ORFS) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS)
 	ECO_DB=$(PARTITION_ORFS)/6_final.odb ECO_EDIT_DB=$(PARTITION_ECO)/edit.odb \
@@ -149,3 +155,18 @@ partition-eco-equivalence: $(PARTITION_ECO_FINAL)/link_partition.def $(PARTITION
 	EQUIV_CLOCKS=clk \
 	EQUIV_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(EQUIV_CMD) 2>&1 | tee $(PARTITION_ECO)/logs/equivalence.log
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The routed partition after the ECO with the spares it used highlighted, at
+# 1 um a pixel. It is committed, so it is made on request only.
+.PHONY: partition-eco-picture
+partition-eco-picture: $(PARTITION_ECO_FINAL)/link_partition.def flow/top/picture.tcl
+	@test -n "$(VIEW_CMD)" || (echo "eco.mk: tools.mk gives no VIEW_CMD for the layout viewer" >&2; exit 1)
+	$(ORFS_PARTITION) run OPENROAD_EXE="$(VIEW_CMD)" RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/picture.tcl \
+	    RUN_LOG_NAME_STEM=eco_picture LAYOUT_DEF=$< QT_QPA_PLATFORM=offscreen LAYOUT_RESOLUTION=1.0 \
+	    LAYOUT_PICTURE=$(PROJECT_ROOT)/doc/images/link_partition_eco_spares.png \
+	    LAYOUT_HIGHLIGHT="$$(sed -n '/^used spare cells:/,$$p' $(PARTITION_ECO_REPORTS)/edit.txt | tail -n +2)"
+	test -s doc/images/link_partition_eco_spares.png

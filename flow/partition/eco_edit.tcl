@@ -354,8 +354,30 @@ array set flag_clock {0 clknet_leaf_73_clk 1 clknet_leaf_73_clk 2 split 3 split}
 set split_leaf   clknet_leaf_88_clk
 set split_group  spare_g010
 
+# A leaf that no clock gate drives, traced up to the clock port, whose loads
+# are registers
 proc register_leaf {name} {
     set net [find_net $name]
+    set upstream $net
+    while {[llength [$upstream getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$upstream getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            eco_error "clock leaf $name has no driver upstream at [$upstream getName]"
+        }
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            eco_error "clock leaf $name lies behind the clock gate [$driver getName]"
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            eco_error "clock leaf $name: [$driver getName] is no buffer"
+        }
+        set upstream [$input getNet]
+    }
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
