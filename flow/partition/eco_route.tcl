@@ -92,6 +92,11 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
+    # Special wiring keeps only the layers' own spacing, so the wires of a
+    # net with a non-default rule (the clock's root and trunks) are held
+    # wider by the rule's extra spacing, and new wires keep clear of them
+    # as the tree builder asked.
+    set rule [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
     while {[$shapes next $shape]} {
@@ -103,8 +108,16 @@ foreach net [$block getNets] {
             }
             odb::dbSBox_create $swire $via $x $y NONE
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            set extra 0
+            if {$rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule ne "NULL"} {
+                    set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+                }
+            }
+            odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+                [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
         }
     }
     odb::dbWire_destroy $wire
