@@ -106,7 +106,7 @@ SIGNOFF_R12_STEPS := \
     "$(MAKE) --no-print-directory eco-port-netlist-sim ECO_PORT_NETLIST=$(PARTITION_ECO_FINAL)/link_partition.v"
 
 .PHONY: signoff
-signoff: partition-final partition-abstract partition-views top-final
+signoff: partition-final partition-abstract partition-views top-final eco-sources
 	@failed=""; \
 	for step in $(SIGNOFF_R12_STEPS); do \
 	    echo "==== $$step"; \
@@ -130,4 +130,5 @@ function-eco: eco-sources
 	signoff run signoff/panel_tx_eco.toml --only $(ECO_FUNCTION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/panel_tx_eco.function
 
-CI_TARGETS += function-eco partition-eco-route-check partition-eco-equivalence
+CI_TARGETS += function-eco four-state-eco eco-port-sim partition-eco-route-check partition-eco-equivalence \
+    eco-port-netlist-sim
