@@ -84,7 +84,8 @@ R12_OWN = OWN_BUILD=$(OWN_BUILD_R12) \
     OWN_TOP_POWER=$(SIGNOFF_OUT)/panel_tx_eco/power/instances.tsv
 
 # Release 1.1's top is built to its hold ECO's layout as in its own
-# sign-off; its whole runs are left to make signoff-1.1.
+# sign-off, which reads release 1.1's partition models; its whole runs are
+# left to make signoff-1.1.
 SIGNOFF_R12_STEPS := \
     "$(MAKE) --no-print-directory top-pre-eco" \
     "signoff run signoff/panel_tx.toml -D layout=build/top/pre_eco --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
@@ -106,7 +107,7 @@ SIGNOFF_R12_STEPS := \
     "$(MAKE) --no-print-directory eco-port-netlist-sim ECO_PORT_NETLIST=$(PARTITION_ECO_FINAL)/link_partition.v"
 
 .PHONY: signoff
-signoff: partition-final partition-abstract partition-views top-final eco-sources
+signoff: partition-final partition-abstract partition-views partition-handoff-views top-final eco-sources
 	@failed=""; \
 	for step in $(SIGNOFF_R12_STEPS); do \
 	    echo "==== $$step"; \
