@@ -166,7 +166,7 @@ partition-eco-equivalence: $(PARTITION_ECO_FINAL)/link_partition.def $(PARTITION
 partition-eco-picture: $(PARTITION_ECO_FINAL)/link_partition.def flow/top/picture.tcl
 	@test -n "$(VIEW_CMD)" || (echo "eco.mk: tools.mk gives no VIEW_CMD for the layout viewer" >&2; exit 1)
 	$(ORFS_PARTITION) run OPENROAD_EXE="$(VIEW_CMD)" RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/picture.tcl \
-	    RUN_LOG_NAME_STEM=eco_picture LAYOUT_DEF=$< QT_QPA_PLATFORM=offscreen LAYOUT_RESOLUTION=1.0 \
+	    RUN_LOG_NAME_STEM=eco_picture LAYOUT_DEF=$< QT_QPA_PLATFORM=offscreen LAYOUT_RESOLUTION=1.0 LAYOUT_CELLS_ONLY=1 \
 	    LAYOUT_PICTURE=$(PROJECT_ROOT)/doc/images/link_partition_eco_spares.png \
 	    LAYOUT_HIGHLIGHT="$$(sed -n '/^used spare cells:/,$$p' $(PARTITION_ECO_REPORTS)/edit.txt | tail -n +2)"
 	test -s doc/images/link_partition_eco_spares.png
