@@ -186,18 +186,18 @@ needs   = ["build/top/final/panel_tx.def", "build/partition/final/link_partition
 
 [[fault]]
 name    = "ir_bist"
-build   = "make -f tests/checks.mk plant-ir-bist OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
-command = "make -f tests/checks.mk ir-bist-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+build   = "make -f tests/checks.mk plant-ir-bist OWN_BUILD=build/own_checks_1_2 OWN_TOP_DEF=build/top_1_2/final/panel_tx.def OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-bist-top OWN_BUILD=build/own_checks_1_2 OWN_TOP_DEF=build/top_1_2/final/panel_tx.def OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
 says    = "FAIL  bist VDD"
-needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+needs   = ["build/top_1_2/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef", "build/own_checks_1_2/ir/partition/power_shift.txt", "build/own_checks_1_2/ir/partition/power_func.txt"]
 release = true
 
 [[fault]]
 name    = "ir_partitions_stopped"
 patch   = "tests/faults/ir_partitions_stopped.patch"
-command = "make -f tests/checks.mk ir-shift-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-shift-top OWN_BUILD=build/own_checks_1_2 OWN_TOP_DEF=build/top_1_2/final/panel_tx.def OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
 says    = "clk_part1 draws no shift power in the frame"
-needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+needs   = ["build/top_1_2/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef", "build/own_checks_1_2/ir/partition/power_shift.txt", "build/own_checks_1_2/ir/partition/power_func.txt"]
 release = true
 
 # Flat timing runs on the flow's own netlists and extraction of both levels,
