@@ -30,10 +30,16 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 13    Re-spin: spares, decaps, pins   29ce7bb     sign-off FAIL  -0.007    -0.014       pass            0          0      557,645
 14    ECO setup sizing                4b19cf9     sign-off PASS  +0.214    0            +0.043          0          0      557,683
 15    Release 1.1, scan check         9f0cd36     sign-off PASS  +0.214    0            +0.043          0          0      557,683
+16    Release 1.2, LOCK_LOST ECO      da46d19     sign-off PASS  +0.214    0            +0.040          0          0      557,683
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
-Runs 10 to 15 are clean ``make signoff`` runs; 10 and 11 built the same
-layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures.
+Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
+layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures
+for release 1.1's configurations and run 16's for release 1.2's. Run 16
+rebuilt release 1.1 byte for byte and changed only the partition's metal
+layers: its figures are the top's, and the ECO's partition has setup
++2.066 ns, hold +0.084 ns, no overflow (the stage routes only its listed
+nets) and no router marker.
 Run 14 passed sign-off at both levels, but its scan shift simulation
 failed on the spare flops. Runs 13 and 14 built the same layouts up to the
 ECO; run 13's top sign-off was stopped by the
@@ -78,3 +84,8 @@ The records:
   miss and the ECO's setup sizing, run 14's scan shift failure, and the
   release run 15 (excerpts excerpts/panel_tx_signoff_release_15.txt and
   excerpts/handoff_release_15.txt).
+- 14_release_1_2.rst: the metal-only LOCK_LOST ECO of the partition (spares
+  and nets used, the flags' clocks, the held wiring and its spacing, slack
+  at the new endpoints) and the release run 16 (excerpts
+  excerpts/signoff_release_16.txt, excerpts/handoff_release_16.txt and
+  excerpts/signoff_release_bars_16.txt).
