@@ -291,3 +291,94 @@ P6   The project planted the faults of its     Low       Every fault of the own 
      checks-faults), leaving sign-off's                  and the harnesses are gone.               the top in run 15, and the top's two
      faults check N/A at both levels.                                                              release faults in the release run
 ===  ========================================  ========  ========================================  ==========================================
+
+Release 1.2
+===========
+
+Release 1.2 adds LOCK_LOST to each lane's STATUS register as a change of the partition's metal layers alone (plan,
+section Release 1.2 ECO). The change was reviewed apart from its design, from the requirements, the plan and the
+change alone, and the failing cases of M1 to M5 were worked through its first form. E1 comes from the reading of
+release 1.1's documents. The figures below are those of the release run of release 1.2 (run
+record Release 1.2).
+
+===  ========================================  ========  ========================================  ==========================================
+ID   Failing case                              Severity  Fix or reason for none                    Test or run
+===  ========================================  ========  ========================================  ==========================================
+M1   Nearly every register of the register     High      Each flag takes a leaf that the edit      Equivalence of the ECO netlist with the
+     block sits behind a clock gate, so a                traces up to the clock port through no    patched RTL; the port bench's loss with no
+     flag clocked there misses a lock loss in            clock gate and that clocks registers      register access near it on the ECO netlist
+     any cycle without an access, and the                already: lanes 0 and 1 leaf 73 (5 loads   (fails on release 1.1's); sign-off's
+     shift simulation cannot see it. Leaves              before, 7 after), lanes 2 and 3 a spare   clocks and electrical checks; the edit
+     also hold up to 8 sinks.                            buf_4 on leaf 88 (7 before, 8 after). A   stops on a gated leaf (seen once)
+                                                         trial on the shallower leaves, which
+                                                         feed the clock gates, broke the port
+                                                         skew bound by 0.027 ns.
+M2   The top's layout does not change, and     High      The start is release 1.1's routed top     Frozen check of the top's ECO
+     sign-off refuses a start that is byte-              database written out again. The final     configuration: no cell added, removed,
+     equal to the final layout it reads.                 DEF is release 1.1's file, and the GDS    resized or moved, no net rerouted
+                                                         is merged again with the ECO's partition
+                                                         (make top-1.2).
+M3   The router moves neighbours and clock     Medium    The changed nets are routed in a scratch  Frozen check's nets_rerouted (101) against
+     trunks on a routed database, so a bound             session with every other net held as      the bound of 102; the route check fails
+     counted from the touched nets is                    special wiring, and only their wiring is  when the built list differs from the
+     exceeded.                                           spliced in. 13 nets whose wires covered   committed one (seen once)
+                                                         a newly used spare pin are released and
+                                                         listed too: 89 and 13 make the committed
+                                                         list of 102.
+M4   The hold-buffer and spare checks judged   Medium    One procedure, in a database and a        Faults hold_spare_chain and
+     a used spare by different rules, and the            netlist form, decides for both checks:    hold_spare_cross_tie at the top,
+     ECO's spare-to-spare chains fell between            used when an output is connected or an    spare_cross_tie, floorplan_spare_chain and
+     them.                                               input is off its own group's ties. The    scan_spare_chain on the ECO's partition;
+                                                         floorplan and scan checks use it with a   both checks count the 36 used spares of
+                                                         flop's scan pins left out.                the ECO
+M5   The ring crosses to the core              Medium    The specification gives the cycles of an  Port bench on the patched RTL and the ECO
+     asynchronously, so a top bench cannot               access (A + 1) and of a set (S) at the    netlist (fails on release 1.1's); mutant
+     place a write in the cycle of a set, and            partition's register port. A partition-   clear_wins caught by make eco-mutants; the
+     a clear-wins mutant would survive.                  port bench places clears in S - 1, S and  bench is an extra bench of the partition's
+                                                         S + 1 and reads in S and S + 1 on each    configuration
+                                                         lane.
+E1   The interface specification did not say   Low       It now says that in every register such   The top bench reads the lane registers
+     what register bits outside the listed               a bit reads 0 and ignores writes, which   with full masks; the top's own registers
+     fields read.                                        the RTL does by reading.                  are checked by reading only
+E2   The change alters the architecture,       Medium    A review from the requirements, the plan  This table
+     which the requirements put under design             and the change alone gave M1 to M5 among
+     review.                                             its findings and V1 to V9 below.
+V1   A leaf that already has 7 loads ends at   Medium    The plan gives each leaf's loads before   Sign-off's electrical check of the ECO
+     9 when two flags join it, over the                  and after, and the edit stops on any      (fanout, slew, capacitance)
+     fanout limit that sign-off applies to               tapped net over 8 loads.
+     clocks.
+V2   New sinks on rerouted leaves and behind   High      The ECO's layout is timed by sign-off in  Sign-off's slack check of the ECO; flat
+     a buffer can miss hold at the fast                  every mode at both corners. No spare      timing at the top
+     corner, and a metal-only change cannot              delay cell was needed: the worst hold is
+     add hold cells.                                     the lane 3 flag's scan input at +0.084
+                                                         ns, the top's partition input at +0.040
+                                                         ns.
+V3   The used flags join scan chains whose     Medium    Each flag enters a chain of its own       Floorplan check (scan items), scan shift
+     balance, length and lockups the plan had            ahead of that chain's nearest flop, with  simulation on the ECO netlist, shift hold
+     not reworked.                                       that chain's scan enable. One clock, so   in sign-off
+                                                         no lockup. Chains of 499, 498, 498 and
+                                                         498.
+V4   A STATUS read whose access is in the set  Medium    The specification says so, and the port   Port bench on the patched RTL and the ECO
+     cycle must return the old flag, state               bench reads in S and in S + 1.            netlist; mutant read_after_set caught
+     DATA and bit 2 low, and the top bench
+     cannot aim at that cycle.
+V5   Long new wires on small gate inputs can   High      The scratch router checks antennas, and   Antenna check of the ECO's route (0),
+     break the antenna rule, and no diode may            the spliced layout is checked whole.      sign-off's antenna, DRC and LVS of the
+     be added.                                                                                     ECO's partition and of the top
+V6   Long new nets are driven by size-1        Medium    Resizing is not allowed. The limits are   Sign-off's electrical check of the ECO at
+     spares, which can break the slew and                checked on the routed ECO.                both corners
+     capacitance limits.
+V7   The edit taps nets by names that          High      The edit starts only from release 1.1's   The hash check (fails on another hash),
+     synthesis and the tree builder gave,                routed partition, whose DEF hash (run     equivalence of the ECO netlist
+     which a rebuild could renumber.                     15's) it checks first, and equivalence
+                                                         proves every tap.
+V8   If read data bit 3 held its value         Medium    Read data sits behind a clock gate, so    Equivalence of the ECO netlist with the
+     through a feedback mux, the flag terms              its D pin is the read select, and the     patched RTL
+     would change it between accesses.                   flag terms join the select ahead of the
+                                                         enable as in the RTL.
+V9   The flags are spare cells in the netlist  Medium    The checker pairs registers by function,  Own equivalence run and sign-off's equiv
+     but lock_lost in the RTL, and                       so no map is needed.                      pass; release 1.1's netlist against the
+     equivalence may not pair them without a                                                       patched RTL fails
+     map.
+===  ========================================  ========  ========================================  ==========================================
+

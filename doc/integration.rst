@@ -299,15 +299,15 @@ Chains                         ``scan_in``, ``scan_out``    Root, shift phase   
 =============================  ===========================  ==================  ==========
 Top, chains 0 to 6             0 to 6                       ``clk_top``, 0      641 each
 Top, chain 7                   7                            ``clk_top``, 0      640
-Partition k, chain 0           8 + 4 k                      ``clk_part[k]``, k  498
-Partition k, chains 1 to 3     9 + 4 k to 11 + 4 k          ``clk_part[k]``, k  497 each
+Partition k, chain 0           8 + 4 k                      ``clk_part[k]``, k  499
+Partition k, chains 1 to 3     9 + 4 k to 11 + 4 k          ``clk_part[k]``, k  498 each
 =============================  ===========================  ==================  ==========
 
-The top's chains hold 5,127 flops and each partition's 1,989. No chain inverts its data. Every chain holds at most
-1,000 flops, and the chains of a level are balanced within one flop. A chain never leaves its level or its shift
-phase and never ends on a synchronizer's first stage. The spare flops (two in each spare group, named
-``spare_g<n>_sdfrbpq_1_<k>``) stay off the chains. Their scan enable, scan data, data and clock pins are tied low and
-their reset high, so they hold 0 in every mode.
+The top's chains hold 5,127 flops and each partition's 1,993, of which four are the LOCK_LOST flags of release 1.2,
+one in each chain. No chain inverts its data. Every chain holds at most 1,000 flops, and the chains of a level are
+balanced within one flop. A chain never leaves its level or its shift phase and never ends on a synchronizer's first
+stage. The unused spare flops (two in each spare group, named ``spare_g<n>_sdfrbpq_1_<k>``) stay off the chains.
+Their scan enable, scan data, data and clock pins are tied low and their reset high, so they hold 0 in every mode.
 
 Pattern generation
 ------------------
@@ -367,6 +367,21 @@ The free rows of both levels hold the kit's decap cells (sg13g2_decap_4 and sg13
 placed before detailed routing, and the gaps narrower than four sites hold fill cells. Their capacitance is given in
 the plan, section IR drop.
 
+Release 1.2
+===========
+
+Release 1.2 adds LOCK_LOST, bit 3 of each lane's STATUS register, which is set when the lane loses lock while it
+sends data and stays set until a write of 1 to that bit clears it (interface specification, sections Registers,
+Where requests meet and Ports of link_partition). Every other register, port and timing is as in release 1.1. The
+change was made in the partition's metal layers alone, on spare cells of release 1.1's groups, so the partition's
+outline, pins, cells and supply are those of release 1.1, and so is the top's own layout. The partition's abstract
+holds the same lines as release 1.1's, with its supply pins listed in another order. Its timing models are new, since the ECO added logic on the register port's read path and
+rerouted 102 nets, and are committed under ``views/link_partition_eco/``. Release 1.2's hand-off views are written to
+``build/handoff_1_2/`` by ``make handoff``, and release 1.1's to ``build/handoff/`` by ``make handoff-1.1``.
+
+The spare groups that the ECO used (five of the partition's eighteen, 36 cells) stay in the spare inventory, and
+their cells count as logic there. The partition's unused spares take 2.49% of its logic area.
+
 Hand-off views
 ==============
 
@@ -381,8 +396,8 @@ Corner     Supply       Temperature
 ``fast``   1.32 V       -40 C
 =========  ===========  ============
 
-The views are listed below, the partition's in ``build/handoff/link_partition/`` and the top's in
-``build/handoff/panel_tx/``. ``<mode>`` is one of func, capture and shift for the partition and one of func, bist,
+The views are listed below, the partition's in ``build/handoff_1_2/link_partition/`` and the top's in
+``build/handoff_1_2/panel_tx/`` (release 1.1's in ``build/handoff/``). ``<mode>`` is one of func, capture and shift for the partition and one of func, bist,
 capture and shift for the top.
 
 =====================  ================================  ================================  ============================
@@ -416,7 +431,8 @@ timing on the partitions' netlists and never above it, and its setup slack equal
 (run record Release 1.0). In capture and shift the models end the ``link_lock`` paths at the diode beside each
 partition pin, 0.45 ns short of the synchronizer that flat timing reaches, where over 3 ns remain. The top's models differ by mode in their clocks and case
 analysis, so each mode has its own. The partition's LEF and its three Liberty models are also committed under
-``views/link_partition/``, and sign-off checks that a rebuild reproduces them.
+``views/link_partition_eco/`` (release 1.1's under ``views/link_partition/``), and sign-off checks that a rebuild
+reproduces them.
 
 Status and open items
 =====================
@@ -427,12 +443,12 @@ below.
 =============================================  ==========================================================
 Figure                                         Final run
 =============================================  ==========================================================
-Run and commit                                 Run 15, commit 9f0cd36, make signoff from a clean checkout
+Run and commit                                 Run 16, commit da46d19, make signoff from a clean checkout
 Top setup slack, slow corner                   +0.214 ns
-Top hold slack, worst over modes and corners   +0.043 ns (fast corner, func)
-Partition setup slack, slow corner             +2.601 ns
-Partition hold slack, worst                    +0.124 ns
-Spare groups                                   18 in the partition, 209 in the top
+Top hold slack, worst over modes and corners   +0.040 ns (fast corner, func)
+Partition setup slack, slow corner             +2.066 ns
+Partition hold slack, worst                    +0.084 ns
+Spare groups                                   18 in the partition (36 cells used), 209 in the top
 Decap capacitance                              157 pF in the partition, 7.36 nF in the top
 =============================================  ==========================================================
 
@@ -451,7 +467,8 @@ BIST current                           A group of four banks under test draws ab
 Shift current                          The staggered shift draws 74.1 mW over a frame. Within phase 0's 12.5 ns window
                                        the top and partition 0 draw about 174 mW, an unjudged static estimate of a
                                        dynamic peak that the decaps smooth
-Hold-buffer area                       0.671% of the top's standard-cell area against the 2% limit
+Hold-buffer area                       0.671% of the top's standard-cell area against the 2% limit, 0.133% of the
+                                       partition's (with the used spare buf_4 and inverters counted as pads)
 Spare area                             The top's spares take 11.5% of its standard-cell area, because every row must lie
                                        within 200 um of a group
 Not checked                            The netlists with supply pins were neither simulated nor compared by LVS. The

@@ -519,22 +519,25 @@ already. Such a leaf with room for a load lies near lanes 0 and 1 only. Lanes 2 
 splits leaf 88, which has room for one more load. The flags' connections are listed below, as the edit's report
 gives them. Each sits in a different chain, so that the chains stay balanced.
 
-=====  ========================  ======================  ===========================================
-Lane   Clock                     Reason                  Scan chain
-=====  ========================  ======================  ===========================================
-0      ``clknet_leaf_73_clk``    Register leaf, 5 loads  Chain 3, ahead of ``symbol_0[7]`` of lane 1
-1      ``clknet_leaf_73_clk``    Register leaf, 6 loads  Chain 0, ahead of ``link_config[117]``
-2      ``eco_lock_lost_clock``   buf_4 on leaf 88        Chain 1, ahead of ``symbol_1[6]`` of lane 2
-3      ``eco_lock_lost_clock``   buf_4 on leaf 88        Chain 2, ahead of ``line_number[2]``
-=====  ========================  ======================  ===========================================
+====  =======================  ==================  ===========================================
+Lane  Clock                    Leaf loads          Scan chain
+====  =======================  ==================  ===========================================
+0     ``clknet_leaf_73_clk``   5, then 7           Chain 3, ahead of ``symbol_0[7]`` of lane 1
+1     ``clknet_leaf_73_clk``   5, then 7           Chain 0, ahead of ``link_config[117]``
+2     ``eco_lock_lost_clock``  Leaf 88: 7, then 8  Chain 1, ahead of ``symbol_1[6]`` of lane 2
+3     ``eco_lock_lost_clock``  Leaf 88: 7, then 8  Chain 2, ahead of ``line_number[2]``
+====  =======================  ==================  ===========================================
 
 Reset and scan enable come from the nearest nets of the core reset and scan enable trees with room for a load, and
 every tapped net keeps within the fanout limit of 8. The chains grow from 498, 497, 497 and 497 flops to 499, 498, 498
 and 498.
 
-The stage runs on release 1.1's routed database in four steps. The edit connects the pins and writes the list of the
-nets whose pins it changed (89). The router then runs in a scratch session read from the DEF, in which every other
-net's wiring is held as special wiring, so that no neighbour or clock trunk moves. Release 1.1's router ran wires of
+The stage runs on release 1.1's routed database in four steps, and starts only from the layout that run 15 signed off
+(its DEF's hash is checked first). The edit connects the pins and writes the list of the nets whose pins it changed
+(89). The router then runs in a scratch session read from the DEF, in which every other net's wiring is held as
+special wiring, so that no neighbour or clock trunk moves. The wires of nets with a non-default rule (the clock's root
+and trunks) are held wider by the rule's extra spacing, so that new wires keep the spacing that the tree builder
+asked for. Release 1.1's router ran wires of
 13 nets over spare pins that were open then, and a held wire there leaves the pin without access, so those nets are
 released and routed again too. Their routing is spliced into the edited layout, and the flow's final report and GDS
 merge run on the result as a variant of their own. The bound on rerouted nets is that list of 102 nets
