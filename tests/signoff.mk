@@ -33,15 +33,21 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory bist-sim BIST_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v BIST_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
     "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def"
 
+# Runs every step of the list that a variable holds, and fails at the end
+# if any failed: $(call signoff_steps,VARIABLE)
+define signoff_steps
+@failed=""; \
+for step in $($(1)); do \
+    echo "==== $$step"; \
+    eval "$$step" || failed="$$failed\n  $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo -e "sign-off steps that failed:$$failed"; exit 1; fi; \
+echo "every sign-off step passed"
+endef
+
 .PHONY: signoff-1.1
 signoff-1.1: partition-final partition-abstract partition-views partition-handoff-views top-final
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
-	    eval "$$step" || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "sign-off steps that failed:$$failed"; exit 1; fi; \
-	echo "every sign-off step passed"
+	$(call signoff_steps,SIGNOFF_STEPS)
 
 # -----------------------------------------------------------------------------
 # Faults of the own checks

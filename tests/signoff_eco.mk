@@ -108,13 +108,7 @@ SIGNOFF_R12_STEPS := \
 
 .PHONY: signoff
 signoff: partition-final partition-abstract partition-views partition-handoff-views top-final eco-sources
-	@failed=""; \
-	for step in $(SIGNOFF_R12_STEPS); do \
-	    echo "==== $$step"; \
-	    eval "$$step" || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "sign-off steps that failed:$$failed"; exit 1; fi; \
-	echo "every sign-off step passed"
+	$(call signoff_steps,SIGNOFF_R12_STEPS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration of release 1.2
