@@ -16,112 +16,129 @@ The picture is the final routed top of run 15 (commit 9f0cd36, after the
 hold ECO), drawn by `make readme-picture`: the sixteen SRAMs in the arm with
 their two bank channels, the notch left empty for the receiver's PHY, the
 crossbar in the vertical channels, and the four partitions along the bottom
-edge with the link pins below them. The second picture is the same view with
-the 209 spare groups highlighted
-([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)).
+edge with the link pins below them. Release 1.2 leaves the top's own layout
+as it is. The second picture is the same view with the 209 spare groups
+highlighted ([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)),
+and the third is release 1.2's routed partition with the 36 spares that its
+change used ([doc/images/link_partition_eco_spares.png](doc/images/link_partition_eco_spares.png)).
 
-**Status: release 1.1, both levels signed off.** One `make signoff` from a
-clean checkout of commit 9f0cd36 with an empty build folder (run 15) gives
-SIGNOFF PASS at both levels, and every own step of it passes, the SRAM
-clock lead check included. `make handoff` then builds every hand-off view.
-Nothing is pending, and sign-off with `--release` passes at both levels on
-the same layouts (run on run 14's build, whose final DEFs and netlists
-are byte-identical to run 15's and whose GDS differ only in their time
-stamps). doc/release_1.1.rst is the release note and
-doc/integration.rst holds the integration notes. Release 1.0 (commit
-d3e8323, run 12) stays buildable from its commit.
-
-Release 1.1 re-spins every layer with the RTL unchanged: spare-cell groups
-and decap cells in both levels, the staggered shift's IR load judged as the
-mean of a frame with every root pulsing, the pixel pins clear of the
-notch's obstruction, the write clock branches ahead of hold repair, a setup
-sizing step in the top's ECO, and every fault of the own checks planted by
-sign-off's faults check. Commits after 9f0cd36 change documents, runs/
-and the pictures, and two of them change targets that only CI and a
-standalone faults check run (the partition's scan fault harness and
-`make signoff-faults`), none of which `make signoff` runs.
+**Status: release 1.2, both levels signed off.** Release 1.2 adds LOCK_LOST,
+a sticky lock-loss flag in bit 3 of each lane's STATUS register, to release
+1.1 as a change of the partition's metal layers alone, on spare cells: no
+cell is added, removed, moved or resized, and the top's own layout is
+release 1.1's. One `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit da46d19 with an empty build folder (run 16) rebuilds
+release 1.1, applies the change and gives SIGNOFF PASS for both ECO
+configurations (signoff/link_partition_eco.toml, signoff/panel_tx_eco.toml),
+and every own step on the ECO layouts passes. `make handoff` then builds
+every hand-off view of release 1.2. Nothing is pending. Sign-off with
+`--release` passes at both levels on run 16's build, the top's two
+release-only faults included (after commit 4f58868, which points those two
+faults at release 1.2's own-check folder).
+doc/release_1.2.rst is the release note and doc/integration.rst holds the
+integration notes. Release 1.1 (commit 9f0cd36, run 15) stays buildable
+with `make signoff-1.1` and `make handoff-1.1`, and its figures stay those
+of run 15; release 1.0 is commit d3e8323 (run 12). The commits after
+da46d19 change documents, runs/ and pictures, apart from three: the
+picture target (69d0c06), the top's two release-only faults (4f58868),
+and one make macro that runs the same sign-off steps of both releases in
+place of two copies of the loop (9826104). CI (`.ci/run`) passes from a
+clean clone of 9826104 with an empty HOME.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
-All figures come from run 15: `make signoff SIGNOFF_ARGS=--record` and
-`make handoff` from a clean checkout of commit 9f0cd36 with an empty build
-folder (record runs/13_release_1_1.rst, excerpts
-runs/excerpts/panel_tx_signoff_release_15.txt,
-runs/excerpts/handoff_release_15.txt and, for the release bars,
-runs/excerpts/signoff_release_bars_15.txt).
+All figures come from run 16: `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean checkout of commit da46d19 with an empty build
+folder (record runs/14_release_1_2.rst, excerpts
+runs/excerpts/signoff_release_16.txt, runs/excerpts/handoff_release_16.txt
+and, for the release bars, runs/excerpts/signoff_release_bars_16.txt).
+Release 1.1's figures (run 15) are in doc/release_1.1.rst.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
-| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.601 ns | setup slack +0.214 ns; flat +0.214 ns | met |
-| Hold at all corners, every mode, stagger included | no negative slack | +0.124 ns | +0.043 ns; flat +0.043 ns (all four modes pass) | met |
+| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.066 ns | setup slack +0.214 ns; flat +0.214 ns | met |
+| Hold at all corners, every mode, stagger included | no negative slack | +0.084 ns | +0.040 ns; flat +0.043 ns (all four modes pass) | met |
+| LOCK_LOST (release 1.2) | set on a lock loss in DATA, cleared by a write of 1, set wins, each lane its own (interface specification) | port bench passes on the patched RTL and the ECO's netlist; netlist equal to the patched RTL | top bench's lock_loss and reset_core runs pass | met |
+| Metal-only change | no cell added, removed, moved or resized, rerouted nets within the ECO's own list | 0 cells changed, 101 nets rerouted (bound 102), base layers unchanged | 0 cells changed, no net rerouted | met (sign-off's frozen check) |
 | Throughput | 240 pixels a link in at most 600 of 944 cycles (goal bench_payload_cycles at most 600) | - | 450 cycles (run workload) | met |
 | Line start | first symbol on every link in the same cycle, at most 7 cycles after the strobe | - | 6 cycles on all sixteen links | met |
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization | 68% | 68% of the core on the synthesized cells (floorplan check, within 2 points) | - | met as the floorplan figure |
 | Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.061% | 0.657% (sign-off) | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.081% (VDD), 0.083% (VSS) at 10.1 mW | 0.401% (VDD), 0.367% (VSS) at 74.1 mW, every root pulsing once a frame | met |
-| Hold buffers | under 2% of standard-cell area, unused spares left out | 0.121% (32 cells at the link outputs) | 0.671% (3,743 um2 in 335 cells), 1.33 points of room | met |
-| Spare cells | at least 2% of the standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.78%, farthest cell 180.4 um | 209 groups, 11.49%, farthest cell 180.7 um | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.082% (VDD), 0.083% (VSS) at 10.1 mW | 0.401% (VDD), 0.368% (VSS) at 74.2 mW, every root pulsing once a frame | met |
+| Hold buffers | under 2% of standard-cell area, unused spares left out | 0.133% (35 cells, three of them used spares) | 0.671% (3,743 um2 in 335 cells) | met |
+| Spare cells | at least 2% of the standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.49% unused (36 cells used), farthest cell 180.4 um | 209 groups, 11.49%, farthest cell 180.7 um | met |
 | SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | all 64 pins in the window at every corner, 0.072, 0.047 and 0.020 ns from the nearest bound | met |
-| Scan | full scan, chains of at most 1,000 flops, balanced, spare flops off the chains | 4 chains of 497 or 498 flops | 8 chains of 640 or 641 flops | met; the shift simulation passes on both final netlists with the stagger |
+| Scan | full scan, chains of at most 1,000 flops, balanced, unused spare flops off the chains | 4 chains of 499, 498, 498 and 498 flops, the four flags among them | 8 chains of 640 or 641 flops | met; the shift simulation passes on both final netlists with the stagger |
 | Memory BIST | march over four backgrounds, every bank, status and signatures over the ring | - | passes on the final netlists in 49,573 cycles (limit 65,536); a stuck cell in bank 5 is reported | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
-| DRC, LVS | no violation, no waiver | pass, with 4,954 decaps | pass (main and extra rules), with 210,697 decaps | met |
-| Router markers | none | 0 | 0 (the 245 at the notch edge are gone) | met |
+| DRC, LVS | no violation, no waiver | pass | pass (main and extra rules), with the ECO's partition merged | met |
+| Router markers | none | 0 on the whole ECO layout, antenna 0 | 0 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and spare inventory of each level | built, LEF and Liberty committed | built | met |
-| Size | about 25,000 cells a partition, 22,000 in the top | 6,942 cells at synthesis | 18,547 cells at synthesis; 42,999 over all levels | below the estimates (runs/01_first_synthesis.rst) |
+| Size | about 25,000 cells a partition, 22,000 in the top | 6,935 cells at synthesis of the patched RTL | 18,547 cells at synthesis | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
 
 Closed:
 
 - The specification (doc/interface.rst, doc/plan.rst) and the review table
-  (doc/design_review.rst), including the closure review's five findings (C1
-  to C5) and the six items P1 to P6 that release 1.1 closes.
-- The RTL, frozen at commit 73c8f61 with four links per partition; the
-  outline it sets is in doc/plan.rst: 6,241.92 by 2,600.64 um, a bounding
-  box of 16.23 mm2 and an L outline of 13.31 mm2, within the locked die-area
-  goals of both levels.
-- The testbench: twelve runs pass on the RTL and on both netlists, with line
-  coverage over 90%. Sign-off's mutant draw is caught 30 of 30 over all
-  modules and 18 of 20 in control logic in the partition, and 29 of 30 and
-  19 of 20 in the top.
-- Both levels' sign-off runs: every check passes (SIGNOFF PASS), DRC with
-  the extra rules, LVS and the faults check included.
-- Spare-cell groups in both levels (plan, section Spare cells), decap cells
-  in every free gap of both levels (plan, section IR drop), the frame-mean
-  shift IR load, a route without any router marker, and the faults of every
-  own check registered with sign-off.
-- Hold closure of the top on extracted wires, flat timing across both levels
-  in every mode at both corners, a global route without overflow, and the
-  SRAM clock lead window at every corner.
-- Hand-off views of both levels (`make handoff`) with the spare inventory,
-  the BIST and scan shift runs on the final netlists, the IR maps and the
-  integration notes.
+  (doc/design_review.rst), including release 1.2's review (M1 to M5, E1, E2
+  and V1 to V9), the closure review's five findings (C1 to C5) and the six
+  items P1 to P6 that release 1.1 closed.
+- LOCK_LOST in the specification (marked new in release 1.2), the
+  reference model, the RTL patch (eco/rtl/) and the bench's patches and
+  partition-port bench (eco/tb/): the top bench's twelve runs and the port
+  bench pass on the patched RTL, and the port bench also on the ECO's
+  netlist, while it fails on release 1.1's. Seven mutants of the change are
+  all caught (`make eco-mutants`). Sign-off's mutant draw is caught 30 of 30
+  and 18 of 20 in the partition and 29 of 30 and 19 of 20 in the top.
+- The metal-only ECO of the partition (flow/partition/eco_*.tcl): 36 spare
+  cells of five groups, no cell added, removed, moved or resized, 102 listed
+  nets routed with every other net held, the ECO's netlist proved equal to
+  the patched RTL by sign-off's equiv and by the project's own equivalence
+  run, and the partition's views rebuilt and committed under
+  views/link_partition_eco/.
+- Both levels' ECO sign-off runs: every check passes, DRC with the extra
+  rules, LVS, the frozen check and the faults check included; the own
+  checks (spare cells, hold buffers, IR, flat timing, SRAM clock lead, scan
+  and BIST netlist runs, floorplan) pass on the ECO layouts.
+- Release 1.1's results (run 15), which stay buildable.
 
 Open: no target and no sign-off item. Weaknesses that stay:
 
+- The partition's worst hold slack is now the lane 3 flag's scan input,
+  +0.084 ns at the fast corner (+0.124 ns before), and its worst setup slack
+  the new read path of STATUS bit 3, +2.066 ns.
+- The ECO taps nets of release 1.1 by the names synthesis gave them; it
+  starts only from run 15's routed partition (hash checked) and equivalence
+  proves every tap, but a rebuild of release 1.1 that renamed them would
+  need a new edit.
+- The port bench takes the set cycle as K + 2, since the simulator never
+  resolves the lock synchronizer late, and sends blank lines only; the top
+  bench cannot place an access in a chosen core cycle.
+- The top's own registers are held to the rule that unnamed bits read 0 by
+  reading the RTL only; the bench checks it on the partition's registers.
+- In the chain checks a spare flop counts as used only through its clock,
+  reset, data or functional loads (its scan pins left out), a narrower form
+  of the shared rule.
+- The hold-buffer check counts the used spare buf_4 that clocks two flags
+  and the two used spare inverters as pads (0.133% in the partition).
 - The top's spares take 11.5% of its standard-cell area, several times the
-  2% asked, because its rows run along long, narrow channels and strips and
-  every row must lie within 200 um of a group.
-- The routing check of sign-off now takes 27 minutes at the top and DRC 45,
-  with the decaps, against 6.5 and 43 minutes in release 1.0.
+  2% asked, because every row of its long channels must lie within 200 um
+  of a group.
+- The routing check of sign-off takes about 27 minutes at the top and DRC
+  45, with the decaps.
 - The SRAM clock lead keeps 0.020 ns from the window's lower bound at the
-  fast corner (0.039 ns in release 1.0).
+  fast corner.
 - The 512 bank output registers capture unknown values in scan capture, and
   pattern generation must mask them.
 - The BIST load's IR drop is an estimate, the phase windows of the shift
-  load are unjudged static estimates of a dynamic peak (phase 0's reads
-  1.43% at 1.25 times), and the BIST and scan runs on the netlists are
-  zero-delay.
-- Four surviving mutants change nothing that a port or a ring read shows,
-  by reasoning and a probe, not by proof: in the partition a repeated
-  register access and a gearbox slot written without a valid word, in the
-  top an extra gearbox shift at the last payload cycle and an unreset
-  read-issue flop (runs/11_release.rst).
-- The interface specification does not say what register bits outside the
-  listed fields read; the testbench masks them.
+  load are unjudged static estimates of a dynamic peak, and the BIST and
+  scan runs on the netlists are zero-delay.
+- Four surviving mutants of sign-off's draw change nothing that a port or a
+  ring read shows, by reasoning and a probe, not by proof
+  (runs/11_release.rst).
 - The IR and flat timing faults run on the flow's own extraction and
   netlists, since sign-off's copy of the project keeps none of its own
   run's files; the checks themselves run on sign-off's.
@@ -136,9 +153,10 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run`): model checks, the bench, coverage and mutants of each level, the four-state and scan shift simulations, both levels through routing with their checks, equivalence, early sign-off, the spare-cell check and sign-off's faults check |
-| `make signoff` | Both levels from the sources to GDS (spare groups, decaps, the top's write clock branches and ECO included), the sign-off command on each, the own scripts, the SRAM clock lead check, the scan shift and BIST simulations on the final netlists and the floorplan check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare inventory of each level into build/handoff, after `make signoff` |
+| `make ci` | What CI runs (`.ci/run`): model checks, the bench, coverage and mutants of each level, the four-state and scan shift simulations, both levels through routing with their checks, equivalence, early sign-off, the spare-cell check and sign-off's faults check, and for release 1.2 the lock, design and bench checks of both ECO configurations, the partition's ECO with its route check, its equivalence with the patched RTL, the four-state run and the port bench |
+| `make signoff` | Release 1.2: release 1.1 from the sources to the top's hold ECO, the partition's metal-only ECO, its route check and equivalence, the top's GDS merged with it, the sign-off command on both ECO configurations, the own scripts, the SRAM clock lead check, the scan shift and BIST simulations on the final netlists, the floorplan check, the four-state run and the port bench on the ECO's netlist; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and spare inventory of each level of release 1.2 into build/handoff_1_2, after `make signoff` |
+| `make signoff-1.1`, `make handoff-1.1` | The same for release 1.1 (run 15), into build/handoff |
 | `make signoff-faults` | Sign-off's faults check alone at both levels, on the layouts that the build holds |
 | `make handoff-timing` | The top timed on the partition's committed models beside flat timing, every mode at both corners |
 | `make bist-sim-faults` | The BIST runs on the final netlists and their two faults |
@@ -155,11 +173,12 @@ redone when the content of their inputs changes.
 | `rtl/` | SystemVerilog, one module per file; `panel_tx_pkg.sv` holds the sizes |
 | `tb/` | The self-checking top-level testbench and its SRAM checking model |
 | `model/` | The reference model (Python) |
+| `eco/` | Release 1.2's patches of the RTL and the bench, the partition-port bench and the mutants of the change |
 | `tests/` | Own checks: model self-test, BIST fault injection, polynomial, scan shift simulation, floorplan check, four-state bench, spare cells, and the sign-off scripts; `tests/faults/` holds a planted fault, `tests/cases/` generated vectors |
 | `constraints/` | SDC of each level, every mode |
 | `flow/` | OpenROAD-flow-scripts settings and hook scripts of each level |
 | `tools/` | The tools' make include, synthesis and equivalence scripts, and their README |
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
-| `views/` | The partition's abstract LEF and Liberty models, generated by `make partition-handoff-views` |
+| `views/` | The partition's abstract LEF and Liberty models of release 1.1 (`link_partition/`) and 1.2 (`link_partition_eco/`), generated by `make partition-handoff-views` and `make partition-eco-handoff-views` |
 | `doc/` | The specification (plan, interface), the integration notes, the design review and the release notes |
 | `runs/` | The table of runs, their records and report excerpts |
