@@ -13,7 +13,8 @@ line buffer of sixteen two-port 512x32 SRAMs, the crossbar, the timing generator
 memory BIST drives sixteen serial links through four instances of the hardened ``link_partition``. Release 1.2 adds
 LOCK_LOST to release 1.1 as a change of the partition's metal layers alone: no cell is added, removed, moved or
 resized, and the top's own layout is release 1.1's. Its results come from run 16, a ``make signoff`` and ``make
-handoff`` from a clean checkout of commit da46d19. Release 1.1 stays buildable (``make signoff-1.1`` and ``make
+handoff`` from a clean checkout of commit da46d19, and sign-off with ``--release`` passes at both levels on its build
+(the top's two release-only faults as of commit 4f58868). Release 1.1 stays buildable (``make signoff-1.1`` and ``make
 handoff-1.1``), and its figures stay those of run 15.
 
 LOCK_LOST

@@ -113,7 +113,10 @@ Other failures on the way
 - The top's two release-only IR faults read the partition's IR load from
   release 1.1's own-check folder, which release 1.2's run does not write,
   so their clean runs failed in the first ``--release`` run of the top.
-  They now read release 1.2's folder.
+  They now read release 1.2's folder (commit 4f58868), and the top's
+  ``--release`` run on run 16's build then passed with all 22 faults
+  caught, as the partition's had (excerpt
+  excerpts/signoff_release_bars_16.txt).
 - Copying run 15's build into a working folder rebuilt the whole top, since
   its stamps named another checkout; the rebuilt DEF and netlist were
   byte-identical to run 15's.
