@@ -80,7 +80,7 @@ set chain_limit 1000
 # Unused spare flops stay off the chains. A spare flop that a fix has put to
 # use, judged without its scan pins, is an ordinary scan flop.
 set spare_pattern spare_*
-source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow common spare_rule.tcl]
 
 # Standard-cell utilization of the partition core at placement. The core is
 # sized for the synthesized cells at their scan cells' size and rounded up to

@@ -55,7 +55,7 @@ proc readable {path what} {
 
 set limit_pct 2.0
 
-source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow common spare_rule.tcl]
 
 set hold_pattern {^hold[0-9]+$}
 

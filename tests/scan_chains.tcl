@@ -455,7 +455,7 @@ foreach chain $chains {
 # Spare flops, whose names start with spare_, stay off every chain unless
 # a fix has put them to use, judged without their scan pins by the rule that
 # the layout checks share. A used spare is an ordinary scan flop.
-source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow common spare_rule.tcl]
 
 proc used_spares {module path} {
     if {![info exists ::spare_names($module)]} {

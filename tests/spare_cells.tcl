@@ -35,7 +35,7 @@ set share_limit_pct 2.0
 set reach_limit_um  200.0
 set prefix          spare_
 
-source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow common spare_rule.tcl]
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -65,24 +65,6 @@ proc area {master} {
 
 proc plain_name {name} {
     return [string map {\\ {}} $name]
-}
-
-# The group and level of the spare tie cell that drives a net
-proc tie_of {net} {
-    if {$net eq "NULL"} {
-        return ""
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set master [[$driver getMaster] getName]
-            if {$master in $::spare_tie_masters && [regexp $::spare_group_pattern [plain_name [$driver getName]] -> group]} {
-                return [list $group [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]]
-            }
-            return ""
-        }
-    }
-    return ""
 }
 
 # Active-low inputs stand inactive when high, all others when low
@@ -116,7 +98,7 @@ if {[info exists ::env(SPARE_FAULT_DEF)] && $::env(SPARE_FAULT_DEF) ne ""} {
 if {[info exists ::env(SPARE_FAULT_CROSS_DEF)] && $::env(SPARE_FAULT_CROSS_DEF) ne ""} {
     set tie_nets [dict create]
     foreach net [$block getNets] {
-        set tie [tie_of $net]
+        set tie [spare_tie $net]
         if {$tie ne "" && ![dict exists $tie_nets $tie]} {
             dict set tie_nets $tie $net
         }
@@ -130,7 +112,7 @@ if {[info exists ::env(SPARE_FAULT_CROSS_DEF)] && $::env(SPARE_FAULT_CROSS_DEF) 
         }
         set next [lindex $group_list [expr {([lsearch -exact $group_list $group] + 1) % [llength $group_list]}]]
         foreach iterm [$inst getITerms] {
-            set tie [expr {[$iterm isInputSignal] ? [tie_of [$iterm getNet]] : ""}]
+            set tie [expr {[$iterm isInputSignal] ? [spare_tie [$iterm getNet]] : ""}]
             if {[lindex $tie 0] eq $group && [dict exists $tie_nets [list $next [lindex $tie 1]]]} {
                 $iterm disconnect
                 $iterm connect [dict get $tie_nets [list $next [lindex $tie 1]]]
@@ -189,7 +171,7 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set tie [tie_of [$iterm getNet]]
+        set tie [spare_tie [$iterm getNet]]
         if {[$iterm getNet] eq "NULL"} {
             lappend loose "$name/$pin"
         } elseif {[lindex $tie 0] eq $group && [lindex $tie 1] ne [inactive_level $pin]} {

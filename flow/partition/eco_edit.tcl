@@ -125,24 +125,9 @@ proc um {value} {
 # Spare cells
 # -----------------------------------------------------------------------------
 
-# A spare is free while every input sits on its own group's tie nets and its
-# output is open
-proc spare_free {inst group} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-                return 0
-            }
-        } elseif {![string match ${group}_tie* [$net getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
+# A spare is free unless the rule that the spare and hold-buffer checks
+# share calls it used
+source [file join [file dirname [file normalize [info script]]] .. common spare_rule.tcl]
 
 set ::taken {}
 
@@ -152,7 +137,7 @@ proc take_spare {group master} {
         if {![string match ${group}_* $name] || [[$inst getMaster] getName] ne $master} {
             continue
         }
-        if {[lsearch -exact $::taken $name] >= 0 || ![spare_free $inst $group]} {
+        if {[lsearch -exact $::taken $name] >= 0 || [spare_in_use $inst]} {
             continue
         }
         lappend ::taken $name
@@ -228,7 +213,6 @@ connect $clear_all Y $net_clear_all
 # Lanes
 # -----------------------------------------------------------------------------
 
-set chains {}
 foreach lane $lanes {
     set group $lane_group($lane)
     set state_n  [take_spare $group sg13g2_nand2_1]
@@ -379,12 +363,10 @@ proc register_leaf {name} {
         set upstream [$input getNet]
     }
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
-            if {[string match *lgcp* [$master getName]]} {
-                eco_error "clock leaf $name is driven by a clock gate"
-            }
-        } elseif {[$master findMTerm D] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] findMTerm D] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
             eco_error "clock leaf $name drives [[$iterm getInst] getName], which is no register"
         }
     }

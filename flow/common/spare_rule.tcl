@@ -34,13 +34,19 @@ proc spare_group {name} {
 # Database form
 # -----------------------------------------------------------------------------
 
-# Group of the spare tie cell that drives a net, or empty
-proc spare_tie_group {net} {
+# Group and level (low or high) of the spare tie cell that drives a net, or
+# empty
+proc spare_tie {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-            if {[[$driver getMaster] getName] in $::spare_tie_masters} {
-                return [spare_group [$driver getName]]
+            set master [[$driver getMaster] getName]
+            set group [spare_group [$driver getName]]
+            if {$master in $::spare_tie_masters && $group ne ""} {
+                return [list $group [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]]
             }
             return ""
         }
@@ -75,7 +81,7 @@ proc spare_in_use {inst {scan 0}} {
             if {$scan && $pin in $::spare_scan_inputs} {
                 continue
             }
-            if {[spare_tie_group $net] ne $group || $group eq ""} {
+            if {[lindex [spare_tie $net] 0] ne $group || $group eq ""} {
                 return 1
             }
         }
