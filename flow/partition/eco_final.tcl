@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 set opens [check_wiring]
 detailed_route -check_only -output_drc $::env(ECO_ROUTE_REPORTS)/final_drc.rpt
 check_antennas -report_file $::env(ECO_ROUTE_REPORTS)/final_antenna.log
-set markers 0
+# A missing report is no clean route: the line then names no count, which
+# the route check fails
+set markers unread
 if {[file exists $::env(ECO_ROUTE_REPORTS)/final_drc.rpt]} {
     set in [open $::env(ECO_ROUTE_REPORTS)/final_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $in]]

@@ -66,36 +66,25 @@ proc covers_pin {wire} {
     return 0
 }
 
+# Each untouched net is either released, when it covers a spare pin, or
+# held. Special wiring keeps only the layers' own spacing, so the wires of a
+# net with a non-default rule (the clock's root and trunks) are held wider
+# by the rule's extra spacing, and new wires keep clear of them as the tree
+# builder asked.
 set released {}
+set held 0
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} {
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [dict exists $changed [$net getName]]} {
         continue
     }
     if {[covers_pin $wire]} {
         lappend released [$net getName]
         dict set changed [$net getName] 1
         odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [llength $released] nets released from spare pins: $released"
-
-set held 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[dict exists $changed [$net getName]]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    # Special wiring keeps only the layers' own spacing, so the wires of a
-    # net with a non-default rule (the clock's root and trunks) are held
-    # wider by the rule's extra spacing, and new wires keep clear of them
-    # as the tree builder asked.
     set rule [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
@@ -124,6 +113,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
+puts "ECO: [llength $released] nets released from spare pins: $released"
 puts "ECO: $held nets held as special wiring, [dict size $changed] to route"
 
 # -----------------------------------------------------------------------------
