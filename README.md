@@ -39,11 +39,15 @@ doc/release_1.2.rst is the release note and doc/integration.rst holds the
 integration notes. Release 1.1 (commit 9f0cd36, run 15) stays buildable
 with `make signoff-1.1` and `make handoff-1.1`, and its figures stay those
 of run 15; release 1.0 is commit d3e8323 (run 12). The commits after
-da46d19 change documents, runs/ and pictures, apart from three: the
+da46d19 change documents, runs/ and pictures, apart from five: the
 picture target (69d0c06), the top's two release-only faults (4f58868),
-and one make macro that runs the same sign-off steps of both releases in
-place of two copies of the loop (9826104). CI (`.ci/run`) passes from a
-clean clone of 9826104 with an empty HOME.
+one make macro that runs the same sign-off steps of both releases in
+place of two copies of the loop (9826104), and two that simplify the ECO's
+scripts and let its edit use the shared spare rule (1e876eb, d358467).
+After the last two the ECO's DEF is byte-identical to run 16's, every
+spare, hold, floorplan and scan figure is unchanged, and the faults checks
+of all four configurations pass. CI (`.ci/run`) passes from a clean clone
+of d358467 with an empty HOME.
 
 ## Targets and results
 
