@@ -9,6 +9,7 @@ module line_bank
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
+  input  logic                    scan_en,
 
   // Write port, pixel side
   input  logic                    write_clk,
@@ -124,8 +125,24 @@ module line_bank
     .b_bist_addr (bist_address_q)
   );
 
-  // Bank output register, nothing but wire from B_DOUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // --------------------------------------------------------------------------
+  // Bank output register
+  // --------------------------------------------------------------------------
+
+  // Capture holds the loaded bit, shift passes the clock. B_DOUT is unknown
+  // in capture, where every SRAM enable is low, and the read path has no
+  // room for a hold multiplexer.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (!test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // Nothing but wire from B_DOUT
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

@@ -189,6 +189,7 @@ module panel_tx
       .clk           (clk_top),
       .rst_n         (core_reset_n),
       .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .write_clk     (sram_write_clk),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b]),
