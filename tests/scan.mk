@@ -1,10 +1,10 @@
 # =============================================================================
 # scan.mk
-# Scan shift simulation of the levels' netlists
+# Scan shift and capture runs on the levels' netlists
 # =============================================================================
 
 SCAN_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SCAN_BUILD := $(SCAN_ROOT)/build/scan
+SCAN_BUILD ?= $(SCAN_ROOT)/build/scan
 SCAN_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # -----------------------------------------------------------------------------
@@ -14,6 +14,11 @@ SCAN_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Placed and stitched netlists until the routed ones take their place
 SCAN_PARTITION_NETLIST ?= $(SCAN_ROOT)/build/partition/placed.v
 SCAN_TOP_NETLIST       ?= $(SCAN_ROOT)/build/top/placed.v
+
+# The capture runs read the final netlists
+SCAN_CAPTURE_PARTITION_NETLIST ?= $(SCAN_ROOT)/build/partition/final/link_partition.v
+SCAN_CAPTURE_TOP_NETLIST       ?= $(SCAN_ROOT)/build/top/final/panel_tx.v
+SCAN_CAPTURE_SEED              ?= 1
 
 SCAN_CELL_MODELS := \
     $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -37,6 +42,9 @@ SCAN_top_MODULE         := panel_tx
 SCAN_top_NETLISTS        = $(abspath $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
 SCAN_top_MODELS          = $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS)
 
+SCAN_capture_partition_NETLISTS = $(abspath $(SCAN_CAPTURE_PARTITION_NETLIST))
+SCAN_capture_top_NETLISTS       = $(abspath $(SCAN_CAPTURE_TOP_NETLIST) $(SCAN_CAPTURE_PARTITION_NETLIST))
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
@@ -44,12 +52,12 @@ SCAN_top_MODELS          = $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS)
 # Shell commands, run in the folder of the log, that take the chain lengths
 # from the netlists, run the bench on them and leave the exit status in
 # $status and the output in NAME.log.
-# $(call scan_simulate,LEVEL,NAME,NETLISTS,SCRIPT_OPTIONS)
+# $(call scan_simulate,LEVEL,NAME,NETLISTS,SCRIPT_OPTIONS,PLUSARGS)
 define scan_simulate
 { $(SCAN_CHAINS) -top $(SCAN_$(1)_MODULE) -root scan_shift_tb.dut $(4) \
     -table $(2)_chains.txt -package $(2)_chains.sv $(3) && \
   $(SIM4_CMD) --top scan_shift_tb $(addprefix $(SIM4_LIBRARY) ,$(SCAN_$(1)_MODELS)) \
-    $(SCAN_PACKAGE) $(2)_chains.sv $(3) $(SCAN_BENCH); } > $(2).log 2>&1 && status=0 || status=$$?
+    $(SCAN_PACKAGE) $(2)_chains.sv $(3) $(SCAN_BENCH) $(5); } > $(2).log 2>&1 && status=0 || status=$$?
 endef
 
 # A run passes only on exit 0 with its pass line, so that a run that stops
@@ -78,6 +86,39 @@ scan-sim-partition:
 scan-sim-top: private TOOL_THREADS := 2
 scan-sim-top:
 	$(call scan_run,top)
+
+# -----------------------------------------------------------------------------
+# Capture
+# -----------------------------------------------------------------------------
+
+# The same load, capture and unload on the final netlists, where any unknown
+# bit unloaded fails the run. The member list names the flops of the first
+# unknown bits.
+scan_capture_members  = -members capture_$(1)_members.txt
+scan_capture_plusargs = +capture +seed=$(SCAN_CAPTURE_SEED) +members=capture_$(1)_members.txt
+
+# $(call scan_capture_run,LEVEL)
+define scan_capture_run
+@mkdir -p $(SCAN_BUILD)
+@for netlist in $(SCAN_capture_$(1)_NETLISTS); do \
+    test -r $$netlist || { echo "scan-capture-$(1): cannot read $$netlist" >&2; exit 1; }; \
+done
+@cd $(SCAN_BUILD) && $(call scan_simulate,$(1),capture_$(1),$(SCAN_capture_$(1)_NETLISTS),$(call scan_capture_members,$(1)),$(call scan_capture_plusargs,$(1))); \
+    grep -m 30 -E '^(scan_chains|SCAN CAPTURE|ERROR|FATAL)|: (group|seed) |bits unloaded' capture_$(1).log || true; \
+    echo "log: $(SCAN_BUILD)/capture_$(1).log"; \
+    test $$status -eq 0 && grep -q '^SCAN CAPTURE PASS' capture_$(1).log
+endef
+
+.PHONY: scan-capture scan-capture-partition scan-capture-top
+scan-capture: scan-capture-partition scan-capture-top
+
+scan-capture-partition: private TOOL_THREADS := 2
+scan-capture-partition:
+	$(call scan_capture_run,partition)
+
+scan-capture-top: private TOOL_THREADS := 2
+scan-capture-top:
+	$(call scan_capture_run,top)
 
 # -----------------------------------------------------------------------------
 # Faults
@@ -148,3 +189,12 @@ plant-scan-partition-%:
 	$(SCAN_CHAINS) -top $(SCAN_partition_MODULE) -fault $* -faulty $(SCAN_PARTITION_NETLIST).fault \
 	    $(SCAN_partition_NETLISTS)
 	mv $(SCAN_PARTITION_NETLIST).fault $(SCAN_PARTITION_NETLIST)
+
+# Sign-off's faults check runs this in its own copy of the project, then
+# scan-capture-top. Every bank output gate is held open, so the output
+# registers capture the SRAMs again. It writes over the top's final netlist,
+# so it must never run in a working tree.
+.PHONY: plant-scan-capture-top
+plant-scan-capture-top:
+	python3 $(SCAN_ROOT)/tests/scan_capture_fault.py $(SCAN_CAPTURE_TOP_NETLIST) $(SCAN_CAPTURE_TOP_NETLIST).fault
+	mv $(SCAN_CAPTURE_TOP_NETLIST).fault $(SCAN_CAPTURE_TOP_NETLIST)

@@ -16,10 +16,10 @@ proc fail {message} {
 # Options
 # -----------------------------------------------------------------------------
 
-# -top MODULE -root SCOPE -table FILE -package FILE NETLIST...
+# -top MODULE -root SCOPE -table FILE -package FILE [-members FILE] NETLIST...
 # -top MODULE -fault KIND -faulty FILE NETLIST...
 
-array set option {-top "" -root "" -table "" -package "" -fault "" -faulty ""}
+array set option {-top "" -root "" -table "" -package "" -members "" -fault "" -faulty ""}
 set netlists {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -679,6 +679,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [join [lindex $members 0 0] /] [join [lindex $members end 0] /]]
 }
 close $file
+
+# Every flip-flop by chain and position, position 0 next to scan_in
+if {$option(-members) ne ""} {
+    set file [open $option(-members) w]
+    puts $file "# $generated"
+    puts $file [format "# %-5s %-8s %s" chain position flip-flop]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set position 0
+        foreach member [lindex $chains $chain 0] {
+            puts $file [format "  %-5d %-8d %s" $chain $position [join [lindex $member 0] /]]
+            incr position
+        }
+    }
+    close $file
+}
 
 # -----------------------------------------------------------------------------
 # Package and probes

@@ -218,6 +218,44 @@ module scan_shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Capture run
+  // --------------------------------------------------------------------------
+
+  // With +capture every unknown bit of the unload is an error. +members=FILE
+  // names the flops of the first unknown bits.
+  bit    capture_run;
+  string member_file;
+  int    unloaded_bits;
+  int    unknown_bits;
+  int    unknown_chain    [$];
+  int    unknown_position [$];
+  string unknown_name     [$];
+
+  task automatic name_unknowns();
+    int    file;
+    int    chain;
+    int    position;
+    string line;
+    string name;
+
+    foreach (unknown_chain[i]) unknown_name.push_back("");
+    if (member_file == "") return;
+    file = $fopen(member_file, "r");
+    if (file == 0) begin
+      errors++;
+      $error("%s: cannot read the member list %s", LEVEL, member_file);
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "%d %d %s", chain, position, name) != 3) continue;
+      foreach (unknown_chain[i]) begin
+        if (unknown_chain[i] == chain && unknown_position[i] == position) unknown_name[i] = name;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Scan sequence
   // --------------------------------------------------------------------------
 
@@ -246,6 +284,13 @@ module scan_shift_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    capture_run = $test$plusargs("capture");
+    if (!$value$plusargs("members=%s", member_file)) begin
+      member_file = "";
+    end
+    if (capture_run) begin
+      $display("%s: seed %0d", LEVEL, seed);
+    end
     errors       = 0;
     root_errors  = 0;
     root_samples = 0;
@@ -352,12 +397,22 @@ module scan_shift_tb;
     // Unload: scan_out shows the last flop before the first shift
     observed = scan_out;
     foreach (mismatches[c]) mismatches[c] = 0;
+    unloaded_bits = 0;
+    unknown_bits  = 0;
     for (int f = 0; f < MAX_LENGTH; f++) begin
       foreach (LENGTH[c]) begin
         int position;
         logic expected;
         position = LENGTH[c] - 1 - f;
         if (position >= 0) begin
+          unloaded_bits++;
+          if ($isunknown(observed[c])) begin
+            unknown_bits++;
+            if (unknown_chain.size() < REPORTED) begin
+              unknown_chain.push_back(c);
+              unknown_position.push_back(position);
+            end
+          end
           expected = captured[c][position] ^ FLOP_INVERTED[c][position] ^ CHAIN_INVERTED[c];
           if (observed[c] !== expected) begin
             if (mismatches[c] == 0) begin
@@ -379,12 +434,34 @@ module scan_shift_tb;
       end
     end
 
+    // Unknown bits of the unload
+    if (capture_run) begin
+      $display("%s: %0d bits unloaded, %0d unknown", LEVEL, unloaded_bits, unknown_bits);
+      if (unknown_bits != 0) begin
+        errors++;
+        $error("%s: %0d of %0d unloaded bits are unknown", LEVEL, unknown_bits, unloaded_bits);
+        name_unknowns();
+        foreach (unknown_chain[i]) begin
+          $error("%s: unknown bit unloaded from chain %0d position %0d%s", LEVEL, unknown_chain[i],
+                 unknown_position[i], unknown_name[i] == "" ? "" : {" (", unknown_name[i], ")"});
+        end
+      end
+    end
+
     // Result
     if (root_errors != 0) begin
       errors++;
       $error("%s: %0d root clock errors", LEVEL, root_errors);
     end
-    if (errors == 0) begin
+    if (capture_run) begin
+      if (errors == 0) begin
+        $display("SCAN CAPTURE PASS: %s, seed %0d, %0d chains of up to %0d flops, %0d bits unloaded, none unknown",
+                 LEVEL, seed, PORTS, MAX_LENGTH, unloaded_bits);
+      end else begin
+        $error("SCAN CAPTURE FAIL: %s, seed %0d, %0d of %0d unloaded bits unknown, %0d errors", LEVEL, seed,
+               unknown_bits, unloaded_bits, errors);
+      end
+    end else if (errors == 0) begin
       $display("SCAN SHIFT PASS: %s, %0d chains of up to %0d flops, %0d shift frames, %0d root samples, %0d flops capture unknowns",
                LEVEL, PORTS, MAX_LENGTH, shift_frames, root_samples, unknown_flops);
     end else begin
