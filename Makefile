@@ -410,12 +410,10 @@ partition-equivalence: $(PARTITION_FINAL)/link_partition.def
 include $(PROJECT_ROOT)/tests/tests.mk
 include $(PROJECT_ROOT)/tests/scan.mk
 include $(PROJECT_ROOT)/tests/bist.mk
+include $(PROJECT_ROOT)/tests/lock_lost.mk
 include $(PROJECT_ROOT)/tests/checks.mk
 include $(PROJECT_ROOT)/tests/signoff.mk
 include $(PROJECT_ROOT)/flow/common/equivalence.mk
-include $(PROJECT_ROOT)/eco/sources.mk
-include $(PROJECT_ROOT)/flow/partition/eco.mk
-include $(PROJECT_ROOT)/tests/signoff_eco.mk
 
 # =============================================================================
 # Continuous integration

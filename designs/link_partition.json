@@ -60,7 +60,8 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,6 +29,18 @@ name = "shift"
 sdc  = ["constraints/link_partition.sdc"]
 
 # -----------------------------------------------------------------------------
+# Partition-port testbench of LOCK_LOST
+# -----------------------------------------------------------------------------
+
+# A set against a clear in one cycle, and a read in the set cycle, need the
+# partition's register port, which the top testbench reaches only through
+# the ring. Sign-off counts this bench except at a release.
+[[extra_bench]]
+top      = "link_partition_port_tb"
+files    = ["tb/link_partition_port_tb.sv"]
+plusargs = ["+test=lock_lost"]
+
+# -----------------------------------------------------------------------------
 # Test logic added after synthesis
 # -----------------------------------------------------------------------------
 

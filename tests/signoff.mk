@@ -16,8 +16,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # layout on sign-off's own parasitics, so those are extracted first from the
 # layout it starts from, and the full run then judges the layout after it.
 # SIGNOFF_ARGS reaches each level's whole run: --record renews
-# runs/signoff.csv from it. This is release 1.1's sign-off; release 1.2's,
-# which make signoff runs, is in tests/signoff_eco.mk.
+# runs/signoff.csv from it.
 SIGNOFF_ARGS ?=
 
 SIGNOFF_STEPS := \
@@ -30,8 +29,14 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory own-checks" \
     "$(MAKE) --no-print-directory top-lead-check" \
     "$(MAKE) --no-print-directory scan-sim SCAN_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v SCAN_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
+    "$(MAKE) --no-print-directory scan-capture" \
     "$(MAKE) --no-print-directory bist-sim BIST_PARTITION_NETLIST=$(BUILD)/partition/final/link_partition.v BIST_TOP_NETLIST=$(BUILD)/top/final/panel_tx.v" \
-    "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def"
+    "$(MAKE) --no-print-directory check-floorplan CHECK_PARTITION_DEF=$(BUILD)/partition/final/link_partition.def CHECK_TOP_DEF=$(BUILD)/top/final/panel_tx.def" \
+    "$(MAKE) --no-print-directory partition-equivalence" \
+    "$(MAKE) --no-print-directory top-equivalence" \
+    "$(MAKE) --no-print-directory four-state" \
+    "$(MAKE) --no-print-directory port-netlist-sim" \
+    "$(MAKE) --no-print-directory lock-lost-mutants"
 
 # Runs every step of the list that a variable holds, and fails at the end
 # if any failed: $(call signoff_steps,VARIABLE)
@@ -45,8 +50,8 @@ if [ -n "$$failed" ]; then echo -e "sign-off steps that failed:$$failed"; exit 1
 echo "every sign-off step passed"
 endef
 
-.PHONY: signoff-1.1
-signoff-1.1: partition-final partition-abstract partition-views partition-handoff-views top-final
+.PHONY: signoff
+signoff: partition-final partition-abstract partition-views partition-handoff-views top-final
 	$(call signoff_steps,SIGNOFF_STEPS)
 
 # -----------------------------------------------------------------------------
@@ -67,8 +72,6 @@ CI_TARGETS += spare-cells signoff-faults
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# Release 1.1's views by default. Release 1.2 writes its own folder from its
-# own layouts and sign-off runs through the settings marked below.
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_PARTITION := $(HANDOFF)/link_partition
 HANDOFF_TOP       := $(HANDOFF)/panel_tx
@@ -88,8 +91,7 @@ HANDOFF_LIBS_typ         = $(OWN_LIBS_TYP)
 HANDOFF_LIBS_fast        = $(OWN_LIBS_FAST)
 
 # Each level's signed-off layout, read as DEF with the LEFs of the own checks,
-# its GDS and abstract, and the sign-off runs that judged it (release 1.2
-# sets these)
+# its GDS and abstract, and the sign-off runs that judged it
 HANDOFF_PARTITION_DEF    ?= $(PARTITION_FINAL)/link_partition.def
 HANDOFF_PARTITION_GDS    ?= $(PARTITION_FINAL)/link_partition.gds
 HANDOFF_PARTITION_ABSTRACT ?= $(PARTITION_FINAL)/link_partition.lef
@@ -289,8 +291,8 @@ HANDOFF_FILES := \
 # level's DEF must still be the one that the run's report names. Files of an
 # earlier hand-off that are no view now are removed, and every view must be
 # there and not empty at the end.
-.PHONY: handoff-1.1 handoff-release handoff-views
-handoff-1.1: partition-final partition-views partition-handoff-views top-final
+.PHONY: handoff handoff-release handoff-views
+handoff: partition-final partition-views partition-handoff-views top-final
 	$(MAKE) --no-print-directory handoff-release
 
 handoff-release:

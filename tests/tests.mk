@@ -37,3 +37,8 @@ top-early: $(BUILD)/top/placed.def partition-views partition-handoff-views
 
 CI_TARGETS += model-checks four-state function-top function-partition scan-sim-partition scan-sim-faults-partition \
     top-early check-floorplan-top
+
+# LOCK_LOST's port testbench on the RTL and on the routed partition, its
+# mutants, and the capture run on both levels' routed netlists. These read
+# the layouts that the targets above build.
+CI_TARGETS += port-sim lock-lost-mutants port-netlist-sim scan-capture
