@@ -194,13 +194,70 @@ flat-timing:
 	$(call own_check,$(OWN_FLAT),$(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/flat_timing.tcl,$(OWN_BUILD)/flat/flat.log)
 
 # -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+
+# Each level on its own netlist and extraction at every corner and mode. The
+# top alone reads the partitions as macros through their timing models, and
+# the flat run reads them from their netlists and extraction behind the top.
+CLOCK_SLEW_LIMIT       ?= 0.3
+OWN_CLOCK_SLEW_CORNERS ?= slow typ fast
+OWN_PARTITION_MODES    ?= func capture shift
+OWN_PARTITION_VIEWS    ?= $(OWN_ROOT)/build/handoff/link_partition
+
+OWN_SLEW = CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_CORNERS="$(OWN_CLOCK_SLEW_CORNERS)" \
+    CLOCK_SLEW_STA=$(OWN_STA) CLOCK_SLEW_THREADS=$(OWN_THREADS)
+OWN_SLEW_PARTITION = $(OWN_SLEW) CLOCK_SLEW_DESIGN=link_partition \
+    CLOCK_SLEW_NETLIST=$(OWN_PARTITION_NETLIST) CLOCK_SLEW_SDC=$(OWN_ROOT)/constraints/link_partition.sdc \
+    CLOCK_SLEW_SPEF_SLOW=$(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef \
+    CLOCK_SLEW_SPEF_TYP=$(OWN_PARTITION_SPEF)/$(OWN_TYP).spef \
+    CLOCK_SLEW_SPEF_FAST=$(OWN_PARTITION_SPEF)/$(OWN_FAST).spef \
+    CLOCK_SLEW_LIBS_SLOW="$(OWN_LIBS_SLOW)" CLOCK_SLEW_LIBS_TYP="$(OWN_LIBS_TYP)" \
+    CLOCK_SLEW_LIBS_FAST="$(OWN_LIBS_FAST)" CLOCK_SLEW_MODES="$(OWN_PARTITION_MODES)"
+OWN_SLEW_TOP = $(OWN_SLEW) CLOCK_SLEW_DESIGN=panel_tx \
+    CLOCK_SLEW_NETLIST=$(OWN_TOP_NETLIST) CLOCK_SLEW_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc \
+    CLOCK_SLEW_SPEF_SLOW=$(OWN_TOP_SPEF)/$(OWN_SLOW).spef \
+    CLOCK_SLEW_SPEF_TYP=$(OWN_TOP_SPEF)/$(OWN_TYP).spef \
+    CLOCK_SLEW_SPEF_FAST=$(OWN_TOP_SPEF)/$(OWN_FAST).spef \
+    CLOCK_SLEW_LIBS_SLOW="$(OWN_LIBS_SLOW) $(OWN_PARTITION_VIEWS)/link_partition_slow.lib" \
+    CLOCK_SLEW_LIBS_TYP="$(OWN_LIBS_TYP) $(OWN_PARTITION_VIEWS)/link_partition_typ.lib" \
+    CLOCK_SLEW_LIBS_FAST="$(OWN_LIBS_FAST) $(OWN_PARTITION_VIEWS)/link_partition_fast.lib" \
+    CLOCK_SLEW_MODES="$(OWN_MODES)"
+OWN_SLEW_FLAT = $(OWN_SLEW) CLOCK_SLEW_DESIGN=panel_tx CLOCK_SLEW_BLOCK=link_partition \
+    CLOCK_SLEW_NETLIST=$(OWN_TOP_NETLIST) CLOCK_SLEW_BLOCK_NETLIST=$(OWN_PARTITION_NETLIST) \
+    CLOCK_SLEW_SDC=$(OWN_ROOT)/constraints/panel_tx.sdc \
+    CLOCK_SLEW_SPEF_SLOW=$(OWN_TOP_SPEF)/$(OWN_SLOW).spef \
+    CLOCK_SLEW_SPEF_TYP=$(OWN_TOP_SPEF)/$(OWN_TYP).spef \
+    CLOCK_SLEW_SPEF_FAST=$(OWN_TOP_SPEF)/$(OWN_FAST).spef \
+    CLOCK_SLEW_BLOCK_SPEF_SLOW=$(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef \
+    CLOCK_SLEW_BLOCK_SPEF_TYP=$(OWN_PARTITION_SPEF)/$(OWN_TYP).spef \
+    CLOCK_SLEW_BLOCK_SPEF_FAST=$(OWN_PARTITION_SPEF)/$(OWN_FAST).spef \
+    CLOCK_SLEW_LIBS_SLOW="$(OWN_LIBS_SLOW)" CLOCK_SLEW_LIBS_TYP="$(OWN_LIBS_TYP)" \
+    CLOCK_SLEW_LIBS_FAST="$(OWN_LIBS_FAST)" CLOCK_SLEW_MODES="$(OWN_MODES)"
+
+OWN_SLEW_TCL = $(OWN_STA) -no_init -no_splash -exit $(OWN_ROOT)/tests/clock_slew.tcl
+
+.PHONY: clock-slew clock-slew-partition clock-slew-top clock-slew-flat
+clock-slew:
+	$(call own_targets,clock-slew-partition clock-slew-top clock-slew-flat)
+
+clock-slew-partition:
+	$(call own_check,$(OWN_SLEW_PARTITION) CLOCK_SLEW_OUT=$(OWN_BUILD)/clock_slew/partition,$(OWN_SLEW_TCL),$(OWN_BUILD)/clock_slew/partition.log)
+
+clock-slew-top:
+	$(call own_check,$(OWN_SLEW_TOP) CLOCK_SLEW_OUT=$(OWN_BUILD)/clock_slew/top,$(OWN_SLEW_TCL),$(OWN_BUILD)/clock_slew/top.log)
+
+clock-slew-flat:
+	$(call own_check,$(OWN_SLEW_FLAT) CLOCK_SLEW_OUT=$(OWN_BUILD)/clock_slew/flat,$(OWN_SLEW_TCL),$(OWN_BUILD)/clock_slew/flat.log)
+
+# -----------------------------------------------------------------------------
 # All
 # -----------------------------------------------------------------------------
 
 .PHONY: own-checks
 own-checks:
 	$(call own_targets,hold-buffers-partition hold-buffers-top spare-cells-partition spare-cells-top \
-	    $(OWN_IR_TARGETS) tm2-spacing flat-timing)
+	    $(OWN_IR_TARGETS) tm2-spacing flat-timing clock-slew-partition clock-slew-top clock-slew-flat)
 
 # -----------------------------------------------------------------------------
 # Faults
@@ -211,7 +268,7 @@ own-checks:
 # fault over the check's own input, so it must never run in a working tree.
 .PHONY: plant-flat-slack plant-hold-area plant-hold-spare-pads plant-hold-spare-chain \
     plant-spare-cells-partition plant-spare-cells-top plant-spare-cross-tie-partition plant-spare-cross-tie-top \
-    plant-ir-taps plant-ir-bist plant-tm2-run
+    plant-ir-taps plant-ir-bist plant-tm2-run plant-clock-slew-partition plant-clock-slew-top
 
 # Unplaced hold-named delay cells worth 3% of the partition's cell area
 plant-hold-area:
@@ -265,3 +322,14 @@ plant-tm2-run:
 plant-flat-slack:
 	sed -E 's/^\*C_UNIT +[0-9.]+ +/*C_UNIT 1000 /' $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef > $(OWN_PARTITION_SPEF)/$(OWN_SLOW).fault.spef
 	mv $(OWN_PARTITION_SPEF)/$(OWN_SLOW).fault.spef $(OWN_PARTITION_SPEF)/$(OWN_SLOW).spef
+
+# The clock tree buffer with the largest load made the kit's weakest buffer
+plant-clock-slew-partition:
+	env $(OWN_SLEW_PARTITION) CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=slow CLOCK_SLEW_OUT=$(OWN_BUILD)/clock_slew/fault \
+	    CLOCK_SLEW_FAULT_NETLIST=$(OWN_PARTITION_NETLIST).fault $(OWN_SLEW_TCL)
+	mv $(OWN_PARTITION_NETLIST).fault $(OWN_PARTITION_NETLIST)
+
+plant-clock-slew-top:
+	env $(OWN_SLEW_TOP) CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=slow CLOCK_SLEW_OUT=$(OWN_BUILD)/clock_slew/fault \
+	    CLOCK_SLEW_FAULT_NETLIST=$(OWN_TOP_NETLIST).fault $(OWN_SLEW_TCL)
+	mv $(OWN_TOP_NETLIST).fault $(OWN_TOP_NETLIST)
