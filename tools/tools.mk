@@ -25,6 +25,10 @@ synth_netlist = $(PROJECT_ROOT)/build/$(1)/synth/$(2).v
 export OPENROAD_EXE := $(or $(shell command -v laypnr),laypnr-is-not-installed)
 PNR_CMD = $(OPENROAD_EXE) -no_init -threads $(TOOL_THREADS) -exit
 
+# Repair of a routed design on extracted wires, which the layout scripts
+# source and call as routed_repair
+export ROUTED_REPAIR_TCL := $(PROJECT_ROOT)/tools/routed_repair.tcl
+
 # The layout tool draws no picture; OpenROAD's viewer reads the DEF
 VIEW_CMD := $(or $(shell command -v openroad),openroad-is-not-installed)
 
