@@ -233,14 +233,16 @@ $(PARTITION)/grt.def: $(PARTITION)/stamps/grt
 	$(call partition_report,5_1_grt.odb,global_routing,grt)
 
 # -----------------------------------------------------------------------------
-# Detailed routing, antenna repair, fill cells
+# Detailed routing, antenna repair, repair on the extracted wires, fill cells
 # -----------------------------------------------------------------------------
 
-$(PARTITION)/stamps/route: $(PARTITION)/grt.def flow/partition/route.mk flow/common/decap.tcl FORCE
+$(PARTITION)/stamps/route: $(PARTITION)/grt.def flow/partition/route.mk flow/common/decap.tcl \
+    flow/partition/post_route.tcl $(ROUTED_REPAIR_TCL) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 PARTITION_ROUTE_LOG ?= $(PARTITION_LOGS)/5_2_route.log
 PARTITION_ROUTE_DRC ?= $(PARTITION_ORFS_REPORTS)/5_route_drc.rpt
+PARTITION_REPAIR_LOG ?= $(PARTITION_LOGS)/5_2_repair.log
 
 # The router's count after its last pass and the markers of its report must
 # both be zero; a log without the count fails.
@@ -254,9 +256,11 @@ endef
 
 $(PARTITION)/routed.def: $(PARTITION)/stamps/route
 	rm -f $(PARTITION_ORFS)/5_[23]_* $(PARTITION_ORFS)/5_route.*
-	$(ORFS_PARTITION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    2>&1 | tee $(PARTITION_LOGS)/route.log
+	$(ORFS_PARTITION) do-5_2_route 2>&1 | tee $(PARTITION_LOGS)/route.log
 	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
+	$(call partition_run,flow/partition/post_route.tcl,5_2_repair)
+	$(call router_check,$(PARTITION_REPAIR_LOG),$(PARTITION_ROUTE_DRC))
+	$(ORFS_PARTITION) do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee -a $(PARTITION_LOGS)/route.log
 	STAGE_DB=$(PARTITION_ORFS)/5_route.odb STAGE_DEF=$@ \
 	    $(call partition_run,flow/common/write_def.tcl,routed_def)
 
@@ -359,6 +363,7 @@ endef
 partition-route-check: $(PARTITION_FINAL)/link_partition.def
 	$(call overflow_check,$(PARTITION_GRT_LOG))
 	$(call router_check,$(PARTITION_ROUTE_LOG),$(PARTITION_ROUTE_DRC))
+	$(call router_check,$(PARTITION_REPAIR_LOG),$(PARTITION_ROUTE_DRC))
 	$(call slack_check,$(PARTITION_TIMING),link_partition)
 
 CI_TARGETS := partition-place partition-abstract check-floorplan-partition partition-early \

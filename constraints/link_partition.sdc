@@ -26,6 +26,11 @@ if {$mode in {capture shift}} {
 set_clock_uncertainty -setup 0.235 [get_clocks clk]
 set_clock_uncertainty -hold 0.050 [get_clocks clk]
 
+# Transition limits, every mode and corner (plan section on transition
+# limits): data about a tenth of the core period, clock paths 0.3 ns
+set_max_transition 0.800 [current_design]
+set_max_transition -clock_path 0.300 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

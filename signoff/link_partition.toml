@@ -60,6 +60,16 @@ from   = ["link_lock"]
 reason = "lock inputs of the source drivers are asynchronous by protocol"
 
 # -----------------------------------------------------------------------------
+# Transition limit
+# -----------------------------------------------------------------------------
+
+# The SDC's data limit of 0.8 ns, about a tenth of the core period (plan
+# section on transition limits). Its clock-path limit of 0.3 ns is read at
+# every clock pin by the project's own clock-slew check.
+[timing]
+max_slew_ns = 0.8
+
+# -----------------------------------------------------------------------------
 # Port budgets (the partition's own, from the top's placement)
 # -----------------------------------------------------------------------------
 

@@ -52,6 +52,16 @@ gds  = "build/partition/final/link_partition.gds"
 lib  = { slow = "build/handoff/link_partition/link_partition_slow.lib", typical = "build/handoff/link_partition/link_partition_typ.lib", fast = "build/handoff/link_partition/link_partition_fast.lib" }
 
 # -----------------------------------------------------------------------------
+# Transition limit
+# -----------------------------------------------------------------------------
+
+# The SDC's data limit of 0.8 ns, about a tenth of the core period (plan
+# section on transition limits). Its clock-path limit of 0.3 ns is read at
+# every clock pin by the project's own clock-slew check.
+[timing]
+max_slew_ns = 0.8
+
+# -----------------------------------------------------------------------------
 # Port budgets beyond the specification's (drivers and loads of every port,
 # and the tester's timing in the scan modes)
 # -----------------------------------------------------------------------------

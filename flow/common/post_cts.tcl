@@ -1,6 +1,6 @@
 # =============================================================================
 # post_cts.tcl
-# Constraints on the built tree, then timing repair
+# Constraints on the built tree, then slew and timing repair
 # =============================================================================
 
 # Port budgets count from the mean arrival at the registers, which the SDC
@@ -10,6 +10,7 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+repair_design_helper
 repair_timing_helper
 
 detailed_placement

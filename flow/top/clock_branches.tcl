@@ -99,17 +99,48 @@ dict for {side leaves} $groups {
     dict set touched [$root_net getName] $root_net
     dict set touched [$branch_net getName] $branch_net
 
+    # Repeaters along the channel every CLOCK_BRANCH_STEP um on each side of
+    # the branch buffer, so that no stage drives a longer run of wire than
+    # the clock-path slew limit allows. A leaf hangs on the last repeater
+    # between the branch buffer and itself.
+    set step [expr {$::env(CLOCK_BRANCH_STEP) * $dbu}]
+    set x_dbu [expr {round($x * $dbu)}]
+    set stages [dict create left [list [list 0 $branch_net]] right [list [list 0 $branch_net]]]
     foreach leaf $leaves {
+        set dx [expr {[lindex [$leaf getLocation] 0] - $x_dbu}]
+        set way [expr {$dx < 0 ? "left" : "right"}]
+        set needed [expr {int(abs($dx) / $step)}]
+        while {[llength [dict get $stages $way]] <= $needed} {
+            set count [llength [dict get $stages $way]]
+            set driver_net [lindex [dict get $stages $way] end 1]
+            set repeater_name clkbuf_branch_${side}_${way}_$count
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_REPEATER_CELL)] \
+                              $repeater_name]
+            set sign [expr {$way eq "left" ? -1 : 1}]
+            $repeater setLocation [expr {$x_dbu + $sign * round($count * $step)}] [expr {round($branch_y * $dbu)}]
+            $repeater setPlacementStatus PLACED
+            set repeater_net [odb::dbNet_create $block clknet_branch_${side}_${way}_$count]
+            $repeater_net setSigType CLOCK
+            [$repeater findITerm A] connect $driver_net
+            [$repeater findITerm X] connect $repeater_net
+            dict set moved $repeater_name $repeater
+            dict set touched [$repeater_net getName] $repeater_net
+            dict set touched [$driver_net getName] $driver_net
+            dict with stages {lappend $way [list $count $repeater_net]}
+        }
+        set leaf_net [lindex [dict get $stages $way] $needed 1]
         set input [$leaf findITerm A]
         dict set touched [[$input getNet] getName] [$input getNet]
+        dict set touched [$leaf_net getName] $leaf_net
         $input disconnect
-        $input connect $branch_net
+        $input connect $leaf_net
         $leaf swapMaster [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
         dict set touched [[[$leaf findITerm X] getNet] getName] [[$leaf findITerm X] getNet]
         dict set moved [$leaf getName] $leaf
     }
-    utl::info FLW 973 [format "Clock branches: %s at (%.1f %.1f) drives %s." $name $x $branch_y \
-                           [join [lmap leaf $leaves {$leaf getName}] {, }]]
+    utl::info FLW 973 [format "Clock branches: %s at (%.1f %.1f) drives %s, with %d repeaters." $name \
+                           $x $branch_y [join [lmap leaf $leaves {$leaf getName}] {, }] \
+                           [expr {[llength [dict get $stages left]] + [llength [dict get $stages right]] - 2}]]
     incr index
 }
 if {$index == 0} {

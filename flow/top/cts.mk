@@ -17,16 +17,17 @@ export CTS_ARGS = -sink_clustering_size 8 -no_gate_clones -buf_list "sg13g2_buf_
 # one in reach. The core root goes to the top of its tree, below the root
 # gate. The write clock gate stays one net below the pixel clock mux: on the
 # mux's own output the lead was estimated 0.03 ns longer, but once extracted
-# the write port needed 311 more hold cells.
+# the write port needed 311 more hold cells. Since the 0.3 ns clock-path
+# limit, the gate's wire from the top of the pixel tree is repeated and the
+# rest of the tree is delayed instead (post_cts.tcl); the extracted A_CLK
+# leads then came about 0.3 ns under the estimate here, and the far columns
+# 0.3 ns under the mean, so the pixel target lies that much higher.
 export PRE_CTS_TCL           = $(TOP_FLOW)/pre_cts.tcl
 export SRAM_CLOCK_LEAD_CORE  = 1.4
-export SRAM_CLOCK_LEAD_PIXEL = 1.05
+export SRAM_CLOCK_LEAD_PIXEL = 1.55
 
 # The pixel inputs' hold reference stands this much after the fast mean (ns)
 export PIXEL_REFERENCE_BIAS = 0.04
-
-# Root gate enables longer than this get a buffer beside their driver (um)
-export ROOT_ENABLE_SPLIT = 500
 
 # Buffers in front of each partition's clock pin, which bring its registers
 # to the top's mean arrival at the fast corner too
@@ -41,3 +42,15 @@ export LEVEL_SDC              = $(SDC_FILE)
 # ECO pads the SRAM inputs with this cell.
 export HOLD_SLACK_MARGIN = 0.0
 export SRAM_HOLD_CELL    = sg13g2_dlygate4sd1_1
+
+# Clock-path slew after the lead (clock_slew.tcl): repeaters on the SRAM
+# roots' wires, and sizing to a target below the SDC's 0.3 ns, since the
+# tree's wires are only estimated here
+export CLOCK_REPEATER_CELL = sg13g2_buf_16
+export CLOCK_REPEAT_STEP   = 600
+export CLOCK_SLEW_TARGET   = 0.24
+
+# Buffers that may go in front of the pixel tree's root to bring the write
+# registers' lead over the A_CLK pins to SRAM_CLOCK_LEAD_PIXEL
+export PIXEL_TREE_DELAY_CELL = sg13g2_buf_4
+export PIXEL_TREE_DELAY_MAX  = 12

@@ -1,6 +1,6 @@
 # =============================================================================
 # eco_hold.tcl
-# Setup sizing and hold ECO of the top on sign-off parasitics
+# Setup and clock-slew sizing and hold ECO of the top on sign-off parasitics
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -132,6 +132,59 @@ for {set round 1} {$round <= 3} {incr round} {
 report_scenes sized
 
 # -----------------------------------------------------------------------------
+# Clock-path slew
+# -----------------------------------------------------------------------------
+
+# The tree's cells were sized on estimated wires after the tree was built.
+# On sign-off's parasitics a few long clock wires still come near the SDC's
+# 0.3 ns clock-path limit (a buffer feeding two partition root gates' leaves
+# 1 mm to each side read 0.32 ns): each clock buffer or inverter whose net
+# passes the ECO's target at any scene takes the next size of its family.
+proc eco_clock_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+set clock_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set sized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$driver getMaster] getName] -> stem drive]
+            || [eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
+            continue
+        }
+        set larger [get_lib_cells -quiet */$stem[expr {2 * $drive}]]
+        if {$larger eq ""} {
+            utl::warn FLW 965 "ECO clock slew: [$driver getName] is at its family's largest size."
+            continue
+        }
+        replace_cell [get_cells [$driver getName]] [lindex $larger 0]
+        incr sized
+    }
+    utl::info FLW 964 "ECO clock slew, round $round: $sized clock cells sized up."
+    incr clock_sized $sized
+    if {$sized == 0} {
+        break
+    }
+}
+report_scenes clock
+
+# -----------------------------------------------------------------------------
 # SRAM input margin
 # -----------------------------------------------------------------------------
 
@@ -183,7 +236,7 @@ foreach inst [$block getInsts] {
     dict set touched_insts $name $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched_nets [$net getName] $net
         }
     }

@@ -134,53 +134,81 @@ foreach net [[ord::get_db_block] getNets] {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Root gate enables
+# Clock-path slew
 # -----------------------------------------------------------------------------
 
-# The enables of the five root gates are decoded in the shift sequencer and
-# run to each gate beside its partition, up to 2 mm away. They are constant
-# in the functional modes, so the flow's repairs never see them, and at
-# sign-off partition 3's enable had 2.86 ns of slew in the scan modes, over
-# the 2.5 ns limit. Each long enable gets a strong buffer beside its driver,
-# which the repairs keep.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-foreach gate [get_cells -quiet {u_scan_phase.u_gate_top.u_cell u_scan_phase.g_part_gate*.u_gate.u_cell}] {
-    set gate_inst [$block findInst [get_full_name $gate]]
-    set enable [[$gate_inst findITerm GATE] getNet]
-    set driver ""
-    foreach iterm [$enable getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+# Moved up their trees, the SRAM clock roots take their clock from a net up
+# to 2 mm away (the write clock gate from the pixel clock mux beside the
+# pixel port), and some tree cells drive two far branches. The roots' wires
+# get repeaters, and clock cells whose nets pass the target are sized up.
+source $::env(FLOW_COMMON)/clock_slew.tcl
+set pixel_first [clock_slew::repeat_load [$root_pixel getName]/CLK $::env(CLOCK_REPEATER_CELL) \
+                        $::env(CLOCK_REPEAT_STEP) clkbuf_sram_pixel_repeat]
+clock_slew::repeat_load [$root_core getName]/A $::env(CLOCK_REPEATER_CELL) $::env(CLOCK_REPEAT_STEP) \
+    clkbuf_sram_core_repeat
+estimate_parasitics -placement
+clock_slew::size_drivers $::env(CLOCK_SLEW_TARGET)
+
+# -----------------------------------------------------------------------------
+# Write registers' tree
+# -----------------------------------------------------------------------------
+
+# The write clock gate already takes the top net of the pixel tree, and its
+# repeated wire from the pixel clock mux leaves the write registers' lead
+# over the A_CLK pins short of its target. The rest of the pixel tree is
+# moved later instead: buffers go in front of its root, beside the mux, one
+# at a time, until the lead reaches the target.
+set pixel_pairs {}
+foreach sram [sram_lead::srams] {
+    lappend pixel_pairs [list [get_pins [get_full_name $sram]/A_CLK] [sram_lead::register_clock_pins $sram A_CLK]]
+}
+set first [$::lead_block findInst $pixel_first]
+set top_net [[lead_root_input $first] getNet]
+set tree_pins {}
+foreach iterm [$top_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
+        lappend tree_pins [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+    }
+}
+set delays 0
+while {[lead_of $pixel_pairs] < $::env(SRAM_CLOCK_LEAD_PIXEL) && $delays < $::env(PIXEL_TREE_DELAY_MAX)} {
+    incr delays
+    set buffer [insert_buffer -buffer_cell $::env(PIXEL_TREE_DELAY_CELL) -load_pins $tree_pins \
+                    -buffer_name clkbuf_pixel_tree_delay_$delays -net_name clknet_pixel_tree_delay_$delays]
+    set tree_pins [get_pins [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+}
+utl::info FLW 956 [format "SRAM lead: %d buffers in front of the pixel tree's root, lead %.3f ns (target %.2f)" \
+                       $delays [lead_of $pixel_pairs] $::env(SRAM_CLOCK_LEAD_PIXEL)]
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match clknet_pixel_tree_delay_* [$net getName]] || [string match clkbuf_sram_*_repeat_net_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+
+foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_CLK} {A_CLK}} {
+    set pairs {}
+    foreach sram [sram_lead::srams] {
+        foreach clock_pin $clock_pins {
+            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
+                               [sram_lead::register_clock_pins $sram $clock_pin]]
         }
     }
-    if {$driver eq ""} {
-        continue
-    }
-    lassign [$gate_inst getLocation] gate_x gate_y
-    lassign [$driver getLocation] driver_x driver_y
-    set length [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]
-    if {$length < $::env(ROOT_ENABLE_SPLIT)} {
-        continue
-    }
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $gate]/GATE] \
-                    -location [list [expr {($driver_x + 0.05 * ($gate_x - $driver_x)) / $dbu}] \
-                                   [expr {($driver_y + 0.05 * ($gate_y - $driver_y)) / $dbu}]] \
-                    -buffer_name split -net_name split_net]
-    set_dont_touch $buffer
-    utl::info FLW 959 [format "Root gate enable of %s buffered, %.0f um." [get_full_name $gate] $length]
+    utl::info FLW 955 [format "SRAM lead %s after the clock-slew repair: %.3f ns" [$root getName] [lead_of $pairs]]
 }
-estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Setup only. Hold is left to the routed design: on the tree's estimated
+# Slew, capacitance and fanout on the built tree, then setup. The root gates'
+# enables are repaired in the scan modes after this step
+# (scan_mode_repair.tcl). Hold is left to the routed design: on the tree's estimated
 # wires the top's register leaves arrive about 0.33 ns later at the fast
 # corner than once extracted, and the partitions' clock pins 0.17 ns later,
 # so a hold repair here padded all 384 link ports for misses that the
 # extracted design does not have (854 delay cells, 45% of the hold area).
+repair_design_helper
 repair_timing_helper -setup
 
 detailed_placement

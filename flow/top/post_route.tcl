@@ -24,10 +24,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] port_reference.tcl]
 
-repair_routed_timing -rounds 2 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -hold_args {-hold_missed_only} \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [concat $::env(DETAILED_ROUTE_ARGS) \
-                     [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
+source $::env(ROUTED_REPAIR_TCL)
+routed_repair rounds 2 hold_margin $::env(ROUTED_HOLD_MARGIN) hold_args {-hold_missed_only} \
+    rules $::env(RCX_RULES) \
+    route_args [concat $::env(DETAILED_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

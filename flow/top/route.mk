@@ -20,9 +20,13 @@
 # lowered instead. The spare groups' cells in the channels took the last
 # track at two gcell edges, one on Metal3 in channel B and one on Metal2 in
 # vertical channel 1 above the partitions, until Metal3 and Metal2 gave up
-# 0.05 more.
+# 0.05 more. The buffers of the 0.8 ns data limit took the last tracks at
+# those corners again: four Metal3 edges a track over at bank 14's, and
+# with Metal3 at 0.10, two Metal2 edges at bank 13's, then at 0.30 two
+# vertical edges at bank 14's corners after the repair on the global route.
+# Metal3 gave up another 0.05 and Metal2 another 0.10.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.15 Metal4 0.00 Metal5 0.05
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.20 Metal3 0.05 Metal4 0.00 Metal5 0.05
 
 # Diodes at the partitions' pins go in with the adjustments, ahead of the
 # global route, and its antenna repair follows

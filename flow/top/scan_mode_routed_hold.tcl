@@ -1,6 +1,6 @@
 # =============================================================================
 # scan_mode_routed_hold.tcl
-# Hold repair of the routed top in one scan mode
+# Hold, slew and capacitance repair of the routed top in one scan mode
 # =============================================================================
 
 # The scan modes' hold, repaired on the tree's estimates, still missed by up
@@ -18,11 +18,13 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Slew and capacitance are repaired in the same rounds: nets that are constant
+# in the functional mode, such as the root gates' enables and the reset
+# bypass, switch only here.
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -rounds 2 -skip_design -hold_margin $::env(SCAN_HOLD_MARGIN) \
-    -hold_args {-hold_missed_only} \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [concat $::env(DETAILED_ROUTE_ARGS) \
-                     [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
+source $::env(ROUTED_REPAIR_TCL)
+routed_repair rounds 2 hold_margin $::env(SCAN_HOLD_MARGIN) hold_args {-hold_missed_only} \
+    rules $::env(RCX_RULES) \
+    route_args [concat $::env(DETAILED_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

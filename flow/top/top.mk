@@ -179,13 +179,14 @@ cp $(2)/6_final.v $(3)/panel_tx.v
 endef
 
 # -----------------------------------------------------------------------------
-# Clock tree: SRAM clock root, tree, SRAM lead, SDC again, timing repair
+# Clock tree: SRAM clock root, tree, SRAM lead, SDC again, repairs in each mode
 # -----------------------------------------------------------------------------
 
 top-cts: $(TOP_BUILD)/cts.def
 
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl sram_clock_root.tcl sram_lead_procs.tcl \
-                      port_reference.tcl post_cts.tcl)
+                      port_reference.tcl post_cts.tcl scan_mode_repair.tcl) \
+                  $(PROJECT_ROOT)/flow/common/clock_slew.tcl
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/spares.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
@@ -194,6 +195,8 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
 	cp $(TOP_RESULTS)/3_6_place_spares.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW_MAKE) do-cts
+	$(foreach mode,capture shift,SCAN_REPAIR_MODE=$(mode) $(TOP_FLOW_MAKE) run \
+	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_repair.tcl RUN_LOG_NAME_STEM=4_2_repair_$(mode) &&) true
 	$(call top_def,4_cts.odb,$@)
 	$(call top_report,4_cts.odb,cts,cts)
 	$(call top_lead,4_cts.odb,placement,cts)
@@ -258,12 +261,18 @@ TOP_CLOCK_BRANCH_MARGIN = 0.02
 TOP_CLOCK_BRANCH_CELL   = sg13g2_buf_16
 TOP_CLOCK_LEAF_CELL     = sg13g2_buf_8
 
+# The branches reach the far SRAM column over up to 2.5 mm of wire. Driven
+# from one buffer, that gave 0.7 to 1.3 ns of slew, over the clock-path limit
+# of 0.3 ns; a repeater every 500 um keeps each stage's wire short enough.
+TOP_CLOCK_REPEATER_CELL = sg13g2_buf_8
+TOP_CLOCK_BRANCH_STEP   = 500
+
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)/post_route.tcl \
     $(PROJECT_ROOT)/flow/common/decap.tcl $(TOP_FLOW)/port_reference.tcl $(TOP_FLOW)/scan_mode_routed_hold.tcl \
     $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl \
-    $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl FORCE
+    $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl $(ROUTED_REPAIR_TCL) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
-	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL))
+	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL) $(TOP_CLOCK_REPEATER_CELL) $(TOP_CLOCK_BRANCH_STEP))
 
 # The router's last count and its report must both show no marker of any
 # kind, as for the partition. A log or report that can't be read fails.
@@ -280,7 +289,8 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/clock_branches.tcl RUN_LOG_NAME_STEM=5_2_clock_branches \
 	    CORNERS=fast LEAD_DB=5_2_route.odb LEAD_PARASITICS=extraction LEAD_MIN=$(TOP_LEAD_MIN_fast) \
 	    CLOCK_BRANCH_MARGIN=$(TOP_CLOCK_BRANCH_MARGIN) CLOCK_BRANCH_CELL=$(TOP_CLOCK_BRANCH_CELL) \
-	    CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL) CLOCK_BRANCH_DRC=$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt
+	    CLOCK_LEAF_CELL=$(TOP_CLOCK_LEAF_CELL) CLOCK_REPEATER_CELL=$(TOP_CLOCK_REPEATER_CELL) \
+	    CLOCK_BRANCH_STEP=$(TOP_CLOCK_BRANCH_STEP) CLOCK_BRANCH_DRC=$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt
 	$(call top_router_check,$(TOP_LOGS)/5_2_clock_branches.log,$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/post_route.tcl RUN_LOG_NAME_STEM=5_2_hold_func
 	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
@@ -360,6 +370,11 @@ TOP_ECO_SRAM_HOLD_MARGIN = 0.05
 TOP_ECO_SETUP_MARGIN = 0.05
 TOP_ECO_SETUP_SLEW   = 0.6
 
+# Clock cells whose net's slew passes this on sign-off's parasitics are sized
+# up, below the SDC's clock-path limit of 0.3 ns for the resized cells' own
+# wires (ns)
+TOP_ECO_CLOCK_SLEW = 0.28
+
 .PHONY: top-eco top-eco-parasitics top-eco-final
 
 top-eco-parasitics:
@@ -387,7 +402,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
-	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW))
+	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
 # which the flow's final report and GDS merge run as for top-final. The
@@ -401,7 +416,8 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_SPEF_typ=$(TOP_ECO)/parasitics/typ_1p20V_25C.spef \
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW)
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW) \
+	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
 	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
 	$(call top_variant_final,eco,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL),eco)
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
