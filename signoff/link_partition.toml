@@ -161,6 +161,16 @@ command = "make -f tests/checks.mk ir-shift-partition OWN_PARTITION_SPEF=build/p
 says    = "FAIL  shift VDD"
 needs   = ["build/partition/final/link_partition.def", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
 
+# The clock-slew check reads the flow's own netlist and extraction of the
+# final layout, in the functional mode at the slow corner, and must name the
+# weakened buffer's output.
+[[fault]]
+name    = "clock_slew_branch"
+build   = "make -f tests/checks.mk plant-clock-slew-partition OWN_PARTITION_NETLIST=build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final"
+command = "make -f tests/checks.mk clock-slew-partition OWN_PARTITION_NETLIST=build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v OWN_PARTITION_SPEF=build/partition/orfs/results/ihp-sg13g2/link_partition/base OWN_SLOW=6_final OWN_PARTITION_MODES=func OWN_CLOCK_SLEW_CORNERS=slow"
+says    = "/X (sg13g2_buf_1)"
+needs   = ["build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
+
 # -----------------------------------------------------------------------------
 # Faults of the floorplan check
 # -----------------------------------------------------------------------------

@@ -195,6 +195,16 @@ command = "make -f tests/checks.mk flat-timing OWN_TOP_NETLIST=build/top/results
 says    = "FAIL  func slow"
 needs   = ["build/top/results/ihp-sg13g2/panel_tx/base/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/base/6_final.spef", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.v", "build/partition/orfs/results/ihp-sg13g2/link_partition/base/6_final.spef"]
 
+# The clock-slew check on the hold ECO's netlist and extraction, with the
+# partitions read through their committed models
+[[fault]]
+name    = "clock_slew_branch"
+build   = "make -f tests/checks.mk plant-clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition"
+command = "make -f tests/checks.mk clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition OWN_MODES=func OWN_CLOCK_SLEW_CORNERS=slow"
+says    = "/X (sg13g2_buf_1)"
+needs   = ["build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+release = true
+
 [[fault]]
 name    = "tm2_run"
 build   = "make -f tests/checks.mk plant-tm2-run"
@@ -303,3 +313,16 @@ build   = "make -f flow/common/checks.mk plant-floorplan-top-pin_notch"
 command = "make -f flow/common/checks.mk check-floorplan-top"
 says    = "FAIL  pins.inside"
 needs   = ["build/top/placed.def", "build/partition/link_partition.lef"]
+
+# -----------------------------------------------------------------------------
+# Faults of the scan capture run
+# -----------------------------------------------------------------------------
+
+# Every bank output gate is held open, so the output registers capture the
+# SRAMs' outputs while every SRAM enable is low.
+[[fault]]
+name    = "scan_capture_output_gate"
+build   = "make plant-scan-capture-top"
+command = "make scan-capture-top"
+says    = "unloaded bits are unknown"
+needs   = ["build/top/final/panel_tx.v", "build/partition/final/link_partition.v"]
