@@ -10,16 +10,21 @@
 #   hold_args     options of OpenROAD's repair_timing -hold
 #   hold          0 leaves hold alone
 #   design        0 leaves slew and capacitance alone
+#   design_args   options of OpenROAD's repair_design
 #   rules         extraction rules of the kit
 #   route_args    options of OpenROAD's detailed_route
 proc routed_repair {args} {
-    set settings [dict merge {rounds 2 hold_margin 0 hold_args {} hold 1 design 1 rules {} route_args {}} $args]
+    set settings [dict merge {rounds 2 hold_margin 0 hold_args {} hold 1 design 1 design_args {} rules {}
+                              route_args {}} $args]
     set command [list repair_routed_timing -rounds [dict get $settings rounds] \
                      -hold_margin [dict get $settings hold_margin] \
                      -extract_args [list -ext_model_file [dict get $settings rules]] \
                      -route_args [dict get $settings route_args]]
     if {[dict get $settings hold_args] ne ""} {
         lappend command -hold_args [dict get $settings hold_args]
+    }
+    if {[dict get $settings design_args] ne ""} {
+        lappend command -design_args [dict get $settings design_args]
     }
     if {![dict get $settings hold]} {
         lappend command -skip_hold
