@@ -15,7 +15,8 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(ROUTED_REPAIR_TCL)
-routed_repair rounds 2 hold 0 rules $::env(RCX_RULES) \
+routed_repair rounds 2 hold 0 design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] \
+    rules $::env(RCX_RULES) \
     route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

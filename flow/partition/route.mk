@@ -31,3 +31,11 @@ export DECAP_NET            = VDD
 export DECAP_CELLS          = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 export DECAP_TARGET_CAP     = 1000
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# -----------------------------------------------------------------------------
+# Repair on the extracted wires
+# -----------------------------------------------------------------------------
+
+# Slew margin of the repair after routing (percent), for the difference
+# between the flow's extraction and sign-off's
+export ROUTED_SLEW_MARGIN = 10

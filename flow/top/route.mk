@@ -54,6 +54,10 @@ export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
 # 0.09 ns better than sign-off's, so the ECO on sign-off's parasitics closes
 # hold, and this margin only keeps the flow's own result clear of its misses.
 export ROUTED_HOLD_MARGIN = 0.02
+
+# Slew margin of the repairs on the routed design (percent): sign-off's
+# extraction read the longest data wires slower than the flow's own
+export ROUTED_SLEW_MARGIN = 10
 export SCAN_HOLD_MARGIN   = 0.02
 
 # Decap cells and plain fill go into the free rows ahead of the detailed

@@ -185,7 +185,7 @@ endef
 top-cts: $(TOP_BUILD)/cts.def
 
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl sram_clock_root.tcl sram_lead_procs.tcl \
-                      port_reference.tcl post_cts.tcl scan_mode_repair.tcl) \
+                      port_reference.tcl post_cts.tcl scan_mode_repair.tcl repair_mode.tcl) \
                   $(PROJECT_ROOT)/flow/common/clock_slew.tcl
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/spares.def $(TOP_SDC) $(TOP_CTS_SCRIPTS) FORCE
@@ -195,7 +195,7 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
 	cp $(TOP_RESULTS)/3_6_place_spares.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW_MAKE) do-cts
-	$(foreach mode,capture shift,SCAN_REPAIR_MODE=$(mode) $(TOP_FLOW_MAKE) run \
+	$(foreach mode,capture shift test_mode_free,SCAN_REPAIR_MODE=$(mode) $(TOP_FLOW_MAKE) run \
 	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_repair.tcl RUN_LOG_NAME_STEM=4_2_repair_$(mode) &&) true
 	$(call top_def,4_cts.odb,$@)
 	$(call top_report,4_cts.odb,cts,cts)
@@ -269,7 +269,7 @@ TOP_CLOCK_BRANCH_STEP   = 500
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)/post_route.tcl \
     $(PROJECT_ROOT)/flow/common/decap.tcl $(TOP_FLOW)/port_reference.tcl $(TOP_FLOW)/scan_mode_routed_hold.tcl \
-    $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl \
+    $(TOP_FLOW)/clock_branches.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/repair_mode.tcl \
     $(TOP_FLOW)/lead_load.tcl $(TOP_FLOW)/outline.tcl $(ROUTED_REPAIR_TCL) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_LEAD_MIN_fast) $(TOP_CLOCK_BRANCH_MARGIN) \
 	    $(TOP_CLOCK_BRANCH_CELL) $(TOP_CLOCK_LEAF_CELL) $(TOP_CLOCK_REPEATER_CELL) $(TOP_CLOCK_BRANCH_STEP))
@@ -280,8 +280,9 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/grt.def $(TOP_FLOW)/route.mk $(TOP_FLOW)
 top_router_check = $(call router_check,$(1),$(2))
 
 # The route, the clock branches (selected at the fast corner alone), then
-# hold in the functional mode and in each scan mode, one mode to a session,
-# each routed again. The last route is the one that the check reads.
+# hold in the functional mode and in each scan mode, and slew with test_mode
+# free, one mode to a session, each routed again. The last route is the one
+# that the check reads.
 $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
 	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.*
 	$(TOP_FLOW_MAKE) do-5_2_route
@@ -293,9 +294,9 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
 	    CLOCK_BRANCH_STEP=$(TOP_CLOCK_BRANCH_STEP) CLOCK_BRANCH_DRC=$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt
 	$(call top_router_check,$(TOP_LOGS)/5_2_clock_branches.log,$(TOP_ORFS_REPORTS)/5_2_clock_drc.rpt)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/post_route.tcl RUN_LOG_NAME_STEM=5_2_hold_func
-	$(foreach mode,shift capture,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
+	$(foreach mode,shift capture test_mode_free,SCAN_HOLD_MODE=$(mode) $(TOP_FLOW_MAKE) run \
 	    RUN_SCRIPT=$(TOP_FLOW)/scan_mode_routed_hold.tcl RUN_LOG_NAME_STEM=5_2_hold_$(mode) &&) true
-	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	$(call top_router_check,$(TOP_LOGS)/5_2_hold_test_mode_free.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_def,5_route.odb,$@)
 
@@ -451,7 +452,7 @@ TOP_TIMING ?= $(TOP_BUILD)/reports/final_timing.txt
 
 top-route-check: $(TOP_FINAL)/panel_tx.def
 	$(call top_overflow_check,$(TOP_LOGS)/5_1_grt.log)
-	$(call top_router_check,$(TOP_LOGS)/5_2_hold_capture.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
+	$(call top_router_check,$(TOP_LOGS)/5_2_hold_test_mode_free.log,$(TOP_ORFS_REPORTS)/5_route_drc.rpt)
 	$(call slack_check,$(TOP_TIMING),panel_tx)
 
 CI_TARGETS += top-cts top-grt top-route top-final top-route-check
