@@ -1,6 +1,6 @@
 # =============================================================================
 # eco_hold.tcl
-# Setup and clock-slew sizing and hold ECO of the top on sign-off parasitics
+# Setup sizing, slew repair and hold ECO of the top on sign-off parasitics
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -130,6 +130,19 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 report_scenes sized
+
+# -----------------------------------------------------------------------------
+# Data slew
+# -----------------------------------------------------------------------------
+
+# Sign-off's extraction reads some long data wires slower than the flow's own
+# did: an inv_16 driving 0.9 mm of wire above partition 2 read 0.804 ns
+# against the 0.8 ns limit. Slew and capacitance are repaired once more on
+# sign-off's parasitics, in every scene, with the ECO's margin.
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+utl::info FLW 966 "ECO data slew: [expr {[llength [$block getInsts]] - $cells_before}] buffers added."
+report_scenes slew
 
 # -----------------------------------------------------------------------------
 # Clock-path slew
