@@ -328,10 +328,10 @@ r    Name        Type  Reset    Fields
 1    CONTROL     RW    0        [7:0] sent in the control packet
 2    EQ_CYCLES   RW    1024     [15:0] length of EQ training in cycles
 3    STATUS      R     0        [1:0] training state (section 7), [2] synchronized lock, [3] LOCK_LOST
-                                (new in release 1.2; a write of 1 clears it, bits [2:0] stay read-only)
+                                (present from release 1.2 on; a write of 1 clears it, bits [2:0] stay read-only)
 ===  ==========  ====  =======  =======================================================================
 
-LOCK_LOST (STATUS bit 3, new in release 1.2) tells after the fact whether a lane lost lock while it was sending
+LOCK_LOST (STATUS bit 3, present from release 1.2 on) tells after the fact whether a lane lost lock while it was sending
 data. Each lane has its own flag: a lock loss on one lane never sets another lane's flag, and a write to one lane's
 STATUS never clears another's. The flag behaves as listed below.
 
@@ -446,7 +446,7 @@ Core reset during the BIST                  The BIST ends, BIST_STATUS reads 0. 
                                             cycle of an enable change. Lines resume as after any core reset
 Lock lost mid-line                          The lane cuts the line (section 7) and sets its LOCK_LOST (section 9).
                                             Other lanes are not affected
-LOCK_LOST set and cleared in one cycle      Set wins: the flag stays 1 (new in release 1.2; the cycles at the
+LOCK_LOST set and cleared in one cycle      Set wins: the flag stays 1 (from release 1.2 on; the cycles at the
                                             partition's register port are in section 14)
 STATUS read in LOCK_LOST's set cycle        The read returns the flag's value from before the set, with the
                                             training state DATA and bit 2 = 0; later reads return 1 (section 14)
@@ -532,7 +532,7 @@ registers hold in cycle A + 1. ``reg_ready`` is high in cycle A + 2, with the re
 
 Let S be the cycle in which a lane in DATA sees its synchronized lock low (the lane is in CLOCK from cycle S + 1).
 With ``link_lock`` first sampled low at the end of cycle K, S is cycle K + 2, or K + 3 when the sampling flop resolves
-late. LOCK_LOST (new in release 1.2) is set at the end of cycle S and reads 1 from cycle S + 1. A STATUS write with
-bit 3 = 1 whose access is in cycle S (A + 1 = S) leaves the flag at 1: set wins. A STATUS read whose access is in
+late. LOCK_LOST (present from release 1.2 on) is set at the end of cycle S and reads 1 from cycle S + 1. A STATUS
+write with bit 3 = 1 whose access is in cycle S (A + 1 = S) leaves the flag at 1: set wins. A STATUS read whose access is in
 cycle S returns the flag's value from before the set (0 unless an earlier loss set it), with bits [1:0] = 3 (DATA)
 and bit 2 = 0; a read whose access is in cycle S + 1 or later returns bit 3 = 1.
