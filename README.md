@@ -22,32 +22,16 @@ highlighted ([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)),
 and the third is release 1.2's routed partition with the 36 spares that its
 change used ([doc/images/link_partition_eco_spares.png](doc/images/link_partition_eco_spares.png)).
 
-**Status: release 1.2, both levels signed off.** Release 1.2 adds LOCK_LOST,
-a sticky lock-loss flag in bit 3 of each lane's STATUS register, to release
-1.1 as a change of the partition's metal layers alone, on spare cells: no
-cell is added, removed, moved or resized, and the top's own layout is
-release 1.1's. One `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit da46d19 with an empty build folder (run 16) rebuilds
-release 1.1, applies the change and gives SIGNOFF PASS for both ECO
-configurations (signoff/link_partition_eco.toml, signoff/panel_tx_eco.toml),
-and every own step on the ECO layouts passes. `make handoff` then builds
-every hand-off view of release 1.2. Nothing is pending. Sign-off with
-`--release` passes at both levels on run 16's build, the top's two
-release-only faults included (after commit 4f58868, which points those two
-faults at release 1.2's own-check folder).
-doc/release_1.2.rst is the release note and doc/integration.rst holds the
-integration notes. Release 1.1 (commit 9f0cd36, run 15) stays buildable
-with `make signoff-1.1` and `make handoff-1.1`, and its figures stay those
-of run 15; release 1.0 is commit d3e8323 (run 12). The commits after
-da46d19 change documents, runs/ and pictures, apart from five: the
-picture target (69d0c06), the top's two release-only faults (4f58868),
-one make macro that runs the same sign-off steps of both releases in
-place of two copies of the loop (9826104), and two that simplify the ECO's
-scripts and let its edit use the shared spare rule (1e876eb, d358467).
-After the last two the ECO's DEF is byte-identical to run 16's, every
-spare, hold, floorplan and scan figure is unchanged, and the faults checks
-of all four configurations pass. CI (`.ci/run`) passes from a clean clone
-of d358467 with an empty HOME.
+**Status: release 1.2 is signed off; release 1.3 is in progress on this
+branch.** Release 1.3 is an all-layer revision of both levels: LOCK_LOST
+folded into the RTL, transition limits of 0.8 ns on data and 0.3 ns on
+clock paths with an own clock-slew check, and a clock gate that keeps the
+512 bank output registers out of scan capture, with a four-state capture
+run. Until its release run lands, the signed-off release is 1.2 (commit
+19f3c7f, run 16), whose figures the table below gives; `git checkout
+19f3c7f && make signoff && make handoff` rebuilds it. The tree no longer
+holds release 1.2's metal-only ECO, its configurations or its views, and
+nothing in it has been signed off as a whole yet.
 
 ## Targets and results
 
