@@ -23,10 +23,12 @@ proc clock_slew::worst_on_net {net} {
     return $worst
 }
 
-# Repeaters of CELL every STEP um on the wire from a load pin's driver to the
-# pin, placed on the straight line between them. Returns the name of the
-# repeater next to the driver, or the load's own name where none was needed.
-proc clock_slew::repeat_load {pin_name cell step prefix} {
+# Repeaters of CELL on the wire from a load pin's driver to the pin, at most
+# STEP um apart on the straight line between them. With BESIDE_DRIVER the
+# first stands beside the driver, for a weak driver whose own wire must stay
+# short; else they split the wire evenly. Returns the name of the repeater
+# nearest the driver, or the load's own name where none was needed.
+proc clock_slew::repeat_load {pin_name cell step prefix beside_driver} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set pin   [get_pins $pin_name]
@@ -40,12 +42,13 @@ proc clock_slew::repeat_load {pin_name cell step prefix} {
     lassign [$load_inst getLocation] load_x load_y
     lassign [$driver_inst getLocation] driver_x driver_y
     set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-    set count [expr {int(ceil($length / $step)) - 1}]
+    set stages [expr {$length > $step ? int(ceil($length / $step)) : 1}]
+    set count [expr {$beside_driver ? ($length > $step ? $stages : 0) : $stages - 1}]
     # From the load back to the driver, each new repeater drives the last
     set target $pin
     set first [get_full_name [get_cells -of_objects $pin]]
     for {set k $count} {$k >= 1} {incr k -1} {
-        set share [expr {double($k) / ($count + 1)}]
+        set share [expr {$beside_driver ? double($k - 1) / $count : double($k) / ($count + 1)}]
         set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $dbu}]
         set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $dbu}]
         set repeater [insert_buffer -buffer_cell $cell -load_pins $target -location [list $x $y] \

@@ -165,6 +165,7 @@ proc eco_clock_net_slew {net} {
 }
 
 set clock_sized 0
+set clock_split {}
 for {set round 1} {$round <= 3} {incr round} {
     set sized 0
     foreach net [$block getNets] {
@@ -177,13 +178,17 @@ for {set round 1} {$round <= 3} {incr round} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$driver getMaster] getName] -> stem drive]
-            || [eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
+        if {$driver eq "" || [eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
             continue
         }
-        set larger [get_lib_cells -quiet */$stem[expr {2 * $drive}]]
+        set larger ""
+        if {[regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$driver getMaster] getName] -> stem drive]} {
+            set larger [get_lib_cells -quiet */$stem[expr {2 * $drive}]]
+        }
         if {$larger eq ""} {
-            utl::warn FLW 965 "ECO clock slew: [$driver getName] is at its family's largest size."
+            if {[lsearch $clock_split $net] < 0} {
+                lappend clock_split $net
+            }
             continue
         }
         replace_cell [get_cells [$driver getName]] [lindex $larger 0]
@@ -193,6 +198,46 @@ for {set round 1} {$round <= 3} {incr round} {
     incr clock_sized $sized
     if {$sized == 0} {
         break
+    }
+}
+
+# A net whose driver has no larger size (a buf_16, the pixel clock mux) gives
+# each of its far loads, those at least half as far as the farthest, a
+# repeater of its own halfway along its wire. The far loads of such a tree
+# net lie in different directions, so one shared repeater would only add a
+# stage (seen once: 0.43 ns behind it).
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach net $clock_split {
+    if {[eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set farthest 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < $farthest / 2.0} {
+            continue
+        }
+        incr split_count
+        set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+        set repeater [insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -load_pins $pin \
+                          -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+                          -buffer_name eco_clock_repeat_$split_count -net_name eco_clock_repeat_net_$split_count]
+        [[[$block findInst [get_full_name $repeater]] findITerm X] getNet] setSigType CLOCK
+        utl::info FLW 967 [format "ECO clock slew: %s halfway from %s to %s." [get_full_name $repeater] \
+                               [$net getName] [get_full_name $pin]]
     }
 }
 report_scenes clock

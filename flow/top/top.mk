@@ -374,7 +374,8 @@ TOP_ECO_SETUP_SLEW   = 0.6
 # Clock cells whose net's slew passes this on sign-off's parasitics are sized
 # up, below the SDC's clock-path limit of 0.3 ns for the resized cells' own
 # wires (ns)
-TOP_ECO_CLOCK_SLEW = 0.28
+TOP_ECO_CLOCK_SLEW    = 0.28
+TOP_ECO_CLOCK_REPEATER = sg13g2_buf_16
 
 # Slew and capacitance margin of the repair on sign-off's parasitics (percent)
 TOP_ECO_SLEW_MARGIN = 10
@@ -406,7 +407,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
-	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN))
+	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_REPEATER) \
+	    $(TOP_ECO_SLEW_MARGIN))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
 # which the flow's final report and GDS merge run as for top-final. The
@@ -421,7 +423,8 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_SPEF_fast=$(TOP_ECO)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW) \
-	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_REPEATER=$(TOP_ECO_CLOCK_REPEATER) \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
 	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
 	$(call top_variant_final,eco,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL),eco)
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
