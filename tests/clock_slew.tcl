@@ -310,9 +310,22 @@ if {[optional CLOCK_SLEW_MODE] ne ""} {
         lappend worst [list $slew $name $cell $driver $driver_cell]
     }
 
+    # The worst slew on any other pin, for information: sign-off judges the
+    # data limit
+    set data_worst [list 0.0 none none]
+    foreach pin [get_pins -quiet */*] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > [lindex $data_worst 0]} {
+            set data_worst [list $slew [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]]
+        }
+    }
+
     set channel [open $result w]
     puts $channel [list pins [llength $slews] sinks $sinks over $over \
-        unannotated $unannotated worst $worst]
+        unannotated $unannotated worst $worst data $data_worst]
     close $channel
     exit 0
 }
@@ -403,6 +416,9 @@ foreach mode $modes {
         foreach name [lrange $unannotated 0 9] {
             puts [format "INFO  %-16s no parasitics on clock net of %s" "$mode $corner" $name]
         }
+        lassign [dict get $figures data] slew name cell
+        puts [format "INFO  %-16s worst data pin %.3f ns at %s (%s), not judged here" "$mode $corner" \
+            $slew $name $cell]
     }
 }
 
