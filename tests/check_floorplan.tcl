@@ -83,8 +83,8 @@ set spare_pattern spare_*
 source [file join [file dirname [file normalize [info script]]] .. flow common spare_rule.tcl]
 
 # Standard-cell utilization of the partition core at placement. The core is
-# sized for the synthesized cells at their scan cells' size and rounded up to
-# whole rows, and the flow then resizes some cells and swaps its own buffers
+# sized for the synthesized cells at their scan cells' size and rounded to
+# the nearest whole row, and the flow then resizes some cells and swaps its own buffers
 # for those of synthesis, so the synthesized cells alone must lie within
 # 2 points of the target. Buffers added by placement and repair are reported
 # beside them, since their number follows timing, not the floorplan.
