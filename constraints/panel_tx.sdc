@@ -221,11 +221,14 @@ if {$scan_mode} {
     # inputs of flops whose select scan_en holds at 0, which the kit's
     # Liberty does not make conditional, and the tester reads scan_out only
     # in shift. Shift mode times both. A chain may start or end on a pixel
-    # or ring register, so the scan ports keep a bound like the crossings.
-    set_max_delay -ignore_clock_latency 7.843 -from [get_ports {scan_in[*]}]
+    # or ring register, so the scan ports keep a bound like the crossings,
+    # as long as the tester's frame in the test modes: it keeps the wire
+    # finite, since no data crosses there (the left edge lies 5 mm from
+    # partition 3's scan pins).
+    set_max_delay -ignore_clock_latency 20.000 -from [get_ports {scan_in[*]}]
     # Scan inputs: no hold relation outside shift
     set_false_path -hold -from [get_ports {scan_in[*]}]
-    set_max_delay -ignore_clock_latency 7.843 -to [get_ports {scan_out[*]}]
+    set_max_delay -ignore_clock_latency 20.000 -to [get_ports {scan_out[*]}]
     # Scan outputs: read by the tester in shift mode only
     set_false_path -hold -to [get_ports {scan_out[*]}]
 }

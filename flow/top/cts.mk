@@ -51,6 +51,12 @@ export CLOCK_REPEAT_STEP   = 600
 export CLOCK_SLEW_TARGET   = 0.24
 
 # Buffers that may go in front of the pixel tree's root to bring the write
-# registers' lead over the A_CLK pins to SRAM_CLOCK_LEAD_PIXEL
-export PIXEL_TREE_DELAY_CELL = sg13g2_buf_4
-export PIXEL_TREE_DELAY_MAX  = 12
+# registers' lead over the A_CLK pins to SRAM_CLOCK_LEAD_PIXEL, and in front
+# of the top's core tree and the partitions' clock pins to bring the core
+# SRAM pins' lead to SRAM_CORE_TREE_LEAD. Extraction read the core pins'
+# lead about 0.25 ns under the estimate, and the least pin 0.19 ns under
+# the mean, after the root's wire was repeated.
+export TREE_DELAY_CELL      = sg13g2_buf_4
+export CORE_TREE_DELAY_CELL = sg13g2_buf_16
+export TREE_DELAY_MAX       = 12
+export SRAM_CORE_TREE_LEAD  = 1.45

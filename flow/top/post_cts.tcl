@@ -148,44 +148,85 @@ estimate_parasitics -placement
 source $::env(FLOW_COMMON)/clock_slew.tcl
 set pixel_first [clock_slew::repeat_load [$root_pixel getName]/CLK $::env(CLOCK_REPEATER_CELL) \
                         $::env(CLOCK_REPEAT_STEP) clkbuf_sram_pixel_repeat 1]
-clock_slew::repeat_load [$root_core getName]/A $::env(CLOCK_REPEATER_CELL) $::env(CLOCK_REPEAT_STEP) \
-    clkbuf_sram_core_repeat 0
+set core_first [clock_slew::repeat_load [$root_core getName]/A $::env(CLOCK_REPEATER_CELL) \
+                       $::env(CLOCK_REPEAT_STEP) clkbuf_sram_core_repeat 0]
 estimate_parasitics -placement
 clock_slew::size_drivers $::env(CLOCK_SLEW_TARGET)
 
 # -----------------------------------------------------------------------------
-# Write registers' tree
+# Trees behind the SRAM roots
 # -----------------------------------------------------------------------------
 
-# The write clock gate already takes the top net of the pixel tree, and its
-# repeated wire from the pixel clock mux leaves the write registers' lead
-# over the A_CLK pins short of its target. The rest of the pixel tree is
-# moved later instead: buffers go in front of its root, beside the mux, one
-# at a time, until the lead reaches the target.
-set pixel_pairs {}
-foreach sram [sram_lead::srams] {
-    lappend pixel_pairs [list [get_pins [get_full_name $sram]/A_CLK] [sram_lead::register_clock_pins $sram A_CLK]]
-}
-set first [$::lead_block findInst $pixel_first]
-set top_net [[lead_root_input $first] getNet]
-set tree_pins {}
-foreach iterm [$top_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
-        lappend tree_pins [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+# Both SRAM roots already take the highest net that the lead may use, and
+# their repeated wires leave the registers' lead short of its target. The
+# rest of each tree is moved later instead: buffers go in front of the
+# tree's other loads on that net, one at a time, until the estimated lead
+# reaches the target. EXTRA pins get the same chain, so that they stay with
+# the tree. Returns the number of buffers.
+proc delay_tree_behind {first_name pairs target cell max prefix extra} {
+    set first [$::lead_block findInst $first_name]
+    set top_net [[lead_root_input $first] getNet]
+    set tree_pins {}
+    foreach iterm [$top_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
+            lappend tree_pins [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+        }
     }
+    # Each buffer stands beside the net's driver, so that the wires to the
+    # tree's loads stay as they were
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[[lead_net_driver $top_net] getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set delays 0
+    while {[lead_of $pairs] < $target && $delays < $max} {
+        incr delays
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $tree_pins -location $location \
+                        -buffer_name ${prefix}_$delays -net_name ${prefix}_net_$delays]
+        set tree_pins [get_pins [get_full_name $buffer]/A]
+        set index 0
+        foreach pin $extra {
+            incr index
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name ${prefix}_extra_${index}_$delays -net_name ${prefix}_extra_net_${index}_$delays
+        }
+        estimate_parasitics -placement
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match ${prefix}_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    return $delays
 }
-set delays 0
-while {[lead_of $pixel_pairs] < $::env(SRAM_CLOCK_LEAD_PIXEL) && $delays < $::env(PIXEL_TREE_DELAY_MAX)} {
-    incr delays
-    set buffer [insert_buffer -buffer_cell $::env(PIXEL_TREE_DELAY_CELL) -load_pins $tree_pins \
-                    -buffer_name clkbuf_pixel_tree_delay_$delays -net_name clknet_pixel_tree_delay_$delays]
-    set tree_pins [get_pins [get_full_name $buffer]/A]
-    estimate_parasitics -placement
+
+proc sram_pairs {clock_pins} {
+    set pairs {}
+    foreach sram [sram_lead::srams] {
+        foreach clock_pin $clock_pins {
+            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
+                               [sram_lead::register_clock_pins $sram $clock_pin]]
+        }
+    }
+    return $pairs
 }
+
+# The write registers' tree, behind the pixel clock mux
+set delays [delay_tree_behind $pixel_first [sram_pairs A_CLK] $::env(SRAM_CLOCK_LEAD_PIXEL) \
+                $::env(TREE_DELAY_CELL) $::env(TREE_DELAY_MAX) clkbuf_pixel_tree_delay {}]
 utl::info FLW 956 [format "SRAM lead: %d buffers in front of the pixel tree's root, lead %.3f ns (target %.2f)" \
-                       $delays [lead_of $pixel_pairs] $::env(SRAM_CLOCK_LEAD_PIXEL)]
+                       $delays [lead_of [sram_pairs A_CLK]] $::env(SRAM_CLOCK_LEAD_PIXEL)]
+
+# The top's own core tree, behind the root gate. The partitions' clock pins,
+# which the tree balanced against the top's registers, take the same chain.
+# Strong cells keep each step small: a buf_4 driving the tree's first level
+# moved it 0.53 ns at once, against 0.08 ns at a partition pin.
+set partition_clocks [get_pins -quiet u_part*/clk]
+set delays [delay_tree_behind $core_first [sram_pairs {B_CLK A_BIST_CLK B_BIST_CLK}] $::env(SRAM_CORE_TREE_LEAD) \
+                $::env(CORE_TREE_DELAY_CELL) $::env(TREE_DELAY_MAX) clkbuf_core_tree_delay $partition_clocks]
+utl::info FLW 957 [format "SRAM lead: %d buffers in front of the core tree and each partition clock pin, lead %.3f ns (target %.2f)" \
+                       $delays [lead_of [sram_pairs {B_CLK A_BIST_CLK B_BIST_CLK}]] $::env(SRAM_CORE_TREE_LEAD)]
 foreach net [[ord::get_db_block] getNets] {
-    if {[string match clknet_pixel_tree_delay_* [$net getName]] || [string match clkbuf_sram_*_repeat_net_* [$net getName]]} {
+    if {[string match clkbuf_sram_*_repeat_net_* [$net getName]]} {
         $net setSigType CLOCK
     }
 }

@@ -367,9 +367,12 @@ TOP_ECO_HOLD_MARGIN      = 0.05
 TOP_ECO_SRAM_HOLD_MARGIN = 0.05
 
 # Drivers on paths under this setup slack are sized up where their output
-# slew passes the limit (ns)
+# slew passes the limit (ns). With the 0.8 ns data limit the slow drivers
+# are gone, and a line read path missed by 0.48 ns on sign-off's parasitics
+# through inv_1 and inv_2 drivers at 0.3 to 0.46 ns of slew; sized from
+# 0.2 ns, it met.
 TOP_ECO_SETUP_MARGIN = 0.05
-TOP_ECO_SETUP_SLEW   = 0.6
+TOP_ECO_SETUP_SLEW   = 0.2
 
 # Clock cells whose net's slew passes this on sign-off's parasitics are sized
 # up, below the SDC's clock-path limit of 0.3 ns for the resized cells' own
