@@ -382,3 +382,94 @@ V9   The flags are spare cells in the netlist  Medium    The checker pairs regis
      map.
 ===  ========================================  ========  ========================================  ==========================================
 
+
+Release 1.3
+===========
+
+Release 1.3 rebuilds both levels with LOCK_LOST in the RTL, transition limits on data and clock paths, and a clock
+gate that keeps the bank output registers out of scan capture (plan, section Changes after RTL freeze). The plan of
+the revision was reviewed by reading, from the requirements, the plan and release 1.2, and its four findings R1 to R4
+went into the plan before the work began. These R1 to R4 are the revision's and not the four-link review's. The
+project's own review of the revision, T1 to T12, worked the changes through the trial layouts and sign-off runs of
+the revision: each row's failing case is what a trial showed or what a reading found, and its fix is in the release.
+
+===  ========================================  ========  ========================================  ==========================================
+ID   Failing case                              Severity  Fix or reason for none                    Test or run
+===  ========================================  ========  ========================================  ==========================================
+R1   Holding the bank registers' scan enable   High      A clock-gate wrapper in line_bank on the  Equivalence of both levels with test_mode
+     high in capture exists only in the                  output register: enable !test_mode, test  free; the shift run and the four-state
+     netlist, so with test_mode 1 and scan_en            enable scan_en. The gate is in the RTL.   capture run on the final netlists; the
+     0 the RTL's register takes B_DOUT and                                                         SRAM clock lead at three corners;
+     the netlist's its chain neighbour: 512                                                        fault scan_capture_output_gate
+     unequal next states, and the scan run's
+     capture rule fails.
+R2   An extra bench does not count at a        Medium    The seven mutants stay as a project       make lock-lost-mutants, 7 of 7 caught, in
+     release, the partition's main bench ran             check on the RTL, and the partition's     CI and make signoff; the partition's
+     the workload alone, and the change's                main bench also runs the lock-loss case.  release mutants and coverage
+     mutants left with the ECO's patches, so
+     a clear-wins mutant of the folded RTL
+     would pass a release.
+R3   The route stage's write clock branches    Medium    The pixel tree moves later behind         Own clock-slew check at the slow corner on
+     drive 1.9 to 2.5 mm of wire from one                buffers, so that no A_CLK pin needs a     the final top and flat; the SRAM clock
+     buffer (0.7 to 1.3 ns of slew), and the             branch; a branch that is still built is   lead at three corners
+     step fires because the fast-corner lead             buffered every 500 um.
+     sat 0.020 ns from its bound.
+R4   The root gates' enables are constant in   Medium    Slew and capacitance are repaired in a    Sign-off's electrical check in every mode
+     the flow's own mode, and their one fixed            session for each of capture and shift,    at every corner
+     buffer was sized for the Liberty's 2.5              after the tree and after routing; the
+     ns; partition 3's worked out near 0.8 ns.           fixed buffers are gone.
+T1   test_mode is held by case analysis in     High      A repair session with test_mode left      Sign-off's electrical check: 13 pins over
+     every mode, so no repair saw its tree,              free, after the tree and after routing.   0.8 ns before the fix, none after
+     while sign-off read 1.475 ns on a
+     1.8 mm branch of it at the slow corner.
+T2   Repeating the write clock gate's 2 mm     High      The rest of the pixel tree moves later:   The SRAM clock lead at three corners on
+     wire from the pixel clock mux made the              buffers in front of its root until the    the final layout
+     A_CLK pins later; the far columns' pins             estimated lead reaches 1.55 ns at the
+     led their registers by 0.45 ns at the               slow corner.
+     slow corner, under the window's 0.83 ns.
+T3   The flow's extraction read the longest    Medium    The repairs on the routed layout keep a   Sign-off's electrical check
+     data wires faster than sign-off's (an               10% slew margin, and the hold ECO repairs
+     inv_16 driving 0.9 mm read 0.804 ns at              slew once more on sign-off's parasitics.
+     sign-off).
+T4   Clock cells sized on the tree's           Medium    The hold ECO sizes up clock cells whose   Own clock-slew check at every corner and
+     estimated wires still passed 0.3 ns once            nets pass 0.28 ns on sign-off's           mode, alone and flat
+     extracted (a buf_8 feeding two leaves 1             parasitics, and gives a net whose driver
+     mm to each side read 0.32 ns), and the              has no larger size a repeater halfway to
+     pixel clock mux has no larger size.                 its far loads; each root wire's first
+                                                         repeater stands beside its driver.
+T5   The repair buffers of the data limit      Medium    The global route gives Metal3 0.05 and    The top's global route check: no overflow
+     took the last tracks at bank 14's                   Metal2 0.15 more of their tracks.
+     corners beside vertical channel 1 (one
+     to four gcell edges a track over, on
+     Metal3 and then Metal2).
+T6   The clock-slew check reads the clock      Low       Gate enables and mux selects are data     Sign-off's electrical check
+     path only, not the enables of gates or              pins, held to 0.8 ns.
+     the selects of muxes.
+T7   The partition's timing models carry       Low       The integration notes give 0.3 ns for     Own clock-slew check, flat at the top
+     the data limit on every input, its                  the clock pin and 0.8 ns for the others.
+     clock pin included.
+T8   The layout scripts called a repair        Low       The call stands in tools/ as a hook with  The layout runs; no file outside tools/
+     command of the layout tool's own, which             settings by name.                         names the command
+     ties them to that tool.
+T9   The core SRAM root's repeated 1.9 mm      High      The top's core tree moves later behind    The SRAM clock lead at three corners
+     wire put 25 of 64 core SRAM pins under              buf_16 cells until the estimated lead
+     the lead window once extracted (by up               reaches 1.45 ns; each partition's clock
+     to 0.160 ns at the slow corner).                    pin takes the same chain.
+T10  LOCK_LOST's cells took the partition      High      The core has the row count nearest the    Sign-off's goals check (die area) and the
+     to 49 rows, 294,452 um2 of die against              target: 48 rows, the synthesized cells    floorplan check's partition.utilization
+     the specification's 288,900.                        at 68.1%.
+T11  With new stitching a top chain starts on  Medium    The scan ports keep a bound of 20 ns,     Sign-off's constrained check in every
+     a pixel and a ring register, and the                the tester's frame, in the functional     mode; the scan shift run
+     scan ports' false paths left that                   and BIST modes, with hold cut; 7.843 ns
+     crossing without a bound.                           failed the 5 mm path to partition 3's
+                                                         scan pins, which carries no data there.
+T12  Sign-off's parasitics read a line read    Medium    The hold ECO sizes up every driver over   Sign-off's slack check
+     path 0.6 ns slower than the flow's                  0.2 ns of slew on a path under its
+     (-0.48 ns), through inv_1 and inv_2                 setup margin (35 drivers).
+     drivers at 0.3 to 0.46 ns of slew, under
+     the ECO's 0.6 ns sizing threshold.
+===  ========================================  ========  ========================================  ==========================================
+
+The updated closing guide of the sign-off command warns that a partition's timing view written with several corners
+loaded takes the slow corner's clock-to-output in its fast view. Both the flow's own views and the hand-off views were
+read for this and are written one corner to a session, so nothing changed.

@@ -308,7 +308,9 @@ at the slow corner. The least lead at the fast corner is therefore the bound tha
 pins moving together, every register clears it when the mean lead of the A_CLK pins at the slow corner is at least
 1.18 ns and that of the core clock pins at least 1.01 ns, or 1.30 ns and 1.12 ns without hold cells. The core root
 is therefore placed on the net below the root gate. The write clock gate stays on the net below the clock mux,
-because on the mux's own output the extracted lead fell and the write port needed more hold cells.
+because on the mux's own output the extracted lead fell and the write port needed more hold cells. Since release 1.3
+the gate's wire is repeated for the clock-path limit and the rest of the pixel tree moves later behind buffers, so the
+A_CLK lead is no longer bound by the mux (section Transition limits).
 
 The tree builder balances the write clock tree under the gate on estimated wires, and it is held to buffers
 (sg13g2_buf_1 to sg13g2_buf_16), because a tree with inverters left the write clock gate no net to move up to. Once
@@ -321,7 +323,8 @@ from the root's net and sized up to sg13g2_buf_8. There is one branch buffer for
 and one for those below, each just right of vertical channel 1 at the height of its leaves. The long wire to the far
 column then runs along the leaves' bank channel on a buffer of its own, and the root's net grows by a short stub
 only. Hold repair and the hold ECO see the final tree. Up to release 1.0 the branches were built on the finished
-layout, after hold repair had padded the late pins' inputs for a clock that the branches then moved.
+layout, after hold repair had padded the late pins' inputs for a clock that the branches then moved. Since release
+1.3 each branch is buffered every 500 um, and with the larger A_CLK lead the step finds no late pin.
 
 Hold buffers
 ------------
@@ -480,69 +483,10 @@ share. Unused spares count in neither term of the hold-buffer share.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds LOCK_LOST, STATUS bit 3 of each lane (interface specification, sections Registers and Ports of
-link_partition), to release 1.1's routed partition as a change of the metal layers alone. The RTL change is a patch on
-release 1.1's register block, and the layout change wires spare cells of release 1.1's groups to each other and to
-existing nets. No cell is added, removed, moved or resized, and the decap and fill cells stay where they are.
-
-Each lane's flag is a spare scan flop whose next state is ``clear ? set : flag | set``, so that a set in the cycle of
-a clear wins. The logic taps nets that release 1.1 already holds. These are listed below.
-
-====================================================  =======================================================================
-Net of release 1.1                                    Function
-====================================================  =======================================================================
-``current[1:0]`` of each lane                         Training state, DATA = 3 (register outputs)
-``u_lock_synchronizer.stage[1]``                      Synchronized lock of each lane (register output)
-``_03148_``, ``_03144_``, ``_03145_``, ``_03147_``    STATUS of lane 0 to 3 selected (address 16 l + 3), from the read select
-``_00461_``                                           Not (access and write), from the write enables
-``reg_write_data_q[3]``                               Write data bit 3 (register output)
-``_03209_``                                           Read data bit 3 before the flag, the D input of ``read_data[3]``
-====================================================  =======================================================================
-
-The cells used in each group are listed below. The read select and the shared write decode sit in group 8, beside the
-read data register, and each lane's flag in the group nearest its training state.
-
-=========  =====  =====================================================================================
-Group      Lane   Cells and function
-=========  =====  =====================================================================================
-g017       0      nand2 and nor2 (set), and2 (clear), or2 and mux2 (next state), nand2 (read), flop
-g001       1      As lane 0
-g010       2      As lane 0, and the buf_4 that clocks the flags of lanes 2 and 3
-g016       3      As lane 0
-g008       all    inv and nor2 (write of bit 3 to STATUS), two nand2, or2, nor2 and inv (read select)
-=========  =====  =====================================================================================
-
-The flags are clocked in every cycle, also when no register access comes, so each takes a leaf of the core clock's
-tree that no clock gate drives. The tree's leaves at four levels feed clock gates and arrive about 0.3 ns before the
-registers, which breaks the port skew bound of 0.3 ns, so the flags take leaves at six levels that clock registers
-already. Such a leaf with room for a load lies near lanes 0 and 1 only. Lanes 2 and 3 share a spare buf_4 that
-splits leaf 88, which has room for one more load. The flags' connections are listed below, as the edit's report
-gives them. Each sits in a different chain, so that the chains stay balanced.
-
-====  =======================  ==================  ===========================================
-Lane  Clock                    Leaf loads          Scan chain
-====  =======================  ==================  ===========================================
-0     ``clknet_leaf_73_clk``   5, then 7           Chain 3, ahead of ``symbol_0[7]`` of lane 1
-1     ``clknet_leaf_73_clk``   5, then 7           Chain 0, ahead of ``link_config[117]``
-2     ``eco_lock_lost_clock``  Leaf 88: 7, then 8  Chain 1, ahead of ``symbol_1[6]`` of lane 2
-3     ``eco_lock_lost_clock``  Leaf 88: 7, then 8  Chain 2, ahead of ``line_number[2]``
-====  =======================  ==================  ===========================================
-
-Reset and scan enable come from the nearest nets of the core reset and scan enable trees with room for a load, and
-every tapped net keeps within the fanout limit of 8. The chains grow from 498, 497, 497 and 497 flops to 499, 498, 498
-and 498.
-
-The stage runs on release 1.1's routed database in four steps, and starts only from the layout that run 15 signed off
-(its DEF's hash is checked first). The edit connects the pins and writes the list of the nets whose pins it changed
-(89). The router then runs in a scratch session read from the DEF, in which every other net's wiring is held as
-special wiring, so that no neighbour or clock trunk moves. The wires of nets with a non-default rule (the clock's root
-and trunks) are held wider by the rule's extra spacing, so that new wires keep the spacing that the tree builder
-asked for. Release 1.1's router ran wires of
-13 nets over spare pins that were open then, and a held wire there leaves the pin without access, so those nets are
-released and routed again too. Their routing is spliced into the edited layout, and the flow's final report and GDS
-merge run on the result as a variant of their own. The bound on rerouted nets is that list of 102 nets
-(``flow/partition/eco_nets.txt``), and the ECO configuration holds sign-off's ``nets_rerouted`` to it.
-
+Release 1.2 added LOCK_LOST to release 1.1's routed partition as a change of the metal layers alone, on 36 spare cells
+of five groups, with no cell added, removed, moved or resized. Its stage, patches and configurations left the tree at
+release 1.3, which builds the change from the RTL (section Changes after RTL freeze). The change is recorded in the
+run record of the LOCK_LOST metal-only ECO and in "Panel-link transmitter: release 1.2".
 
 Power
 =====
@@ -747,3 +691,95 @@ Partition 3 far from the taps, shifts last   18 um TopMetal2 straps on 60% of th
                                              shift at both corners
 Die set by the SRAM arm, not by the logic    Rows only where logic is placed
 ===========================================  ===================================================================
+
+Changes after RTL freeze
+========================
+
+Release 1.3 rebuilds both levels from the sources with three changes to release 1.2. Every target of the sections
+above and every locked limit stands as before.
+
+LOCK_LOST in the RTL
+--------------------
+
+Release 1.2 proved LOCK_LOST (interface specification, sections Registers, Where requests meet and Ports of
+link_partition) as a patch on the register block and a metal-only change that tapped release 1.1's nets by the names
+synthesis gave them. A rebuild that renamed them would have needed a new edit, so release 1.3 folds the patch into
+``link_registers`` as release 1.2 proved it, and the testbench takes the lock-loss runs and the partition-port bench.
+The RTL changes after freeze for this reason alone; the function is release 1.2's.
+
+Sign-off counts an extra bench only outside a release, so the partition's main bench runs the top bench's lock-loss
+case beside the workload, and the port bench, which reaches set against clear in one cycle and the read in the set
+cycle, stays as the partition's extra bench. The seven mutants of the change stay as a project check on the RTL
+(``make lock-lost-mutants``), run by CI and ``make signoff``: five are caught by the top bench's lock-loss run, and
+the set-wins and read-in-the-set-cycle mutants only by the port bench.
+
+Capture gate of the bank output registers
+-----------------------------------------
+
+In scan capture every SRAM enable is held low (``test_mode``), so B_DOUT is unknown, and up to release 1.2 the 512
+bank output registers captured it: every pattern had to mask them. The read path leaves about 0.26 ns for wire between
+B_DOUT and the register (section SRAM read and clock lead), so no multiplexer can go between them, and the fix acts on
+the clock. ``line_bank`` clocks its output register through a clock-gate wrapper (``u_output_gate``, the kit's
+latch gate) whose enable is ``!test_mode`` and whose test enable is ``scan_en``: the register runs freely outside test
+mode, keeps its loaded bit in capture and shifts in shift. The gate stands in the RTL, so equivalence with
+``test_mode`` free still holds. Holding the registers' scan enable high in capture would not: that enable exists only
+in the netlist, and equivalence and the scan run's capture rule would both fail on 512 registers.
+
+A four-state capture run on each level's final netlist loads every chain through shift with a seeded pattern, with the
+stagger in place, applies one capture frame, unloads, and fails on any unknown bit. Release 1.2's top fails it with 512
+of 13,099 bits unknown, all bank output registers.
+
+Transition limits
+-----------------
+
+Each SDC limits transition in every mode: 0.8 ns on the whole design and 0.3 ns on every clock path
+(``set_max_transition -clock_path``). Both hold at every corner.
+
+- Data, 0.8 ns: about a tenth of the core period. A cell's delay in the kit's slow tables grows by about 0.04 ns for
+  each 0.1 ns of input slew, so a 0.8 ns edge costs a stage about 0.3 ns against a sharp one. Release 1.1's layout had
+  data slews of 1.26 to 1.40 ns, inside the Liberty's 2.5 ns. The SRAM input pins' own limit of 0.595 ns is tighter
+  and stays.
+- Clock paths, 0.3 ns: a register's clock-to-output in the slow tables grows by about 0.037 ns for each 0.1 ns of
+  clock slew (sg13g2_sdfrbpq_1, 0.435 ns at 0.1 ns and 0.522 ns at 0.33 ns), so a 0.3 ns edge keeps that spread
+  near a third of the 0.235 ns setup uncertainty. The kit's output slews at the slow corner are about 1.54 times those
+  at the typical corner, so 0.3 ns lies near sign-off's own bound of 0.15 ns at the register pins at the typical
+  corner, and extends it to every pin of the trees.
+
+The layout repairs to the data limit at placement, after the tree, on the global route and after routing, the last
+with a 10% margin for sign-off's extraction, which read the longest wires slower than the flow's. Three kinds of net
+are constant in the flow's own mode and escape those repairs: the root gates' enables, the reset ports' paths through
+the bypass, and the ``test_mode`` tree, which case analysis holds in every mode. The top therefore repairs slew and
+capacitance in a session for each of capture and shift and in one with ``test_mode`` free, after the tree and again
+after routing. Release 1.2's one fixed buffer on each long root-gate enable, sized for the Liberty's 2.5 ns, is gone.
+
+The trees are built to the clock-path limit at the slow corner. After the tree, each SRAM clock root's wire from the
+net that the lead chose is repeated every 600 um with sg13g2_buf_16 (the write clock gate's wire from the pixel clock
+mux runs about 2 mm), and clock cells whose nets pass 0.24 ns on the estimate are sized up. The hold ECO on sign-off's
+parasitics sizes up any clock cell whose net still passes 0.28 ns. The repeated wire made the write clock gate later,
+and the extracted A_CLK pins of the far columns then led their registers by 0.45 ns, under the window's 0.83 ns. The
+rest of the pixel tree is therefore moved later instead: buffers go in front of its root, beside the mux, until the
+estimated lead over the A_CLK pins reaches 1.55 ns at the slow corner. Extraction reads that lead about 0.3 ns lower,
+and the far columns 0.3 ns under the mean. The larger lead also moves the write inputs away from the window's least
+lead, where their hold lay. The core root's wire, about 1.9 mm from the net below the root gate, is repeated too, and
+the core SRAM pins' lead then fell under the window at 25 of 64 pins once extracted. The top's own core tree moves
+later in the same way, behind sg13g2_buf_16 cells beside the root gate's first buffer, until the estimated lead
+reaches 1.45 ns; each partition's clock pin takes the same chain, so that the partitions stay aligned with the top's
+registers. The routing stage's late-pin branches stay, each buffered every 500 um, and find no pin to branch.
+
+The project's own clock-slew check reads the slew at every pin of every clock network that the timer traces (root
+gates, clock muxes, tree cells, clock gates, register, SRAM and partition clock pins) at the slow, typical and fast
+corners and in every mode, on each level's final netlist and sign-off's extraction, and flat at the top. Gate enables
+and mux selects are data pins and fall under the data limit. The partition's timing views carry the input limit of
+its pins, and the integration notes state what the top delivers there.
+
+Partition outline and scan ports
+--------------------------------
+
+The partition's core was sized to the next whole row above the 68% target. LOCK_LOST's cells lie 0.09 of a row over
+48 rows, and the next row would give 294,452 um2 of die against the specification's 288,900, so the core now takes the
+row count nearest the target: 48 rows, with the synthesized cells at 68.1%, within the floorplan check's two points.
+
+Outside shift the top's scan ports carry no data. Their paths were cut, but the layout now stitches a top chain that
+starts on a pixel register and one that starts on a ring register, and a cut crossing has no bound. The ports
+therefore keep a bound of 20 ns, the tester's frame, with hold cut, in the functional and BIST modes.
+
