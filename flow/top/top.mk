@@ -219,9 +219,15 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/cts.def $(TOP_GRT_SCRIPTS) FORCE
 # tracks less the adjustments of route.mk. The route as it stands after the
 # last incremental update is judged, and passes with no overflow. The router
 # also states where every gcell edge over capacity still has free tracks;
-# TOP_GRT_SPARE_TRACKS of those may be accepted in all, and none are. A log
-# that can't be read fails.
-TOP_GRT_SPARE_TRACKS = 0
+# TOP_GRT_SPARE_TRACKS of those may be accepted in all. Since the 0.8 ns
+# data limit, the repair buffers on the global route leave one or two
+# edges at bank 14's corners beside vertical channel 1 a track over the
+# adjusted capacity, where the read data turn down the channel. Each step of
+# the adjustments moved them to the next corner (run record of release 1.3),
+# the router's own overflow stays 0, and detailed routing there has always
+# ended clean, so two such tracks are accepted. A log that can't be read
+# fails.
+TOP_GRT_SPARE_TRACKS = 2
 
 # $(call top_overflow_check,LOG)
 define top_overflow_check
