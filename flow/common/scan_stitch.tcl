@@ -62,13 +62,16 @@ if {$flop_count > $chain_count * $::env(SCAN_MAX_LENGTH)} {
 }
 
 # A chain never ends on the first stage of a synchronizer, whose output
-# would otherwise reach scan_out straight from an asynchronous input.
+# would otherwise reach scan_out straight from an asynchronous input. The
+# synchronizer and reset synchronizer wrappers name their flops stage[n], as
+# the floorplan check reads them; matching the synchronizer wrapper alone let
+# a top chain end on the ring reset synchronizer's first stage.
 proc synchronizer_first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
         return 1
     }
-    return [string match {*synchronizer*stage\[0\]*} [$inst getName]]
+    return [regexp {(^|[./])stage\[0\](\$.*)?$} [string map {\\ ""} [$inst getName]]]
 }
 
 proc output_net {inst} {

@@ -141,15 +141,15 @@ estimate_parasitics -placement
 # to 2 mm away (the write clock gate from the pixel clock mux beside the
 # pixel port), and some tree cells drive two far branches. The roots' wires
 # get repeaters, and clock cells whose nets pass the target are sized up.
-# The pixel clock mux is weak, so its wire's first repeater stands beside
-# it; the core root's wire, driven by a tree buffer, is split evenly, which
-# keeps the core SRAM pins' lead (with a repeater beside the driver it fell
-# to 0.010 ns above the window's least lead at the slow corner).
+# Each wire's first repeater stands beside its driver, which may be the
+# pixel clock mux or the core root gate, both weak: split evenly, the root
+# gate drove 480 um to the first repeater at 0.397 ns. The lead that the
+# repeaters cost is won back below, where the rest of each tree moves later.
 source $::env(FLOW_COMMON)/clock_slew.tcl
 set pixel_first [clock_slew::repeat_load [$root_pixel getName]/CLK $::env(CLOCK_REPEATER_CELL) \
                         $::env(CLOCK_REPEAT_STEP) clkbuf_sram_pixel_repeat 1]
 set core_first [clock_slew::repeat_load [$root_core getName]/A $::env(CLOCK_REPEATER_CELL) \
-                       $::env(CLOCK_REPEAT_STEP) clkbuf_sram_core_repeat 0]
+                       $::env(CLOCK_REPEAT_STEP) clkbuf_sram_core_repeat 1]
 estimate_parasitics -placement
 clock_slew::size_drivers $::env(CLOCK_SLEW_TARGET)
 
