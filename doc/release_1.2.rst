@@ -5,6 +5,10 @@ Panel-link transmitter: release 1.2
 .. sectnum::
    :suffix: .
 
+This note describes release 1.2 as its commit 19f3c7f holds it. Release 1.3 folded LOCK_LOST into the RTL and took
+release 1.2's ECO, its patches, configurations and views out of the tree; ``git checkout 19f3c7f``, ``make signoff``
+and ``make handoff`` rebuild release 1.2 and its views.
+
 Design
 ======
 
