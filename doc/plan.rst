@@ -753,9 +753,11 @@ capacitance in a session for each of capture and shift and in one with ``test_mo
 after routing. Release 1.2's one fixed buffer on each long root-gate enable, sized for the Liberty's 2.5 ns, is gone.
 
 The trees are built to the clock-path limit at the slow corner. After the tree, each SRAM clock root's wire from the
-net that the lead chose is repeated every 600 um with sg13g2_buf_16 (the write clock gate's wire from the pixel clock
-mux runs about 2 mm), and clock cells whose nets pass 0.24 ns on the estimate are sized up. The hold ECO on sign-off's
-parasitics sizes up any clock cell whose net still passes 0.28 ns. The repeated wire made the write clock gate later,
+net that the lead chose is repeated every 600 um with sg13g2_buf_16, the first repeater beside the driver, since the
+pixel clock mux and the root gate are weak cells (the write clock gate's wire from the mux runs about 2 mm), and clock
+cells whose nets pass 0.24 ns on the estimate are sized up. The hold ECO on sign-off's parasitics sizes up any clock
+cell whose net still passes 0.28 ns, and where the driver has no larger size it gives each far load of the net a
+repeater of its own halfway along its wire. The repeated wire made the write clock gate later,
 and the extracted A_CLK pins of the far columns then led their registers by 0.45 ns, under the window's 0.83 ns. The
 rest of the pixel tree is therefore moved later instead: buffers go in front of its root, beside the mux, until the
 estimated lead over the A_CLK pins reaches 1.55 ns at the slow corner. Extraction reads that lead about 0.3 ns lower,
