@@ -3,19 +3,19 @@ link_partition,bench_line_start_cycles,6
 link_partition,bench_payload_cycles,450
 link_partition,bench_window_end_ns,85775.2
 link_partition,bench_window_start_ns,82245.4
-link_partition,cell_area_um2,198047
+link_partition,cell_area_um2,196728
 link_partition,core_area_um2,263190
 link_partition,die_area_um2,288896
 link_partition,excepted_endpoints,24
 link_partition,exceptions,8
-link_partition,hold_slack_ns,0.124053
+link_partition,hold_slack_ns,0.107985
 link_partition,max_delays_ns,4
 link_partition,period_ns,7.843
-link_partition,power_mw,14.8803
-link_partition,setup_slack_ns,2.60077
-link_partition,synth_cells,6942
-link_partition,timed_endpoints,18897
-link_partition,wire_length_um,428622
+link_partition,power_mw,14.405
+link_partition,setup_slack_ns,2.498
+link_partition,synth_cells,6935
+link_partition,timed_endpoints,18933
+link_partition,wire_length_um,433332
 link_partition_eco,bench_line_start_cycles,6
 link_partition_eco,bench_payload_cycles,450
 link_partition_eco,bench_window_end_ns,85775.2
@@ -37,19 +37,19 @@ panel_tx,bench_line_start_cycles,6
 panel_tx,bench_payload_cycles,450
 panel_tx,bench_window_end_ns,85775.2
 panel_tx,bench_window_start_ns,82245.4
-panel_tx,cell_area_um2,620948
+panel_tx,cell_area_um2,686482
 panel_tx,core_area_um2,1.60394e+07
 panel_tx,die_area_um2,1.6233e+07
-panel_tx,excepted_endpoints,18540
-panel_tx,exceptions,15
-panel_tx,hold_slack_ns,0.042557
+panel_tx,excepted_endpoints,17644
+panel_tx,exceptions,17
+panel_tx,hold_slack_ns,0.023153
 panel_tx,max_delays_ns,31.843
 panel_tx,period_ns,7.843
-panel_tx,power_mw,156.561
-panel_tx,setup_slack_ns,0.214005
-panel_tx,synth_cells,18547
-panel_tx,timed_endpoints,65138
-panel_tx,wire_length_um,5.94549e+06
+panel_tx,power_mw,155.235
+panel_tx,setup_slack_ns,0.679302
+panel_tx,synth_cells,18541
+panel_tx,timed_endpoints,63537
+panel_tx,wire_length_um,6.04539e+06
 panel_tx_eco,bench_line_start_cycles,6
 panel_tx_eco,bench_payload_cycles,450
 panel_tx_eco,bench_window_end_ns,85775.2
