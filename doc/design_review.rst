@@ -417,7 +417,7 @@ R3   The route stage's write clock branches    Medium    The pixel tree moves la
 R4   The root gates' enables are constant in   Medium    Slew and capacitance are repaired in a    Sign-off's electrical check in every mode
      the flow's own mode, and their one fixed            session for each of capture and shift,    at every corner
      buffer was sized for the Liberty's 2.5              after the tree and after routing; the
-     ns; partition 3's worked out near 0.8 ns.           fixed buffers are gone.
+     ns; partition 3's came near 0.8 ns.                 fixed buffers are gone.
 T1   test_mode is held by case analysis in     High      A repair session with test_mode left      Sign-off's electrical check: 13 pins over
      every mode, so no repair saw its tree,              free, after the tree and after routing.   0.8 ns before the fix, none after
      while sign-off read 1.475 ns on a
@@ -428,9 +428,9 @@ T2   Repeating the write clock gate's 2 mm     High      The rest of the pixel t
      led their registers by 0.45 ns at the               slow corner.
      slow corner, under the window's 0.83 ns.
 T3   The flow's extraction read the longest    Medium    The repairs on the routed layout keep a   Sign-off's electrical check
-     data wires faster than sign-off's (an               10% slew margin, and the hold ECO repairs
-     inv_16 driving 0.9 mm read 0.804 ns at              slew once more on sign-off's parasitics.
-     sign-off).
+     data wires faster than sign-off's (an               10% slew margin, and the hold ECO
+     inv_16 driving 0.9 mm read 0.804 ns at              repairs slew once more on sign-off's
+     sign-off).                                          parasitics.
 T4   Clock cells sized on the tree's           Medium    The hold ECO sizes up clock cells whose   Own clock-slew check at every corner and
      estimated wires still passed 0.3 ns once            nets pass 0.28 ns on sign-off's           mode, alone and flat
      extracted (a buf_8 feeding two leaves 1             parasitics, and gives a net whose driver

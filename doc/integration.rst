@@ -303,8 +303,8 @@ Partition k, chain 0           8 + 4 k                      ``clk_part[k]``, k  
 Partition k, chains 1 to 3     9 + 4 k to 11 + 4 k          ``clk_part[k]``, k  498 each
 =============================  ===========================  ==================  ==========
 
-The top's chains hold 5,127 flops and each partition's 1,993, of which four are the LOCK_LOST flags of release 1.2,
-one in each chain. No chain inverts its data. Every chain holds at most 1,000 flops, and the chains of a level are
+The top's chains hold 5,127 flops and each partition's 1,993, of which four are the LOCK_LOST flags, one in each
+chain. No chain inverts its data. Every chain holds at most 1,000 flops, and the chains of a level are
 balanced within one flop. A chain never leaves its level or its shift phase and never ends on a synchronizer's first
 stage. The unused spare flops (two in each spare group, named ``spare_g<n>_sdfrbpq_1_<k>``) stay off the chains.
 Their scan enable, scan data, data and clock pins are tied low and their reset high, so they hold 0 in every mode.
@@ -312,10 +312,12 @@ Their scan enable, scan data, data and clock pins are tied low and their reset h
 Pattern generation
 ------------------
 
-The SRAMs are held off in test mode, so their B_DOUT carries no defined data, and the 512 bank output registers
-(``read_data`` of the sixteen banks, 32 bits each) capture an unknown value. Pattern generation must mask these 512
-flops in capture. The shift simulation of the final top netlist counts exactly these 512 unknowns. The SRAMs
-themselves are tested by the memory BIST.
+The SRAMs are held off in test mode, so their B_DOUT carries no defined data. From release 1.3 each bank's output
+register (``read_data``, 32 bits) is clocked through a clock gate (``g_bank[n].u_bank.u_output_gate``) whose enable is
+``!test_mode`` and whose test enable is ``scan_en``: in capture the 512 registers keep the bit that shift loaded, and
+in shift they shift. No flop captures an unknown value, so no flop needs a mask; the four-state capture run on the
+final netlists unloads 13,099 bits with none unknown. Up to release 1.2 these 512 flops captured an unknown value and
+had to be masked. The SRAMs themselves are tested by the memory BIST.
 
 In capture the pixel and ring logic hangs behind the clock muxes on the top's root, so the crossings between the
 three domains are timed paths there. Sign-off times them in the capture mode, so they need no mask.
@@ -367,20 +369,34 @@ The free rows of both levels hold the kit's decap cells (sg13g2_decap_4 and sg13
 placed before detailed routing, and the gaps narrower than four sites hold fill cells. Their capacitance is given in
 the plan, section IR drop.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 adds LOCK_LOST, bit 3 of each lane's STATUS register, which is set when the lane loses lock while it
-sends data and stays set until a write of 1 to that bit clears it (interface specification, sections Registers,
-Where requests meet and Ports of link_partition). Every other register, port and timing is as in release 1.1. The
-change was made in the partition's metal layers alone, on spare cells of release 1.1's groups, so the partition's
-outline, pins, cells and supply are those of release 1.1, and so is the top's own layout. The partition's abstract
-holds the same lines as release 1.1's, with its supply pins listed in another order. Its timing models are new, since the ECO added logic on the register port's read path and
-rerouted 102 nets, and are committed under ``views/link_partition_eco/``. Release 1.2's hand-off views are written to
-``build/handoff_1_2/`` by ``make handoff``, and release 1.1's to ``build/handoff/`` by ``make handoff-1.1``.
+Release 1.3 rebuilds both levels from the sources. Its changes for the integrator are listed below; every register,
+port and timing of release 1.2 stands.
 
-The spare groups that the ECO used (five of the partition's eighteen, 36 cells) stay in the spare inventory, and
-their cells count as logic there. The partition's unused spares take 2.49% of its logic area.
+- LOCK_LOST, bit 3 of each lane's STATUS register (interface specification, sections Registers, Where requests meet
+  and Ports of link_partition), stands in the partition's RTL with release 1.2's behaviour. Release 1.2 had made it
+  on spare cells of release 1.1's layout.
+- Both levels hold transition to 0.8 ns on data and 0.3 ns on every clock path, at every corner and in every mode.
+- The bank output registers keep their loaded bit in scan capture (section Pattern generation).
+- The partition's outline is release 1.2's, 1,469.76 by 196.56 um, with the same pins; its cells, tree and routing
+  are new, and its abstract and timing models are committed anew under ``views/link_partition/``.
+- The top's pixel tree runs later behind seven buffers in front of its root, and its core tree and each partition's
+  clock pin behind five sg13g2_buf_16, so that the SRAM clocks lead their registers within the window; the input and
+  output budgets count from the registers' mean arrival and follow it.
+
+Transition at the partition pins
+--------------------------------
+
+The partition's timing models give every input pin a transition limit that keeps the 0.8 ns data limit inside: in
+the slow model from 0.685 ns (``scan_in[2]``) to 0.8 ns, and the Liberty's 2.5 ns on the pins that nothing reads
+(``test_mode`` and the eight zero bits of the pixel words). The models give the clock pin 0.798 ns, but the
+partition's tree is built for the 0.3 ns clock-path limit with the top's clock at its pin, so the top must deliver at
+most 0.3 ns at each partition's ``clk`` and at most the model's limit at every other input. In run 29 the top
+delivers at most 0.032 ns at the partitions' ``clk`` pins and 0.420 ns at their other inputs (``u_part3/reg_request``)
+at the slow corner in the functional mode, read with OpenSTA on the top's netlist and sign-off's extraction, the
+partitions as their models.
 
 Hand-off views
 ==============
@@ -396,8 +412,8 @@ Corner     Supply       Temperature
 ``fast``   1.32 V       -40 C
 =========  ===========  ============
 
-The views are listed below, the partition's in ``build/handoff_1_2/link_partition/`` and the top's in
-``build/handoff_1_2/panel_tx/`` (release 1.1's in ``build/handoff/``). ``<mode>`` is one of func, capture and shift for the partition and one of func, bist,
+The views are listed below, the partition's in ``build/handoff/link_partition/`` and the top's in
+``build/handoff/panel_tx/``. ``<mode>`` is one of func, capture and shift for the partition and one of func, bist,
 capture and shift for the top.
 
 =====================  ================================  ================================  ============================
@@ -426,13 +442,14 @@ Spare inventory        ``link_partition_spares.txt``     ``panel_tx_spares.txt``
 Every timing model is written on sign-off's extraction of its level, one corner to a session, and from constraints
 without the ports' driving cells, which a model would otherwise count into every arc. One partition model per corner
 serves every mode, because its ``test_mode`` has no load inside the partition and ``scan_en`` is left free in the
-model's constraints. Timed on the partition's models, the top's hold slack in every mode lies within 4 ps of flat
-timing on the partitions' netlists and never above it, and its setup slack equals flat timing's in func and bist
-(run record Release 1.0). In capture and shift the models end the ``link_lock`` paths at the diode beside each
-partition pin, 0.45 ns short of the synchronizer that flat timing reaches, where over 3 ns remain. The top's models differ by mode in their clocks and case
-analysis, so each mode has its own. The partition's LEF and its three Liberty models are also committed under
-``views/link_partition_eco/`` (release 1.1's under ``views/link_partition/``), and sign-off checks that a rebuild
-reproduces them.
+model's constraints. In release 1.0 the top's hold slack on the partition's models lay within 4 ps of flat timing on
+the partitions' netlists and never above it (run record Release 1.0). In run 29 sign-off reads the top's worst hold
+on the models at +0.023 ns and flat timing at +0.014 ns (func, fast corner): flat timing's worst lies 9 ps under
+the models' worst, a margin to keep at the partition's pins. The setup slack is the same on both (+0.679 ns).
+In capture and shift the models end the ``link_lock`` paths at the diode beside each partition pin, 0.45 ns short of
+the synchronizer that flat timing reaches, where over 3 ns remain. The top's models differ by mode in their clocks and
+case analysis, so each mode has its own. The partition's LEF and its three Liberty models are also committed under
+``views/link_partition/``, and sign-off checks that a rebuild reproduces them.
 
 Status and open items
 =====================
@@ -443,13 +460,14 @@ below.
 =============================================  ==========================================================
 Figure                                         Final run
 =============================================  ==========================================================
-Run and commit                                 Run 16, commit da46d19, make signoff from a clean checkout
-Top setup slack, slow corner                   +0.214 ns
-Top hold slack, worst over modes and corners   +0.040 ns (fast corner, func)
-Partition setup slack, slow corner             +2.066 ns
-Partition hold slack, worst                    +0.084 ns
-Spare groups                                   18 in the partition (36 cells used), 209 in the top
-Decap capacitance                              157 pF in the partition, 7.36 nF in the top
+Run and commit                                 Run 29, commit 8dadaa2, make signoff from a clean checkout
+Top setup slack, slow corner                   +0.679 ns
+Top hold slack, worst over modes and corners   +0.023 (fast corner, func); +0.014 flat ns
+Partition setup slack, slow corner             +2.498 ns
+Partition hold slack, worst                    +0.108 ns
+Worst clock-pin slew, slow corner              0.274 ns top, 0.213 ns partition (limit 0.3 ns)
+Spare groups                                   18 in the partition, 202 in the top
+Decap capacitance                              156 pF (5,067 cells) in the partition, 7.15 nF (205,555 cells) in the top
 =============================================  ==========================================================
 
 Nothing is open against the specification's targets. Every register of every SRAM clock pin leads it within the
@@ -459,18 +477,17 @@ and what was left unchecked, is listed below.
 =====================================  ================================================================================
 Item                                   State
 =====================================  ================================================================================
-Scan capture unknowns                  The 512 bank output registers capture an unknown value in every capture frame
-                                       and must be masked (section 4.4)
-BIST current                           A group of four banks under test draws about 131 mW with the partitions, 22 mW
-                                       of it in its four SRAMs. The estimated BIST load drops BIST_WORST at 1.25 times,
+BIST current                           A group of four banks under test draws about 128 mW with the partitions, 22 mW
+                                       of it in its four SRAMs. The estimated BIST load drops 0.703% at 1.25 times,
                                        within the top's 1.25%
-Shift current                          The staggered shift draws 74.1 mW over a frame. Within phase 0's 12.5 ns window
-                                       the top and partition 0 draw about 174 mW, an unjudged static estimate of a
-                                       dynamic peak that the decaps smooth
-Hold-buffer area                       0.671% of the top's standard-cell area against the 2% limit, 0.133% of the
-                                       partition's (with the used spare buf_4 and inverters counted as pads)
-Spare area                             The top's spares take 11.5% of its standard-cell area, because every row must lie
-                                       within 200 um of a group
+Shift current                          The staggered shift draws 75.6 mW over a frame; the phase windows are
+                                       unjudged static estimates of a dynamic peak that the decaps smooth
+Hold-buffer area                       0.850% of the top's standard-cell area against the 2% limit,
+                                       0.008% of the partition's
+Spare area                             The top's spares take 9.9% of its standard-cell area, because every
+                                       row must lie within 200 um of a group
+Clock latency                          The pixel tree runs behind seven buffers and the top's core tree and
+                                       each partition's clock pin behind five sg13g2_buf_16, for the SRAM clock lead
 Not checked                            The netlists with supply pins were neither simulated nor compared by LVS. The
                                        BIST and scan runs on the final netlists are zero-delay
 =====================================  ================================================================================

@@ -568,7 +568,9 @@ Of the top's load, 40.3 mW is drawn in the four partitions. Its drop peaks where
 and 4 and rows 3 and 4 cross, farthest from the supply taps, which lie on the left edge and the left half of the bottom
 edge only. The partition's traffic load of 14.9 mW gives 0.061% in sign-off's IR check. The shift IR check draws
 the maps of the frame mean (doc/images/ir_top_shift_frame_VDD.png and doc/images/ir_partition_shift_frame_VDD.png),
-and those of the phases and of traffic lie beside them.
+and those of the phases and of traffic lie beside them. The maps are drawn from the final layouts of run 29 (release
+1.3), whose frame means are 75.6 mW with 0.358% on VDD and 0.356% on VSS at the top, and 9.9 mW with 0.092% and
+0.069% in the partition.
 
 For information, the shift IR check also solves each phase alone with the other roots stopped, and estimates the
 peak of each 12.5 ns phase window. A phase spends a frame's switching within its own window, so the window draws the
@@ -606,8 +608,10 @@ Group    Banks         Power       VDD         VSS
 
 On VSS each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. On
 VDD every group peaks at the same node, at the lower end of vertical channel 1 (1,675 um, 1,413 um). The worst, 0.827% on VDD in group 3, passes and stays close to the traffic load's 0.822% (VDD) and 0.771% (VSS) at
-156.6 mW. The maps are drawn by the shift IR check on the final layouts of run 15 (doc/images/ir_top_bist_group0_VDD.png
-to doc/images/ir_top_bist_group3_VDD.png).
+156.6 mW. The figures above are run 15's. In run 29 (release 1.3) each group draws about 128 mW, and the worst drop
+is 0.703% on VDD and 0.701% on VSS, both in group 0, against 0.809% and 0.779% for traffic at 155.2 mW. The maps are
+drawn by the shift IR check on the final layouts of run 29 (doc/images/ir_top_bist_group0_VDD.png to
+doc/images/ir_top_bist_group3_VDD.png).
 
 The free rows of both levels hold the kit's decap cells, placed ahead of the detailed route in every gap of four
 sites or more, and the narrower gaps hold fill cells. A decap is an NMOS and a PMOS of 1 um gate length, each with its

@@ -31,7 +31,36 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 14    ECO setup sizing                4b19cf9     sign-off PASS  +0.214    0            +0.043          0          0      557,683
 15    Release 1.1, scan check         9f0cd36     sign-off PASS  +0.214    0            +0.043          0          0      557,683
 16    Release 1.2, LOCK_LOST ECO      da46d19     sign-off PASS  +0.214    0            +0.040          0          0      557,683
+17    Top, transition limits alone    43c3bbe     global route   -         -            -               1 edge     -      -
+18    Top, limits repaired            43c3bbe     lead FAIL      -         -            -               0          0      -
+19    Top, SRAM roots repeated        43c3bbe     lead FAIL      -         -            -               0          0      -
+20    Top, pixel lead target 1.55     43c3bbe     routed GDS     +0.850    0            +0.020          0          0      -
+21    Top, hold ECO, trial sign-off   43c3bbe     electrical     +0.850    0            +0.020          0          0      -
+                                                  FAIL
+22    Top, test_mode free, ECO slew   882fab7     clock slew     +0.283    0            +0.020          0          0      -
+                                                  FAIL
+23    Top, shared ECO repeater        (trial)     clock slew     +0.776    0            +0.038          0          0      -
+                                                  FAIL
+24    Top, per-load ECO repeaters     7aefe4a     trial PASS     +0.869    0            +0.021          0          0      -
+25    Release run, stopped            7aefe4a     partition      -         -            -               -          -      -
+                                                  goals FAIL
+26    Top, core tree later, ECO       e960e3a     trial FAIL     -0.117    -0.206       +0.052          0          0      -
+      sizing
+27    Both, stitching, root repeater  1e64453     trial PASS     +0.679    0            +0.023          0          0      -
+28    Release run, disk full          1e64453     sign-off       -         -            -               -          -      -
+                                                  ERROR
+29    Release 1.3                     8dadaa2     sign-off PASS  +0.679    0            +0.023          0          0      686,482
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
+
+Runs 17 to 28 are the trials and first release runs of release 1.3, on
+the top unless the row says otherwise; the partition routed clean in each
+with setup +2.417 to +2.498 ns and hold +0.079 ns or better. Their slacks
+are sign-off's from a partial run (``--only slack,electrical,clocks``),
+except runs 20 and 21, which give the flow's final report, and their area
+was not recorded; runs 18 and 19 failed the final lead report, and run
+26's figures are before the scan ports' bound was widened. Run 23 ran on a
+working tree between two commits. Run 29 is release 1.3's release run, and
+runs/signoff.csv holds its figures.
 
 Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
 layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures
@@ -89,3 +118,11 @@ The records:
   at the new endpoints) and the release run 16 (excerpts
   excerpts/signoff_release_16.txt, excerpts/handoff_release_16.txt and
   excerpts/signoff_release_bars_16.txt).
+- 15_release_1_3.rst: the all-layer revision of release 1.3 (transition
+  limits and their repairs, the SRAM roots' repeated wires and the trees
+  moved behind them, the test_mode tree, the ECO's slew and clock sizing,
+  the global route at bank 14's corners, the stitching rule, the
+  partition's row count, the scan ports' bound), the stopped release runs
+  25 and 28, and the release run 29 against run 16 (excerpts
+  excerpts/signoff_release_29.txt, excerpts/handoff_release_29.txt and
+  excerpts/signoff_release_bars_29.txt).
