@@ -128,6 +128,9 @@ Open: no target and no sign-off item. Weaknesses that stay:
   sg13g2_buf_16 in front of the top's core tree and each partition's clock
   pin), which adds latency; the lead margins are 0.458, 0.269 and 0.186 ns at the
   slow, typical and fast corners.
+- The top's worst hold slack is +0.023 ns at sign-off and +0.014 ns in flat
+  timing (func, fast corner), and its clock skew reads 1.284 ns against
+  0.801 ns in release 1.2, from the tree delays, within sign-off's bounds.
 - The repair session with test_mode free also times paths that exist in no
   mode (its setup reads about -35 ns); its rounds end without setup repair,
   which the layout tool judges too far from its target to pay.
