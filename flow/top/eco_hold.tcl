@@ -153,16 +153,7 @@ report_scenes slew
 # 0.3 ns clock-path limit (a buffer feeding two partition root gates' leaves
 # 1 mm to each side read 0.32 ns): each clock buffer or inverter whose net
 # passes the ECO's target at any scene takes the next size of its family.
-proc eco_clock_net_slew {net} {
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
-}
+source $::env(FLOW_COMMON)/clock_slew.tcl
 
 set clock_sized 0
 set clock_split {}
@@ -178,7 +169,7 @@ for {set round 1} {$round <= 3} {incr round} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
+        if {$driver eq "" || [clock_slew::worst_on_net $net] <= $::env(ECO_CLOCK_SLEW)} {
             continue
         }
         set larger ""
@@ -209,7 +200,7 @@ for {set round 1} {$round <= 3} {incr round} {
 set dbu [$block getDbUnitsPerMicron]
 set split_count 0
 foreach net $clock_split {
-    if {[eco_clock_net_slew $net] <= $::env(ECO_CLOCK_SLEW)} {
+    if {[clock_slew::worst_on_net $net] <= $::env(ECO_CLOCK_SLEW)} {
         continue
     }
     set loads {}

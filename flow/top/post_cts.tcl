@@ -53,6 +53,18 @@ proc lead_of {pairs} {
     return [sram_lead::mean $leads]
 }
 
+# Each clock pin of every SRAM with its registers' clock pins
+proc sram_pairs {clock_pins} {
+    set pairs {}
+    foreach sram [sram_lead::srams] {
+        foreach clock_pin $clock_pins {
+            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
+                               [sram_lead::register_clock_pins $sram $clock_pin]]
+        }
+    }
+    return $pairs
+}
+
 set root_core ""
 foreach inst [$::lead_block getInsts] {
     if {[string match sram_clock_root* [$inst getName]]} {
@@ -66,13 +78,7 @@ if {$root_core eq "" || $root_pixel eq "NULL"} {
 
 foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_CLK} {A_CLK}} \
     target [list $::env(SRAM_CLOCK_LEAD_CORE) $::env(SRAM_CLOCK_LEAD_PIXEL)] {
-    set pairs {}
-    foreach sram [sram_lead::srams] {
-        foreach clock_pin $clock_pins {
-            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
-                               [sram_lead::register_clock_pins $sram $clock_pin]]
-        }
-    }
+    set pairs [sram_pairs $clock_pins]
 
     set input [lead_root_input $root]
     set net [$input getNet]
@@ -199,47 +205,27 @@ proc delay_tree_behind {first_name pairs target cell max prefix extra} {
     return $delays
 }
 
-proc sram_pairs {clock_pins} {
-    set pairs {}
-    foreach sram [sram_lead::srams] {
-        foreach clock_pin $clock_pins {
-            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
-                               [sram_lead::register_clock_pins $sram $clock_pin]]
-        }
-    }
-    return $pairs
-}
-
 # The write registers' tree, behind the pixel clock mux
-set delays [delay_tree_behind $pixel_first [sram_pairs A_CLK] $::env(SRAM_CLOCK_LEAD_PIXEL) \
+set pixel_pairs [sram_pairs A_CLK]
+set delays [delay_tree_behind $pixel_first $pixel_pairs $::env(SRAM_CLOCK_LEAD_PIXEL) \
                 $::env(TREE_DELAY_CELL) $::env(TREE_DELAY_MAX) clkbuf_pixel_tree_delay {}]
 utl::info FLW 956 [format "SRAM lead: %d buffers in front of the pixel tree's root, lead %.3f ns (target %.2f)" \
-                       $delays [lead_of [sram_pairs A_CLK]] $::env(SRAM_CLOCK_LEAD_PIXEL)]
+                       $delays [lead_of $pixel_pairs] $::env(SRAM_CLOCK_LEAD_PIXEL)]
 
 # The top's own core tree, behind the root gate. The partitions' clock pins,
 # which the tree balanced against the top's registers, take the same chain.
 # Strong cells keep each step small: a buf_4 driving the tree's first level
 # moved it 0.53 ns at once, against 0.08 ns at a partition pin.
 set partition_clocks [get_pins -quiet u_part*/clk]
-set delays [delay_tree_behind $core_first [sram_pairs {B_CLK A_BIST_CLK B_BIST_CLK}] $::env(SRAM_CORE_TREE_LEAD) \
+set core_pairs [sram_pairs {B_CLK A_BIST_CLK B_BIST_CLK}]
+set delays [delay_tree_behind $core_first $core_pairs $::env(SRAM_CORE_TREE_LEAD) \
                 $::env(CORE_TREE_DELAY_CELL) $::env(TREE_DELAY_MAX) clkbuf_core_tree_delay $partition_clocks]
 utl::info FLW 957 [format "SRAM lead: %d buffers in front of the core tree and each partition clock pin, lead %.3f ns (target %.2f)" \
-                       $delays [lead_of [sram_pairs {B_CLK A_BIST_CLK B_BIST_CLK}]] $::env(SRAM_CORE_TREE_LEAD)]
+                       $delays [lead_of $core_pairs] $::env(SRAM_CORE_TREE_LEAD)]
 foreach net [[ord::get_db_block] getNets] {
     if {[string match clkbuf_sram_*_repeat_net_* [$net getName]]} {
         $net setSigType CLOCK
     }
-}
-
-foreach root [list $root_core $root_pixel] clock_pins {{B_CLK A_BIST_CLK B_BIST_CLK} {A_CLK}} {
-    set pairs {}
-    foreach sram [sram_lead::srams] {
-        foreach clock_pin $clock_pins {
-            lappend pairs [list [get_pins [get_full_name $sram]/$clock_pin] \
-                               [sram_lead::register_clock_pins $sram $clock_pin]]
-        }
-    }
-    utl::info FLW 955 [format "SRAM lead %s after the clock-slew repair: %.3f ns" [$root getName] [lead_of $pairs]]
 }
 
 # -----------------------------------------------------------------------------
