@@ -32,9 +32,12 @@ then builds every hand-off view. `signoff run --release` passes at both
 levels on run 29's build. Nothing is pending. The release note is "Panel-
 link transmitter: release 1.3" (doc/release_1.3.rst), and the integration
 notes (doc/integration.rst) say what the top delivers at the partition's
-pins. The commits after 8dadaa2 change documents, runs/ and pictures only.
-CI (`.ci/run`) passes from a clean clone of c93a9ce with an empty HOME in
-15 minutes ("ci: 31 passed, 0 failed").
+pins. The commits after 8dadaa2 change documents, runs/ and pictures,
+except e9f874c, which folds repeated code of the tree stage and the hold
+ECO into shared procedures; with it the top's tree and ECO DEFs of run
+29's layout come out byte-identical. CI (`.ci/run`) passes from a clean
+clone of e9f874c with an empty HOME in 15 minutes
+("ci: 31 passed, 0 failed").
 
 ## Releases
 
