@@ -29,6 +29,10 @@ PNR_CMD = $(OPENROAD_EXE) -no_init -threads $(TOOL_THREADS) -exit
 # source and call as routed_repair
 export ROUTED_REPAIR_TCL := $(PROJECT_ROOT)/tools/routed_repair.tcl
 
+# Setup repair before routing of the failing ends alone, which the layout
+# scripts source and call as setup_repair
+export SETUP_REPAIR_TCL := $(PROJECT_ROOT)/tools/setup_repair.tcl
+
 # The layout tool draws no picture; OpenROAD's viewer reads the DEF
 VIEW_CMD := $(or $(shell command -v openroad),openroad-is-not-installed)
 
