@@ -115,7 +115,7 @@ hold-buffers-top:
 
 # Share of the logic, reach of every logic cell and the ties of each group
 OWN_SPARE_PARTITION = SPARE_DEF=$(OWN_PARTITION_DEF) SPARE_LEFS="$(OWN_PARTITION_LEFS)"
-OWN_SPARE_TOP       = SPARE_DEF=$(OWN_TOP_DEF) SPARE_LEFS="$(OWN_TOP_LEFS)"
+OWN_SPARE_TOP       = SPARE_DEF=$(OWN_TOP_DEF) SPARE_LEFS="$(OWN_TOP_LEFS)" SPARE_SHARE_MAX=5.0
 
 .PHONY: spare-cells spare-cells-partition spare-cells-top
 spare-cells:

@@ -32,6 +32,16 @@ proc setting {name} {
 # -----------------------------------------------------------------------------
 
 set share_limit_pct 2.0
+# An upper bound on the share, where the level sets one (SPARE_SHARE_MAX, in
+# percent; the top's is 5)
+set share_max_pct ""
+if {[info exists ::env(SPARE_SHARE_MAX)] && $::env(SPARE_SHARE_MAX) ne ""} {
+    set share_max_pct $::env(SPARE_SHARE_MAX)
+    if {![string is double -strict $share_max_pct]} {
+        report FAIL read "SPARE_SHARE_MAX is not a number: $share_max_pct"
+        finish
+    }
+}
 set reach_limit_um  200.0
 set prefix          spare_
 
@@ -214,9 +224,15 @@ report [expr {[llength $bad_ties] ? "FAIL" : "PASS"}] ties \
 # -----------------------------------------------------------------------------
 
 set share_pct [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
-report [expr {$share_pct >= $share_limit_pct ? "PASS" : "FAIL"}] share \
-    [format "spare cells %.1f um2, %.2f%% of %.1f um2 of logic (at least %.1f%%)" \
-         $spare_area $share_pct $logic_area $share_limit_pct]
+if {$share_max_pct eq ""} {
+    report [expr {$share_pct >= $share_limit_pct ? "PASS" : "FAIL"}] share \
+        [format "spare cells %.1f um2, %.2f%% of %.1f um2 of logic (at least %.1f%%)" \
+             $spare_area $share_pct $logic_area $share_limit_pct]
+} else {
+    report [expr {$share_pct >= $share_limit_pct && $share_pct <= $share_max_pct ? "PASS" : "FAIL"}] share \
+        [format "spare cells %.1f um2, %.2f%% of %.1f um2 of logic (%.1f%% to %.1f%%)" \
+             $spare_area $share_pct $logic_area $share_limit_pct $share_max_pct]
+}
 
 # -----------------------------------------------------------------------------
 # Reach
