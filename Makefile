@@ -419,6 +419,7 @@ include $(PROJECT_ROOT)/tests/lock_lost.mk
 include $(PROJECT_ROOT)/tests/checks.mk
 include $(PROJECT_ROOT)/tests/signoff.mk
 include $(PROJECT_ROOT)/flow/common/equivalence.mk
+include $(PROJECT_ROOT)/flow/common/account.mk
 
 # =============================================================================
 # Continuous integration
