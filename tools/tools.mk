@@ -29,6 +29,14 @@ PNR_CMD = $(OPENROAD_EXE) -no_init -threads $(TOOL_THREADS) -exit
 # source and call as routed_repair
 export ROUTED_REPAIR_TCL := $(PROJECT_ROOT)/tools/routed_repair.tcl
 
+# Hold repair of a routed design that moves no placed cell, which the hold
+# ECO sources and calls as hold_repair
+export HOLD_REPAIR_TCL := $(PROJECT_ROOT)/tools/hold_repair.tcl
+
+# Options of the detailed router: antennas left after the global route are
+# cured with metal bridges inside the detailed route
+export ROUTER_ANTENNA_ARGS := -bridge_antennas
+
 # Setup repair before routing of the failing ends alone, which the layout
 # scripts source and call as setup_repair
 export SETUP_REPAIR_TCL := $(PROJECT_ROOT)/tools/setup_repair.tcl
