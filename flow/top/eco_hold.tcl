@@ -266,8 +266,8 @@ sram_lead::pad_hold $sram_inputs $::env(ECO_SRAM_HOLD_MARGIN) $::env(SRAM_HOLD_C
 
 # Only the ends under the margin are padded, and no cell of the clock tree
 # or of the routed logic is moved
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only \
-    -skip_cell_moves -skip_placing_again -verbose
+source $::env(HOLD_REPAIR_TCL)
+hold_repair margin $::env(ECO_HOLD_MARGIN) missed_only 1 keep_places 1
 report_scenes repaired
 
 # -----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] port_reference.tcl]
 
 source $::env(ROUTED_REPAIR_TCL)
-routed_repair rounds 2 hold_margin $::env(ROUTED_HOLD_MARGIN) hold_args {-hold_missed_only} \
+routed_repair rounds 2 hold_margin $::env(ROUTED_HOLD_MARGIN) hold_missed_only 1 \
     design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] rules $::env(RCX_RULES) \
     route_args [concat $::env(DETAILED_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
 

@@ -46,7 +46,7 @@ export SLEW_MARGIN             = 30
 
 # Antennas left after the global route are cured with metal bridges inside
 # the detailed route, and no second route for diodes follows.
-export DETAILED_ROUTE_ARGS = -bridge_antennas -droute_end_iter 64 -verbose 1
+export DETAILED_ROUTE_ARGS = $(ROUTER_ANTENNA_ARGS) -droute_end_iter 64 -verbose 1
 
 # Hold is first repaired on the extracted routes, after the write clock
 # branches (top.mk), in the functional and both scan modes, to this margin.

@@ -23,7 +23,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 source $::env(ROUTED_REPAIR_TCL)
 routed_repair rounds 2 hold [expr {$::env(SCAN_HOLD_MODE) ne "test_mode_free"}] \
-    hold_margin $::env(SCAN_HOLD_MARGIN) hold_args {-hold_missed_only} \
+    hold_margin $::env(SCAN_HOLD_MARGIN) hold_missed_only 1 \
     design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] rules $::env(RCX_RULES) \
     route_args [concat $::env(DETAILED_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]]
 

@@ -415,6 +415,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
     $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk \
+    $(HOLD_REPAIR_TCL) \
     $(PROJECT_ROOT)/flow/common/clock_slew.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_REPEATER) \
