@@ -239,4 +239,12 @@ if {$mode eq "flow"} {
     # sign-off mode holds scan_en by case analysis, and in the scan modes
     # those registers run on the top's root.
     set_false_path -from [get_ports scan_en] -to [get_clocks {pixel_clk ring_clk}]
+    # Nor does any sign-off mode time scan_en into the core clock's
+    # registers: each holds it constant. The tester changes it halfway
+    # through the 50 ns frame of the test modes, so it keeps the scan ports'
+    # bound of the tester's frame. Timed against the 7.843 ns core period
+    # from a 3 ns input delay, its tree to 5,129 scan enables was the worst
+    # setup path of the placed top (-3.2 ns) and drew 960 of its 981
+    # failing ends into setup repair (release 1.4's run record).
+    set_max_delay -ignore_clock_latency 20.000 -from [get_ports scan_en]
 }
