@@ -100,7 +100,8 @@ proc group_area {cells} {
 # the core clock's trunk runs through rows of the lower band that held no
 # logic at placement. Rows and logic are binned to squares of 20 um, and a
 # bin counts as covered when its centre lies within the reach less the
-# bin's own half size and 20 um for the legalizer's moves. Candidate sites
+# bin's own half size and SPARE_MOVE_ALLOWANCE (default 20 um) for the
+# legalizer's moves. Candidate sites
 # are the emptiest bins of squares of the pitch, so that a group lands in
 # free sites without moving the logic, and sites are chosen greedily, each
 # covering the most bins still open.
@@ -152,7 +153,8 @@ foreach key [dict keys $free] {
     }
 }
 set bins [dict keys $bins]
-set cover_reach [expr {$reach - 2 * $bin}]
+set move_allowance [expr {round(([info exists ::env(SPARE_MOVE_ALLOWANCE)] ? $::env(SPARE_MOVE_ALLOWANCE) : 20) * $dbu)}]
+set cover_reach [expr {$reach - $bin - $move_allowance}]
 
 proc nearest {points x y} {
     set best ""

@@ -84,6 +84,9 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply_taps.tcl
 # The strip above the partitions is sized at this density (outline.tcl)
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
+# The timing-driven placement places with the buffers of its own repairs,
+# which place_unbuffer.tcl takes out again ahead of the slew repair
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/place_unbuffer.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
@@ -94,16 +97,50 @@ export SCAN_CHAINS     = 8
 export SCAN_MAX_LENGTH = 1000
 export SCAN_BAND_ROWS  = 4
 
+# Slew margin (percent) of every repair before routing: at placement, after
+# the tree, in the scan modes and on the global route (set here, so that a
+# change restarts the flow from the floorplan's stamp). It was 30 while the
+# Liberty's 2.5 ns bound the slew, for the enable of partition 3's root gate,
+# which the scan-mode repairs now reach. Against the 0.8 ns data limit a
+# margin of 30 repaired every net over 0.56 ns: 10,370 buffers in 3,803 nets
+# at placement once the placer kept none of its own (release 1.4's run
+# record). The routed repairs and the hold ECO repair to the same 10% on
+# extracted wires.
+export SLEW_MARGIN = 10
+
 # Setup repair on the placed design, hold left to the clock tree
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
-# Spare-cell groups after placement. Groups beside an SRAM's pins get four
-# more delay cells, for late hold fixes at the SRAM inputs.
+# Setup slack that every setup repair before routing aims for (ns). With no
+# margin the repair keeps slack in hand beyond the ends that fail: on the
+# placed top with no failing end it removed 5,246 buffers and put in 8,426
+# (release 1.4's run record). A margin just under 0 repairs the failing ends
+# alone and gives no slack away; sign-off's own slack is closed after
+# routing, on extracted wires and by the ECO on sign-off's parasitics.
+# (The flow clears its own setting of the margin at placement, so the
+# placement's repair reads it under the top's own name.)
+export TOP_SETUP_MARGIN   = -0.005
+export SETUP_SLACK_MARGIN = $(TOP_SETUP_MARGIN)
+
+# Spare-cell groups after placement. The top's groups are sized for a
+# metal-only change of the kind that release 1.2 made (the plan's section on
+# release 1.4): one flop, two nand2, a nor2 and two inverters, about 111 um2
+# with their tie cells, against 307.6 um2 before. Groups beside an
+# SRAM's pins get two delay cells, for late hold fixes at the SRAM inputs.
+# The groups cover every bin within the reach less the bin's half size and
+# 10 um for the legalizer's moves, since the top's cells move little after
+# the groups are fixed.
 include $(FLOW_COMMON)/spares.mk
+export SPARE_CELLS = \
+    sg13g2_nand2_1   2 \
+    sg13g2_nor2_1    1 \
+    sg13g2_inv_1     2 \
+    sg13g2_sdfrbpq_1 1
+export SPARE_MOVE_ALLOWANCE = 10
 export SPARE_MOVE_NEIGHBOURS = 0
 export SPARE_SRAM_MASTER   = $(TOP_SRAM)
 export SPARE_SRAM_DISTANCE = 60
-export SPARE_SRAM_CELLS    = sg13g2_dlygate4sd1_1 4
+export SPARE_SRAM_CELLS    = sg13g2_dlygate4sd1_1 2
 
 # -----------------------------------------------------------------------------
 # Later stages

@@ -55,8 +55,13 @@ export CLOCK_SLEW_TARGET   = 0.24
 # of the top's core tree and the partitions' clock pins to bring the core
 # SRAM pins' lead to SRAM_CORE_TREE_LEAD. Extraction read the core pins'
 # lead about 0.25 ns under the estimate, and the least pin 0.19 ns under
-# the mean, after the root's wire was repeated.
+# the mean, after the root's wire was repeated. Each list names the first
+# buffer's cell, which drives the tree or the partition's clock pin, and
+# the cell of every later one, which drives only the next buffer's input:
+# release 1.3 made all five in front of the core tree and each partition
+# sg13g2_buf_16 (25 cells, 0.56 mW in run 29), where a sg13g2_buf_2 drives
+# the 0.016 pF of the next buffer.
 export TREE_DELAY_CELL      = sg13g2_buf_4
-export CORE_TREE_DELAY_CELL = sg13g2_buf_16
+export CORE_TREE_DELAY_CELL = sg13g2_buf_16 sg13g2_buf_2
 export TREE_DELAY_MAX       = 12
 export SRAM_CORE_TREE_LEAD  = 1.45

@@ -275,21 +275,83 @@ report_scenes repaired
 # -----------------------------------------------------------------------------
 
 # New and resized cells, and the nets on their pins
-set touched_insts [dict create]
-set touched_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-        continue
-    }
-    dict set touched_insts $name $inst
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched_nets [$net getName] $net
+proc eco_touched {} {
+    set touched_insts [dict create]
+    set touched_nets [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[info exists ::master_before($name)] && $::master_before($name) eq [[$inst getMaster] getName]} {
+            continue
+        }
+        dict set touched_insts $name $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched_nets [$net getName] $net
+            }
         }
     }
+    return [list $touched_insts $touched_nets]
 }
+
+# Every touched net is routed again below, and a long one can come back
+# slower than sign-off read it before: in bank channel B a buf_2 driving
+# 790 um went from 0.646 to 0.837 ns once the ECO had routed it again, and
+# a buf_8 driving 1,125 um read 0.890 ns (release 1.4's run record), while
+# the flow's own extraction read both under the limit. So a touched data
+# net whose wire is longer than ECO_REROUTE_LENGTH and whose slew on
+# sign-off's parasitics passes ECO_REROUTE_SLEW at any pin gets the next
+# size of its driver first, and a net with one load and more wire than
+# ECO_REROUTE_SPLIT, whose slew the wire itself sets, a buffer halfway
+# instead.
+lassign [eco_touched] touched_insts touched_nets
+set dbu [$block getDbUnitsPerMicron]
+set reroute_sized {}
+set reroute_split 0
+dict for {name net} $touched_nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+        || [[$net getWire] getLength] < $::env(ECO_REROUTE_LENGTH) * $dbu} {
+        continue
+    }
+    set driver ""
+    set driver_iterm NULL
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [get_cells -of_objects $pin]
+            set driver_iterm $iterm
+        } else {
+            lappend loads [list $iterm $pin]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver eq "" || $worst < $::env(ECO_REROUTE_SLEW)} {
+        continue
+    }
+    if {[llength $loads] == 1 && [[$net getWire] getLength] >= $::env(ECO_REROUTE_SPLIT) * $dbu} {
+        lassign [lindex $loads 0] load_iterm load_pin
+        lassign [[$driver_iterm getInst] getLocation] x0 y0
+        lassign [[$load_iterm getInst] getLocation] x1 y1
+        set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        incr reroute_split
+        insert_buffer -buffer_cell $::env(ECO_REROUTE_BUFFER) -load_pins $load_pin -location $location \
+            -buffer_name eco_wire_split_$reroute_split -net_name eco_wire_split_net_$reroute_split
+        continue
+    }
+    set larger [eco_larger_master [get_property $driver ref_name]]
+    if {$larger ne "" && [lsearch $reroute_sized [get_full_name $driver]] < 0} {
+        replace_cell $driver [lindex [get_lib_cells */$larger] 0]
+        lappend reroute_sized [get_full_name $driver]
+    }
+}
+utl::info FLW 968 "ECO long wires: [llength $reroute_sized] drivers of touched nets sized up, $reroute_split wires split."
+
+lassign [eco_touched] touched_insts touched_nets
 utl::info FLW 962 "ECO: [dict size $touched_insts] cells new or resized, [dict size $touched_nets] nets touched."
 
 # -----------------------------------------------------------------------------

@@ -7,7 +7,8 @@
 # pins closes hold at the SRAM inputs. Padding those 1,568 pins now would
 # cost several times the hold-buffer budget.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+source $::env(SETUP_REPAIR_TCL)
+setup_repair margin $::env(TOP_SETUP_MARGIN) tns $::env(TNS_END_PERCENT) label "placement setup repair"
 
 # Repair buffers and new sizes are legalized in place
 detailed_placement

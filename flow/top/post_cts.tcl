@@ -167,9 +167,11 @@ clock_slew::size_drivers $::env(CLOCK_SLEW_TARGET)
 # their repeated wires leave the registers' lead short of its target. The
 # rest of each tree is moved later instead: buffers go in front of the
 # tree's other loads on that net, one at a time, until the estimated lead
-# reaches the target. EXTRA pins get the same chain, so that they stay with
-# the tree. Returns the number of buffers.
-proc delay_tree_behind {first_name pairs target cell max prefix extra} {
+# reaches the target. CELLS names the cell of the first buffer, which drives
+# the tree, and of each later one, which drives only the buffer after it.
+# EXTRA pins get the same chain, so that they stay with the tree. Returns
+# the number of buffers.
+proc delay_tree_behind {first_name pairs target cells max prefix extra} {
     set first [$::lead_block findInst $first_name]
     set top_net [[lead_root_input $first] getNet]
     set tree_pins {}
@@ -185,6 +187,7 @@ proc delay_tree_behind {first_name pairs target cell max prefix extra} {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set delays 0
     while {[lead_of $pairs] < $target && $delays < $max} {
+        set cell [lindex $cells [expr {min($delays, [llength $cells] - 1)}]]
         incr delays
         set buffer [insert_buffer -buffer_cell $cell -load_pins $tree_pins -location $location \
                         -buffer_name ${prefix}_$delays -net_name ${prefix}_net_$delays]
@@ -240,7 +243,8 @@ foreach net [[ord::get_db_block] getNets] {
 # so a hold repair here padded all 384 link ports for misses that the
 # extracted design does not have (854 delay cells, 45% of the hold area).
 repair_design_helper
-repair_timing_helper -setup
+source $::env(SETUP_REPAIR_TCL)
+setup_repair margin $::env(SETUP_SLACK_MARGIN) tns $::env(TNS_END_PERCENT) label "tree setup repair"
 
 detailed_placement
 check_placement -verbose

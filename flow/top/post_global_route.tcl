@@ -12,8 +12,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
+source $::env(SETUP_REPAIR_TCL)
+setup_repair margin $::env(SETUP_SLACK_MARGIN) tns $::env(TNS_END_PERCENT) label "global route setup repair"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -33,12 +33,16 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.20 Metal3 0.05 Metal4 0.00 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Repair on the global route's parasitics runs in a hook of its own. Its
-# slew margin covers the extracted wire: the enable of partition 3's root
-# gate, 2 mm from its logic, met the slew limit on the estimate and missed it
-# by 0.56 ns at sign-off.
+# slew margin (percent) is the largest of the flow's: the global route shows
+# the detours that the crowded bank channels impose, and a net near the
+# limit there is buffered while the rows still have room. Two-pin wires of
+# 800 um in bank channel B, buffered at placement for 0.72 ns, read 0.73 ns
+# on sign-off's parasitics before the ECO and up to 0.84 ns once the ECO had
+# routed them again (release 1.4's run record); the routed repairs, on the
+# flow's own extraction, read them under the limit.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
-export SLEW_MARGIN             = 30
+export TOP_GRT_SLEW_MARGIN     = 20
 
 # -----------------------------------------------------------------------------
 # Detailed routing
@@ -56,7 +60,9 @@ export DETAILED_ROUTE_ARGS = $(ROUTER_ANTENNA_ARGS) -droute_end_iter 64 -verbose
 export ROUTED_HOLD_MARGIN = 0.02
 
 # Slew margin of the repairs on the routed design (percent): sign-off's
-# extraction read the longest data wires slower than the flow's own
+# extraction read the longest data wires slower than the flow's own. (The
+# layout tool holds this margin to about 8% where more would take in many
+# pins.)
 export ROUTED_SLEW_MARGIN = 10
 export SCAN_HOLD_MARGIN   = 0.02
 

@@ -15,8 +15,9 @@ TOP_FINAL   = $(TOP_BUILD)/final
 # Settings and hooks of the floorplan and placement; later stages have their
 # own, so that a change there restarts the flow from that stage.
 TOP_HOOKS   = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl pins.tcl pdn.tcl supply_taps.tcl \
-                  scan_swap.tcl bank_fences.tcl fastroute.tcl place_repair.tcl config.mk) \
-              $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl)
+                  scan_swap.tcl bank_fences.tcl fastroute.tcl place_unbuffer.tcl place_repair.tcl config.mk) \
+              $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl) \
+              $(SETUP_REPAIR_TCL)
 
 # The partition is a black box in synthesis and a macro in the layout
 TOP_RTL            = $(PROJECT_ROOT)/rtl/panel_tx_pkg.sv \
@@ -217,27 +218,18 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/cts.def $(TOP_GRT_SCRIPTS) FORCE
 # Detailed routing starts only from a global route that needs no more tracks
 # than there are: the capacity that the route is held to is the layers'
 # tracks less the adjustments of route.mk. The route as it stands after the
-# last incremental update is judged, and passes with no overflow. The router
-# also states where every gcell edge over capacity still has free tracks;
-# TOP_GRT_SPARE_TRACKS of those may be accepted in all. Since the 0.8 ns
-# data limit, the repair buffers on the global route leave one or two
-# edges at bank 14's corners beside vertical channel 1 a track over the
-# adjusted capacity, where the read data turn down the channel. Each step of
-# the adjustments moved them to the next corner (run record of release 1.3),
-# the router's own overflow stays 0, and detailed routing there has always
-# ended clean, so two such tracks are accepted. A log that can't be read
-# fails.
-TOP_GRT_SPARE_TRACKS = 2
-
+# last incremental update is judged: the router's final overflow must read
+# 0, and no gcell edge may exceed the adjusted capacity (the router states
+# each such edge, also where the layer still has free tracks). Release 1.3
+# accepted two such tracks; release 1.4 accepts none. A log that can't be
+# read fails.
 # $(call top_overflow_check,LOG)
 define top_overflow_check
 @overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {total = $$NF} END {print total}' $(1)); \
     routes=$$(grep -c '^global_route' $(1) || true); \
     last=$$(awk '/^global_route/ {line = ""} /GRT-9010/ {line = $$0} END {print line}' $(1)); \
-    over=$$(echo "$$last" | sed -nE 's/.* by ([0-9]+) tracks?; all have free tracks\./\1/p'); \
     echo "global route overflow: first route $${overflow:-unread}, after the last update: $${last:-none}"; \
-    test -n "$$overflow" && test "$$routes" -gt 0 && \
-        { test -z "$$last" || { test -n "$$over" && test "$$over" -le $(TOP_GRT_SPARE_TRACKS); }; }
+    test -n "$$overflow" && test "$$overflow" = 0 && test "$$routes" -gt 0 && test -z "$$last"
 endef
 
 $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt
@@ -389,6 +381,15 @@ TOP_ECO_CLOCK_REPEATER = sg13g2_buf_16
 # Slew and capacitance margin of the repair on sign-off's parasitics (percent)
 TOP_ECO_SLEW_MARGIN = 10
 
+# A net that the ECO routes again, with more wire than this (um) and a slew
+# over this at any pin on sign-off's parasitics (ns), gets a stronger driver
+# first, or with one load and more wire than the split length (um) a buffer
+# halfway (eco_hold.tcl says why)
+TOP_ECO_REROUTE_LENGTH = 400
+TOP_ECO_REROUTE_SLEW   = 0.6
+TOP_ECO_REROUTE_SPLIT  = 700
+TOP_ECO_REROUTE_BUFFER = sg13g2_buf_4
+
 .PHONY: top-eco top-eco-parasitics top-eco-final
 
 top-eco-parasitics:
@@ -419,7 +420,8 @@ $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $
     $(PROJECT_ROOT)/flow/common/clock_slew.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_REPEATER) \
-	    $(TOP_ECO_SLEW_MARGIN))
+	    $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_REROUTE_LENGTH) $(TOP_ECO_REROUTE_SLEW) $(TOP_ECO_REROUTE_SPLIT) \
+	    $(TOP_ECO_REROUTE_BUFFER))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
 # which the flow's final report and GDS merge run as for top-final. The
@@ -435,7 +437,9 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW) \
 	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_REPEATER=$(TOP_ECO_CLOCK_REPEATER) \
-	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE_LENGTH=$(TOP_ECO_REROUTE_LENGTH) \
+	    ECO_REROUTE_SLEW=$(TOP_ECO_REROUTE_SLEW) ECO_REROUTE_SPLIT=$(TOP_ECO_REROUTE_SPLIT) \
+	    ECO_REROUTE_BUFFER=$(TOP_ECO_REROUTE_BUFFER)
 	$(call top_router_check,$(TOP_ECO_LOGS)/6_0_eco_hold.log,$(TOP_ECO_REPORTS)/eco_drc.rpt)
 	$(call top_variant_final,eco,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL),eco)
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
