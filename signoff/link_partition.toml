@@ -119,6 +119,15 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # -----------------------------------------------------------------------------
+# Goals of release 1.4 (the plan's section on release 1.4)
+# -----------------------------------------------------------------------------
+
+# The partition's power stays at release 1.3's
+[[goal]]
+figure = "power_mw"
+max    = 14.41
+
+# -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
 

@@ -148,6 +148,20 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # -----------------------------------------------------------------------------
+# Goals of release 1.4 (the plan's section on release 1.4)
+# -----------------------------------------------------------------------------
+
+# Standard-cell area and power of the top, the partitions' power included,
+# derived from the account of release 1.3's classes
+[[goal]]
+figure = "cell_area_um2"
+max    = 620000
+
+[[goal]]
+figure = "power_mw"
+max    = 150.0
+
+# -----------------------------------------------------------------------------
 # Faults of the own checks
 # -----------------------------------------------------------------------------
 
@@ -155,12 +169,13 @@ to_ns   = "window_end_ns"
 # of the project, and the check must then fail on the named item. The copy
 # keeps no files of sign-off's run folders, so the IR check reads the flow's
 # own extraction of the final layout in place of sign-off's.
-[[fault]]
-name    = "hold_spare_pads"
-build   = "make -f tests/checks.mk plant-hold-spare-pads"
-command = "make -f tests/checks.mk hold-buffers-top"
-says    = "FAIL  hold_area"
-needs   = ["build/top/final/panel_tx.def", "build/top/placed.def", "build/partition/final/link_partition.lef"]
+# Up to release 1.3 a fault put every spare buffer, inverter and delay cell
+# of the top in use as a hold pad and the hold-buffer check failed on the
+# share. Release 1.4's spare groups hold two inverters and, near the SRAMs,
+# two delay cells, and all of them in use as pads bring the share to about
+# 1.99%, under the 2% limit, so that input no longer fails the check and the
+# fault is gone (make -f tests/checks.mk plant-hold-spare-pads still plants
+# it). The hold check's count of used spares is listed among the weaknesses.
 
 [[fault]]
 name    = "spare_groups"
