@@ -186,18 +186,18 @@ needs   = ["build/top/final/panel_tx.def", "build/partition/final/link_partition
 
 [[fault]]
 name    = "ir_bist"
-build   = "make -f tests/checks.mk plant-ir-bist OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
-command = "make -f tests/checks.mk ir-bist-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+build   = "make -f tests/checks.mk plant-ir-bist OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco_slew OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-bist-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco_slew OWN_TYP=6_final"
 says    = "FAIL  bist VDD"
-needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.spef"]
 release = true
 
 [[fault]]
 name    = "ir_partitions_stopped"
 patch   = "tests/faults/ir_partitions_stopped.patch"
-command = "make -f tests/checks.mk ir-shift-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_TYP=6_final"
+command = "make -f tests/checks.mk ir-shift-top OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco_slew OWN_TYP=6_final"
 says    = "clk_part1 draws no shift power in the frame"
-needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+needs   = ["build/top/final/panel_tx.def", "build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.spef"]
 release = true
 
 # Flat timing runs on the flow's own netlists and extraction of both levels,
@@ -214,10 +214,10 @@ needs   = ["build/top/results/ihp-sg13g2/panel_tx/base/6_final.v", "build/top/re
 # partitions read through their committed models
 [[fault]]
 name    = "clock_slew_branch"
-build   = "make -f tests/checks.mk plant-clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition"
-command = "make -f tests/checks.mk clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition OWN_MODES=func OWN_CLOCK_SLEW_CORNERS=slow"
+build   = "make -f tests/checks.mk plant-clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco_slew OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition"
+command = "make -f tests/checks.mk clock-slew-top OWN_TOP_NETLIST=build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.v OWN_TOP_SPEF=build/top/results/ihp-sg13g2/panel_tx/eco_slew OWN_SLOW=6_final OWN_PARTITION_VIEWS=views/link_partition OWN_MODES=func OWN_CLOCK_SLEW_CORNERS=slow"
 says    = "/X (sg13g2_buf_1)"
-needs   = ["build/top/results/ihp-sg13g2/panel_tx/eco/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/eco/6_final.spef"]
+needs   = ["build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.v", "build/top/results/ihp-sg13g2/panel_tx/eco_slew/6_final.spef"]
 release = true
 
 [[fault]]

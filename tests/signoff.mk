@@ -25,6 +25,9 @@ SIGNOFF_STEPS := \
     "signoff run signoff/panel_tx.toml -D layout=build/top/pre_eco --only parasitics --out $(SIGNOFF_OUT)/panel_tx.pre_eco" \
     "$(MAKE) --no-print-directory top-eco-parasitics TOP_ECO_PARASITICS=$(SIGNOFF_OUT)/panel_tx.pre_eco/parasitics" \
     "$(MAKE) --no-print-directory top-eco-final" \
+    "signoff run signoff/panel_tx.toml -D layout=build/top/eco/final --only parasitics --out $(SIGNOFF_OUT)/panel_tx.eco" \
+    "$(MAKE) --no-print-directory top-eco-slew-parasitics TOP_ECO_SLEW_PARASITICS=$(SIGNOFF_OUT)/panel_tx.eco/parasitics" \
+    "$(MAKE) --no-print-directory top-eco-slew-final" \
     "signoff run signoff/panel_tx.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/panel_tx" \
     "$(MAKE) --no-print-directory own-checks" \
     "$(MAKE) --no-print-directory top-lead-check" \

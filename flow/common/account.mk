@@ -43,7 +43,7 @@ cell-account-partition:
 $(ACCOUNT_REPORTS)/buffer_paths_top.txt: $(BUILD)/top/final/panel_tx.def $(PROJECT_ROOT)/flow/common/buffer_paths.tcl
 	@mkdir -p $(ACCOUNT_REPORTS)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/buffer_paths.tcl RUN_LOG_NAME_STEM=buffer_paths \
-	    BUFFER_DB=$(TOP_ECO_RESULTS)/6_final.odb BUFFER_MODE=func \
+	    BUFFER_DB=$(TOP_ECO_SLEW_RESULTS)/6_final.odb BUFFER_MODE=func \
 	    BUFFER_SPEF_SLOW=$(ACCOUNT_SIGNOFF)/panel_tx/parasitics/slow_1p08V_125C.spef \
 	    BUFFER_SPEF_FAST=$(ACCOUNT_SIGNOFF)/panel_tx/parasitics/fast_1p32V_m40C.spef \
 	    BUFFER_OUT=$@.part BUFFER_PREFIXES="rebuffer clone split" \

@@ -3,84 +3,9 @@
 # Setup sizing, slew repair and hold ECO of the top on sign-off parasitics
 # =============================================================================
 
-# -----------------------------------------------------------------------------
-# Libraries, database and parasitics
-# -----------------------------------------------------------------------------
-
-# Every corner's views are read once, and each scene names its own
-set corners {slow typ fast}
-set corner_files(slow) $::env(SLOW_LIB_FILES)
-set corner_files(typ)  $::env(TYP_LIB_FILES)
-set corner_files(fast) $::env(FAST_LIB_FILES)
-foreach corner $corners {
-    foreach file $corner_files($corner) {
-        read_liberty $file
-    }
-}
-read_db $::env(ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Nets that the ECO adds have no extracted wire, so every net gets an
-# estimate first and the extracted files then replace it where they can
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -name $corner $::env(ECO_SPEF_$corner)
-}
-
-# -----------------------------------------------------------------------------
-# Modes and scenes
-# -----------------------------------------------------------------------------
-
-# The BIST mode reads the same constraints as the functional one, so the
-# functional scenes time both
-set ::clock_tree_built 1
-set modes {func capture shift}
-foreach mode $modes {
-    set ::SIGNOFF_MODE $mode
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc -mode $mode $::env(LEVEL_SDC)
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-    foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) -spef $corner
-    }
-}
-
-# Worst slack and failing ends of each scene
-proc report_scenes {stage} {
-    foreach scene [get_scenes] {
-        set name [get_property $scene name]
-        foreach delay {max min} {
-            set worst ""
-            set count [llength [find_timing_paths -path_delay $delay -scenes $scene \
-                                    -group_path_count 100000 -slack_max 0.0]]
-            foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-            puts [format "eco %-7s %-14s %s %8.3f  %d failing" $stage $name $delay $worst $count]
-        }
-    }
-}
-
-report_scenes before
-
-# -----------------------------------------------------------------------------
-# Routing session
-# -----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_COMMON)/grt_layers.tcl
-remove_fillers
-global_route -start_incremental
+# Cells, database, sign-off's parasitics, scenes and the routing session
+source [file join [file dirname [info script]] eco_session.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # -----------------------------------------------------------------------------
 # Setup sizing
@@ -92,18 +17,6 @@ global_route -start_incremental
 # every such move back, since the ends that already missed hold at the fast
 # corner got no better. Each driver on a path under the setup margin whose
 # output slew passes the limit is sized up in place, a few rounds over.
-proc eco_larger_master {name} {
-    if {![regexp {^(.*_)([0-9]+)$} $name -> stem drive]} {
-        return ""
-    }
-    set sizes [expr {[regexp {^sg13g2_(buf|inv)_$} $stem] ? {4 8} : {2 4}}]
-    foreach size $sizes {
-        if {$size > $drive && [get_lib_cells -quiet */$stem$size] ne ""} {
-            return $stem$size
-        }
-    }
-    return ""
-}
 
 set setup_scenes [lmap mode $modes {string cat ${mode}_slow}]
 for {set round 1} {$round <= 3} {incr round} {
@@ -274,26 +187,6 @@ report_scenes repaired
 # Legalization
 # -----------------------------------------------------------------------------
 
-# New and resized cells, and the nets on their pins
-proc eco_touched {} {
-    set touched_insts [dict create]
-    set touched_nets [dict create]
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[info exists ::master_before($name)] && $::master_before($name) eq [[$inst getMaster] getName]} {
-            continue
-        }
-        dict set touched_insts $name $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched_nets [$net getName] $net
-            }
-        }
-    }
-    return [list $touched_insts $touched_nets]
-}
-
 # Every touched net is routed again below, and a long one can come back
 # slower than sign-off read it before: in bank channel B a buf_2 driving
 # 790 um went from 0.646 to 0.837 ns once the ECO had routed it again, and
@@ -303,53 +196,11 @@ proc eco_touched {} {
 # sign-off's parasitics passes ECO_REROUTE_SLEW at any pin gets the next
 # size of its driver first, and a net with one load and more wire than
 # ECO_REROUTE_SPLIT, whose slew the wire itself sets, a buffer halfway
-# instead.
+# instead (eco::strengthen_wires).
 lassign [eco_touched] touched_insts touched_nets
-set dbu [$block getDbUnitsPerMicron]
-set reroute_sized {}
-set reroute_split 0
-dict for {name net} $touched_nets {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
-        || [[$net getWire] getLength] < $::env(ECO_REROUTE_LENGTH) * $dbu} {
-        continue
-    }
-    set driver ""
-    set driver_iterm NULL
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set pin [get_pins -quiet [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver [get_cells -of_objects $pin]
-            set driver_iterm $iterm
-        } else {
-            lappend loads [list $iterm $pin]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    if {$driver eq "" || $worst < $::env(ECO_REROUTE_SLEW)} {
-        continue
-    }
-    if {[llength $loads] == 1 && [[$net getWire] getLength] >= $::env(ECO_REROUTE_SPLIT) * $dbu} {
-        lassign [lindex $loads 0] load_iterm load_pin
-        lassign [[$driver_iterm getInst] getLocation] x0 y0
-        lassign [[$load_iterm getInst] getLocation] x1 y1
-        set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-        incr reroute_split
-        insert_buffer -buffer_cell $::env(ECO_REROUTE_BUFFER) -load_pins $load_pin -location $location \
-            -buffer_name eco_wire_split_$reroute_split -net_name eco_wire_split_net_$reroute_split
-        continue
-    }
-    set larger [eco_larger_master [get_property $driver ref_name]]
-    if {$larger ne "" && [lsearch $reroute_sized [get_full_name $driver]] < 0} {
-        replace_cell $driver [lindex [get_lib_cells */$larger] 0]
-        lappend reroute_sized [get_full_name $driver]
-    }
-}
-utl::info FLW 968 "ECO long wires: [llength $reroute_sized] drivers of touched nets sized up, $reroute_split wires split."
+lassign [eco::strengthen_wires [dict values $touched_nets] $::env(ECO_REROUTE_LENGTH) $::env(ECO_REROUTE_SLEW) \
+             $::env(ECO_REROUTE_SPLIT) $::env(ECO_REROUTE_BUFFER) eco_wire_split] reroute_sized reroute_split
+utl::info FLW 968 "ECO long wires: $reroute_sized drivers of touched nets sized up, $reroute_split wires split."
 
 lassign [eco_touched] touched_insts touched_nets
 utl::info FLW 962 "ECO: [dict size $touched_insts] cells new or resized, [dict size $touched_nets] nets touched."
@@ -358,7 +209,6 @@ utl::info FLW 962 "ECO: [dict size $touched_insts] cells new or resized, [dict s
 # Routing, fill and results
 # -----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] eco_procs.tcl]
 eco::legalize_and_route $touched_insts [dict values $touched_nets] $::env(REPORTS_DIR)/eco_drc.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

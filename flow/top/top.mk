@@ -310,7 +310,7 @@ $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/routed.def $(TOP_PARTITION_VIEWS)/link_p
 # The GDS is merged from the DEF with the SRAM's and the partition's GDS
 $(TOP_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/final
 	@mkdir -p $(TOP_FINAL)
-	rm -f $(TOP_RESULTS)/6_* $(TOP_FINAL)/panel_tx.* $(TOP_FINAL)/eco.sha256
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FINAL)/panel_tx.* $(TOP_FINAL)/eco.sha256 $(TOP_FINAL)/eco_slew.sha256
 	$(TOP_FLOW_MAKE) do-finish
 	$(TOP_FLOW_MAKE) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/panel_tx.gds
@@ -415,7 +415,8 @@ top-eco: $(TOP_ECO_FINAL)/panel_tx.def
 $(TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF) \
-    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl $(TOP_FLOW)/route.mk \
+    $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_session.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/sram_lead_procs.tcl \
+    $(TOP_FLOW)/route.mk \
     $(HOLD_REPAIR_TCL) \
     $(PROJECT_ROOT)/flow/common/clock_slew.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
@@ -453,14 +454,70 @@ $(TOP_FINAL)/eco.sha256: $(TOP_ECO_FINAL)/panel_tx.def
 	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
 
 # -----------------------------------------------------------------------------
+# Second ECO pass: the wires that the hold ECO's route left over the limit
+# -----------------------------------------------------------------------------
+
+# The hold ECO routes every net that it touches again, and a few long wires
+# in bank channel B came back over the data limit (eco_slew.tcl says why).
+# The second pass reads the ECO's layout with sign-off's parasitics of it,
+# copied once into its folder from a sign-off run of build/top/eco/final:
+#   make top-eco-slew-parasitics TOP_ECO_SLEW_PARASITICS=build/signoff/RUN/parasitics
+# and its layout replaces the ECO's in the folder that sign-off reads.
+TOP_ECO_SLEW         = $(TOP_BUILD)/eco_slew
+TOP_ECO_SLEW_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/panel_tx/eco_slew
+TOP_ECO_SLEW_LOGS    = $(TOP_BUILD)/logs/ihp-sg13g2/panel_tx/eco_slew
+TOP_ECO_SLEW_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/panel_tx/eco_slew
+TOP_ECO_SLEW_FINAL   = $(TOP_ECO_SLEW)/final
+TOP_ECO_SLEW_SPEF    = $(foreach corner,$(TOP_ECO_CORNERS),$(TOP_ECO_SLEW)/parasitics/$(corner).spef)
+
+# The data limit (ns) and the margin under it (percent) that the pass mends
+TOP_ECO_SLEW2_LIMIT  = 0.8
+TOP_ECO_SLEW2_MARGIN = 3
+
+.PHONY: top-eco-slew top-eco-slew-parasitics top-eco-slew-final
+
+top-eco-slew-parasitics:
+	@test -n "$(TOP_ECO_SLEW_PARASITICS)" || (echo "top.mk: give TOP_ECO_SLEW_PARASITICS, a sign-off run's parasitics folder" >&2; exit 1)
+	mkdir -p $(TOP_ECO_SLEW)/parasitics
+	$(foreach corner,$(TOP_ECO_CORNERS),cp $(TOP_ECO_SLEW_PARASITICS)/$(corner).spef $(TOP_ECO_SLEW)/parasitics/ &&) true
+
+top-eco-slew: $(TOP_ECO_SLEW_FINAL)/panel_tx.def
+
+$(TOP_BUILD)/stamps/eco_slew: $(TOP_ECO_FINAL)/panel_tx.def $(TOP_ECO_SLEW_SPEF) \
+    $(addprefix $(TOP_FLOW)/,eco_slew.tcl eco_session.tcl eco_procs.tcl route.mk) $(HOLD_REPAIR_TCL) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW2_LIMIT) $(TOP_ECO_SLEW2_MARGIN) \
+	    $(TOP_ECO_REROUTE_SPLIT) $(TOP_ECO_REROUTE_BUFFER))
+
+$(TOP_ECO_SLEW_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco_slew
+	rm -rf $(TOP_ECO_SLEW_RESULTS) $(TOP_ECO_SLEW_FINAL)
+	mkdir -p $(TOP_ECO_SLEW_RESULTS) $(TOP_ECO_SLEW_FINAL)
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(TOP_FLOW)/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
+	    ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	    ECO_SPEF_slow=$(TOP_ECO_SLEW)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_typ=$(TOP_ECO_SLEW)/parasitics/typ_1p20V_25C.spef \
+	    ECO_SPEF_fast=$(TOP_ECO_SLEW)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW2_LIMIT=$(TOP_ECO_SLEW2_LIMIT) \
+	    ECO_SLEW2_MARGIN=$(TOP_ECO_SLEW2_MARGIN) ECO_REROUTE_SPLIT=$(TOP_ECO_REROUTE_SPLIT) \
+	    ECO_REROUTE_BUFFER=$(TOP_ECO_REROUTE_BUFFER)
+	$(call top_router_check,$(TOP_ECO_SLEW_LOGS)/6_0_eco_slew.log,$(TOP_ECO_SLEW_REPORTS)/eco_slew_drc.rpt)
+	$(call top_variant_final,eco_slew,$(TOP_ECO_SLEW_RESULTS),$(TOP_ECO_SLEW_FINAL),eco_slew)
+	cp $(TOP_ECO_SLEW_RESULTS)/6_final.def $@
+
+top-eco-slew-final: $(TOP_FINAL)/eco_slew.sha256
+
+$(TOP_FINAL)/eco_slew.sha256: $(TOP_ECO_SLEW_FINAL)/panel_tx.def
+	cp $(TOP_ECO_SLEW_FINAL)/panel_tx.gds $(TOP_ECO_SLEW_FINAL)/panel_tx.v $(TOP_ECO_SLEW_FINAL)/panel_tx.def $(TOP_FINAL)/
+	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
+
+# -----------------------------------------------------------------------------
 # SRAM clock lead of the final layout
 # -----------------------------------------------------------------------------
 
 # The lead report of the ECO's database, each corner, which fails where a pin
 # lies outside its corner's window
 .PHONY: top-lead-check
-top-lead-check: $(TOP_FINAL)/eco.sha256
-	$(call top_lead,$(TOP_ECO_RESULTS)/6_final.odb,extraction,eco)
+top-lead-check: $(TOP_FINAL)/eco_slew.sha256
+	$(call top_lead,$(TOP_ECO_SLEW_RESULTS)/6_final.odb,extraction,eco)
 	@! grep -h '^FAIL  lead' $(foreach corner,$(TOP_LEAD_CORNERS),$(TOP_BUILD)/reports/eco_lead_$(corner).txt)
 
 # -----------------------------------------------------------------------------
