@@ -60,13 +60,16 @@ source [file join [file dirname [file normalize [info script]]] .. flow common s
 set hold_pattern {^hold[0-9]+$}
 
 # Names of the flow's other insertions: clock tree, design repair, setup
-# repair. Fill, tap and antenna cells are told by their LEF class instead.
+# repair, and the hold ECO's buffers that split long wires (eco_wire_split
+# before its route, eco_slew_split in its second pass). Fill, tap and
+# antenna cells are told by their LEF class instead.
 set other_patterns {
     {^clkbuf_}      {^clkload[0-9]+$}
     {^fanout[0-9]+$} {^load_slew[0-9]+$} {^max_length[0-9]+$} {^max_cap[0-9]+$}
     {^wire[0-9]+$}  {^input[0-9]+$}    {^output[0-9]+$}
     {^rebuffer[0-9]+$} {^split[0-9]+$} {^clone[0-9]+$}  {^gate_clone[0-9]+$}
     {^remap[0-9]+$}
+    {^eco_wire_split_[0-9]+$} {^eco_slew_split_[0-9]+$}
 }
 
 # Cells that hold repair can insert
