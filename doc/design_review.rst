@@ -473,3 +473,80 @@ T12  Sign-off's parasitics read a line read    Medium    The hold ECO sizes up e
 The updated closing guide of the sign-off command warns that a partition's timing view written with several corners
 loaded takes the slow corner's clock-to-output in its fast view. Both the flow's own views and the hand-off views were
 read for this and are written one corner to a session, so nothing changed.
+
+Release 1.4
+===========
+
+Release 1.4 rebuilds both levels from release 1.3's sources with less standard-cell area and power (plan, section
+Release 1.4: power and area recovery). The plan of the release was reviewed by reading, from the requirements and the
+plan, and its five findings A1 to A5 went into the plan and the job before the work began. The project's own review,
+P1 to P10, worked the account of release 1.3 and the attempts of the release (run record Release 1.4): each row's
+failing case is what the account, a trial or a reading showed, and its fix is in the release or its reason for none is
+given.
+
+===  ========================================  ========  ========================================  ==========================================
+ID   Failing case                              Severity  Fix or reason for none                    Test or run
+===  ========================================  ========  ========================================  ==========================================
+A1   A placement gate cannot judge final       High      Placement and the global route are        The run record's table of attempts, each
+     targets (no tree, no hold cells yet),               screens with stated allowances; every     passing attempt routed to the end and
+     and a failed attempt leaves no routed               attempt that passed them was routed and   signed off in part; the release run's hold
+     database.                                           signed off in part; the best routed       in every mode at both corners and flat
+                                                         database was kept (run record).
+A2   The area goal was not derived.            High      The plan derives the goals from the       The account in the run record; sign-off's
+                                                         account of release 1.3's classes.         goals check at both levels
+A3   The spare share was named on another      High      The target stands on the check's own      The own spare check, 2% to 5% with the 200
+     base than the check's, and 202 groups of            base; the top's groups hold one flop and  um reach; it fails release 1.3's top at
+     two flops fill the 5% cap.                          a smaller gate set (plan).                9.88%
+A4   An RTL change under the locked bench      Medium    No RTL change in release 1.4.             Sign-off's lock check; equivalence of both
+     could not be tested.                                                                          levels
+A5   The SRAM clock lead had no stated         Low       Release 1.3's lead structure is the       The lead check at three corners on the
+     fallback.                                           fallback; the falling-edge launch stays   final top
+                                                         out.
+P1   The timing-driven placement kept 12,986   High      The placement places with them and        The account; the global route check; the
+     buffers and inverters of its trial                  place_unbuffer.tcl takes them out before  release run's area
+     repairs at 30% overflow; none lay on a              the slew repair, joining inverter trees
+     path under 0.5 ns of slack at sign-off.             back to their drivers.
+P2   The flow's own constraints timed scan_en  High      scan_en keeps the scan ports' 20 ns       The placement's failing ends (981 before,
+     into every scan enable at 7.843 ns from             bound in the flow's mode; the sign-off    none after); sign-off's sdc and
+     a 3 ns input delay: 960 of 981 failing              modes are unchanged.                      constrained checks
+     ends at placement, which no sign-off
+     mode times.
+P3   Every repair before routing took a 30%    Medium    10%, the routed repairs' margin.          Runs 30 and 31 (slew buffers at placement)
+     slew margin set for the Liberty's 2.5
+     ns, so it repaired every net over 0.56
+     ns.
+P4   The layout tool's setup repair before     High      A hook in tools/ repairs nothing without  The layout logs (no failing end, nothing
+     routing re-buffers every cell, the                  a failing end, and otherwise the failing  repaired); sign-off's slack check
+     meeting ends included (8,117 in, 4,618              paths a few cells at a time.
+     out on a placement with no failing end).
+P5   Placed without the placer's buffers, the  Medium    The placer keeps its buffers while it     The global route check, no edge over the
+     slew repair's buffers landed beside                 places (P1).                              adjusted capacity
+     their drivers, and the global route
+     overflowed by up to 93 gcell edges where
+     bank channel B meets vertical channel 1.
+P6   The resizer's buffer removal leaves       Medium    place_unbuffer.tcl joins each tree whose  Equivalence of the top against the RTL
+     inverter pairs (8,224 of 12,935).                   loads sit behind an even number of
+                                                         inverters; 189 trees (about 3,100 cells)
+                                                         with an odd count stay.
+P7   The hold ECO routes every touched net     Medium    Before its route the ECO gives each       Runs 47 to 53; sign-off's electrical check
+     again, and long wires in bank channel B             touched data net over 400 um whose slew   in run 54 (the second pass mended four
+     came back up to 0.19 ns slower than                 passes 0.6 ns the next driver size, or a  nets)
+     sign-off read them before; the flow's               buffer halfway with one load and over
+     own extraction read them under the                  700 um; a second ECO pass on sign-off's
+     limit, and an ECO that repaired slew to             parasitics of the ECO's layout mends
+     20% touched 3,169 nets and left 1.668               what is left; the repair on the global
+     ns.                                                 route keeps a 20% slew margin.
+P8   A buffer's share of power is mostly the   High      None in the layout: the power goal is     Sign-off's goals check; the pending row
+     switching of the wire it drives (2.22 mW            pending with its best figure (run
+     internal against 16.97 mW switching on              record).
+     release 1.3's top), so taking buffers
+     out cannot give the 5.2 mW asked.
+P9   The flow's own power-recovery step stops  Low       Not used; the layout tool's recovery      Runs 35, 37 and 44
+     on the timer's several corners, and the             took its changes back (no area saved).
+     layout tool's recovery took its changes
+     back.
+P10  The hold ECO and the routed repairs       Low       The options stand in tools/               No file outside tools/ names an option of
+     named options of the layout tool's own,             (hold_repair, routed_repair's             the layout tool's own
+     and the router settings its antenna                 hold_missed_only, ROUTER_ANTENNA_ARGS).
+     option, outside tools/.
+===  ========================================  ========  ========================================  ==========================================

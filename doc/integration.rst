@@ -398,6 +398,22 @@ delivers at most 0.032 ns at the partitions' ``clk`` pins and 0.420 ns at their 
 at the slow corner in the functional mode, read with OpenSTA on the top's netlist and sign-off's extraction, the
 partitions as their models.
 
+Release 1.4
+===========
+
+Release 1.4 rebuilds both levels from release 1.3's sources with less area and power. For the integrator:
+
+- The partition is release 1.3's: the same flow builds the same layout, and its abstract and timing models under
+  ``views/link_partition/`` are unchanged (sign-off's rebuilt check compares them with the views that run 54 built).
+- The top's core tree and each partition's clock pin now run behind three delay buffers (one sg13g2_buf_16, the
+  rest sg13g2_buf_2), and the pixel tree behind eight; the input and output budgets count from the registers'
+  mean arrival and follow it. Every port budget of release 1.3 stands, and sign-off's sdc check passes in all four
+  modes.
+- The top's spare groups are smaller (plan, section Release 1.4, Spare groups of the top); the spare inventory of
+  the hand-off views lists them.
+- The clock pins of the partitions stay within the 0.3 ns clock-path limit (the own clock-slew check, flat at the
+  top, run 54).
+
 Hand-off views
 ==============
 
@@ -454,23 +470,23 @@ case analysis, so each mode has its own. The partition's LEF and its three Liber
 Status and open items
 =====================
 
-On the final layouts both levels pass sign-off (SIGNOFF PASS) in every mode. The figures of the final run are listed
-below.
+On the final layouts the partition passes sign-off (SIGNOFF PASS) in every mode; the top passes every check but its
+power goal (152.76 mW against 150.0), which is pending (SIGNOFF OPEN). The figures of the final run are listed below.
 
 =============================================  ==========================================================
 Figure                                         Final run
 =============================================  ==========================================================
-Run and commit                                 Run 29, commit 8dadaa2, make signoff from a clean checkout
-Top setup slack, slow corner                   +0.679 ns
-Top hold slack, worst over modes and corners   +0.023 (fast corner, func); +0.014 flat ns
+Run and commit                                 Run 54, commit ce3b21a, make signoff from a clean checkout
+Top setup slack, slow corner                   +0.105 ns
+Top hold slack, worst over modes and corners   +0.051 (fast corner, capture and shift); +0.051 flat ns
 Partition setup slack, slow corner             +2.498 ns
 Partition hold slack, worst                    +0.108 ns
 Worst clock-pin slew, slow corner              0.274 ns top, 0.213 ns partition (limit 0.3 ns)
-Spare groups                                   18 in the partition, 202 in the top
-Decap capacitance                              156 pF (5,067 cells) in the partition, 7.15 nF (205,555 cells) in the top
+Spare groups                                   18 in the partition, 209 in the top
+Decap capacitance                              156 pF (5,067 cells) in the partition, 7.38 nF (211,487 cells, route stage) in the top
 =============================================  ==========================================================
 
-Nothing is open against the specification's targets. Every register of every SRAM clock pin leads it within the
+Only the top's power goal of release 1.4 is open. Every register of every SRAM clock pin leads it within the
 window of the plan, section SRAM clock lead window, at all three corners. What the integrator must still allow for,
 and what was left unchecked, is listed below.
 
@@ -478,16 +494,16 @@ and what was left unchecked, is listed below.
 Item                                   State
 =====================================  ================================================================================
 BIST current                           A group of four banks under test draws about 128 mW with the partitions, 22 mW
-                                       of it in its four SRAMs. The estimated BIST load drops 0.703% at 1.25 times,
+                                       of it in its four SRAMs. The estimated BIST load drops 0.677% at 1.25 times,
                                        within the top's 1.25%
-Shift current                          The staggered shift draws 75.6 mW over a frame; the phase windows are
+Shift current                          The staggered shift draws 73.7 mW over a frame; the phase windows are
                                        unjudged static estimates of a dynamic peak that the decaps smooth
-Hold-buffer area                       0.850% of the top's standard-cell area against the 2% limit,
+Hold-buffer area                       1.386% of the top's standard-cell area against the 2% limit,
                                        0.008% of the partition's
-Spare area                             The top's spares take 9.9% of its standard-cell area, because every
-                                       row must lie within 200 um of a group
-Clock latency                          The pixel tree runs behind seven buffers and the top's core tree and
-                                       each partition's clock pin behind five sg13g2_buf_16, for the SRAM clock lead
+Spare area                             The top's spares take 4.39% of its other standard-cell area in 209
+                                       groups of one flop and five gates, every row within 200 um of one
+Clock latency                          The pixel tree runs behind eight buffers and the top's core tree and
+                                       each partition's clock pin behind three (a buf_16 and two buf_2), for the lead
 Not checked                            The netlists with supply pins were neither simulated nor compared by LVS. The
                                        BIST and scan runs on the final netlists are zero-delay
 =====================================  ================================================================================

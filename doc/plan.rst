@@ -448,7 +448,8 @@ Spare cells
 -----------
 
 Both levels hold groups of spare cells for fixes after tape-out that change the metal layers only. Each group holds the
-cells listed below, all of kinds that the design already uses, at small drives.
+cells listed below, all of kinds that the design already uses, at small drives. Since release 1.4 the top's groups are
+smaller (section Release 1.4: power and area recovery, Spare groups of the top); the partition's are as listed.
 
 ==========================  =====  ============================================================
 Cell                        Count  Use
@@ -789,3 +790,112 @@ Outside shift the top's scan ports carry no data. Their paths were cut, but the 
 starts on a pixel register and one that starts on a ring register, and a cut crossing has no bound. The ports
 therefore keep a bound of 20 ns, the tester's frame, with hold cut, in the functional and BIST modes.
 
+
+Release 1.4: power and area recovery
+====================================
+
+Release 1.4 rebuilds both levels from release 1.3's sources with less standard-cell area and less power, at the same
+function, clocks, modes, outline and limits. The RTL and the testbench are release 1.3's. Every target of the sections
+above and every locked limit stands.
+
+Account of release 1.3
+----------------------
+
+Release 1.3's routed layouts were rebuilt from its sources and divided by class with the project's cell account
+(``make cell-account``, ``flow/common/cell_account.py``): classes by instance name and cell type, power as sign-off's
+power check gives it for each instance in the payload window. The account reproduces sign-off's figures of run 29
+(686,482 um2 and 97.61 mW at the top, 196,728 um2 and 14.41 mW in the partition). The top's power in sign-off's figure
+adds the four partitions' 4 x 14.405 mW to the top's own.
+
+==========================  ==============  ==============  =================  =================
+Class                       Top area (um2)  Top power (mW)  Partition (um2)    Partition (mW)
+==========================  ==============  ==============  =================  =================
+Registers                   326,935         31.43           126,709            9.65
+Clock gates                 599             0.12            6,632              0.81
+Other logic (synthesis)     132,658         2.71            43,049             1.41
+Setup-repair buffers        113,309         17.15           8,617              0.29
+Slew and fanout repair      21,976          1.85            3,703              0.19
+Clock tree and delays       13,726          11.13           2,584              2.06
+Hold cells                  8,914           0.46            15                 0.00
+Spares                      61,065          0               5,356              0
+Antenna diodes              7,299           0               65                 0
+SRAMs (16)                                  32.60
+==========================  ==============  ==============  =================  =================
+
+Of the top's 12,152 setup-repair buffers, 11,817 stood in the placement and 335 came with the repair after the tree.
+The timing-driven global placement put 12,986 in, since it buffers and sizes the netlist twice on its way (at 30% and
+18% overflow) and keeps those cells; the placement's own setup repair then took out 2,069 and put in 1,153. Timed on sign-off's
+parasitics in the functional mode, not one of them lies on a path with less than 0.5 ns of setup slack, and 1,163 lie
+on no timed path at all (scan_en's tree, which every sign-off mode holds constant). By path class they serve the SRAM
+read data (3,040), the partition ports (1,946), the pixel input (1,887), the crossbar (1,433), the SRAM write and BIST
+paths (1,518), the ring and registers (793) and the scan ports (186). They are slew repair of a placement still
+spreading, named as setup repair, and what the final layout needs of them is what the data limit needs.
+
+Four causes were found in the reports before anything was changed:
+
+- The timing-driven placement keeps the buffers of its trial repairs, made on the wires of a placement at 30% overflow.
+- The layout flow's constraints time ``scan_en`` into every scan enable against the 7.843 ns core period from a 3 ns
+  input delay. No sign-off mode times that path, since each holds ``scan_en`` constant, yet it was the worst setup
+  path of the placed top (-3.2 ns) and drew 960 of its 981 failing ends into setup repair.
+- Every repair before routing took a 30% slew margin, set while the Liberty's 2.5 ns bound the slew; against the 0.8 ns
+  limit it repaired every net over 0.56 ns.
+- The layout tool's setup repair before routing sizes and buffers every cell for slack and area, the ends that meet
+  included: on a placed top with no failing end it took out 4,618 buffers and put in 8,117.
+
+A buffer's share of power in the account is mostly the switching of the wire that it drives. On release 1.3's top the
+data buffers (buffers and inverters outside the trees and spares) draw 2.22 mW of internal power and 16.97 mW of
+switching, and a wire that loses its buffers is buffered again for the data limit. Taking buffers out therefore saves
+their internal power and the wire they add, not the 1.4 mW a thousand that the class's share suggests.
+
+Changes
+-------
+
+- The timing-driven placement keeps its buffers while it places, so that it leaves room for them along their nets,
+  and they are taken out before the slew repair (``flow/top/place_unbuffer.tcl``): the resizer's buffer removal leaves
+  inverter pairs, so the script joins each tree of placement cells back to its driver's net where every load sits
+  behind an even number of inverters. Placed without them at all, the slew repair's buffers landed beside their
+  drivers, and where bank channel B meets vertical channel 1 the global route overflowed by up to 93 gcell edges.
+- In the layout flow's own mode ``scan_en`` keeps the scan ports' bound of the tester's frame, 20 ns, as ``scan_in``
+  and ``scan_out`` do. The sign-off modes are unchanged.
+- Every repair before routing takes a 10% slew margin, the margin of the routed repairs.
+- Setup repair before routing changes nothing when no end fails, and otherwise repairs the failing paths a few cells
+  at a time (the hook ``setup_repair`` in tools/), to a margin of -0.005 ns. Sign-off's slack is closed after routing
+  and by the hold ECO on sign-off's parasitics.
+- The delay chain in front of the top's core tree and each partition's clock pin starts with one sg13g2_buf_16, which
+  drives the tree or the pin, and goes on with sg13g2_buf_2, which drives only the next buffer's 0.016 pF.
+- The repair on the global route keeps a 20% slew margin, since the global route shows the detours of the crowded
+  bank channels while the rows still have room.
+- The hold ECO routes every net that it touches again, and long wires in bank channel B came back up to 0.19 ns
+  slower than sign-off had read them (a buf_2 driving 790 um went from 0.646 to 0.837 ns), while the flow's own
+  extraction read them under the limit. Before its route the ECO gives each touched data net over 400 um whose slew
+  passes 0.6 ns the next size of its driver, or a buffer halfway where it has one load and over 700 um of wire. A
+  second ECO pass then reads the ECO's layout with sign-off's parasitics of it and does the same for any net with a
+  pin over 0.776 ns (the limit less 3%), pads the ends that then miss hold, and routes only what it touched
+  (``flow/top/eco_slew.tcl``, ``make top-eco-slew-final``).
+- The top's spare groups hold one flop, two nand2, a nor2 and two inverters (below), and the top's global route check
+  accepts no gcell edge over the adjusted capacity.
+
+Goals
+-----
+
+The area goal follows from the account. The classes other than setup-repair buffers and spares come to about 512,000
+um2, and spares at 5% of a top of about 590,000 um2 of other cells take at most about 29,500 um2, which leaves about
+78,000 um2, or about 8,400 buffers, under 620,000 um2. The top's goals, in its own sign-off configuration, are
+``cell_area_um2`` at most 620,000 and ``power_mw`` (partitions included) at most 150.0; the partition's is ``power_mw``
+at most 14.41. The power goal asks 5.2 mW of the top's own 97.6 mW. The account bounds what buffers can give (2.2 mW
+of internal power in all); the rest must come from shorter or fewer wires and from the clock tree, and about 64 mW of
+the top's own power (registers and SRAMs) no layout step changes. Release 1.4's run 54 meets the area goal (617,339
+um2) and misses the power goal at 152.76 mW: three attempts on power (buffers out of the placement, the layout tool's
+power recovery, power weighed in every step) each ended near 152.7 mW, and the goal stands pending (run record
+Release 1.4).
+
+Spare groups of the top
+-----------------------
+
+Release 1.2's metal-only change used, for each lane's flag, two nand2, a nor2, an and2, an or2, a mux2 and a flop in one
+group, and seven more gates and a buffer elsewhere. An and2 or an or2 is a nand2 or a nor2 and an inverter, and a mux2
+is three nand2 and an inverter, so a group of one flop, two nand2, a nor2 and two inverters builds such a change from
+two or three neighbouring groups, which every logic cell has within reach. With their three tie cells the groups take
+about 111 um2 each, against 307.6 um2 before, and the groups within 60 um of an SRAM keep two delay cells instead of
+four. The groups cover every bin within the reach less the bin's half size and 10 um for the legalizer's moves (20 um
+before), since the top's cells move little once the groups are fixed. The partition's groups are unchanged.

@@ -50,6 +50,31 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 28    Release run, disk full          1e64453     sign-off       -         -            -               -          -      -
                                                   ERROR
 29    Release 1.3                     8dadaa2     sign-off PASS  +0.679    0            +0.023          0          0      686,482
+30    Top, placer keeps no buffers    (trial)     global route   -         -            -               39 edges   -      -
+31    Top, slew margin 10%            (trial)     global route   -         -            -               57 edges   -      -
+32    Top, scan_en bound 20 ns        (trial)     global route   -         -            -               93 edges   -      -
+33    Top, setup margin -0.005        (trial)     global route   -         -            -               55 edges   -      -
+34    Top, placer keeps 2nd repair    (trial)     global route   -         -            -               2 edges    -      -
+35    Top, flow's power recovery      (trial)     global route   -         -            -               ERROR      -      -
+36    Top, setup repair at fails      (trial)     global route   -         -            -               93 edges   -      -
+37    Top, 36 and power recovery      (trial)     global route   -         -            -               ERROR      -      -
+38    Top, second global placement    (trial)     global route   -         -            -               1 edge     -      -
+39    Top, release 1.3 placement      (trial)     routed GDS     -         -            -               0          0      -
+40    Top, no timing-driven place     (trial)     global route   -         -            -               25 edges   -      -
+41    Top, placer buffers removed     (trial)     trial FAIL     -0.003    -            +0.017          0          0      -
+42    Top, delay chain buf_2          (trial)     as 41          -         -            -               0          0      -
+43    Top, inverter trees joined      (trial)     trial FAIL     +0.093    0            +0.037          0          0      616,589
+44    Top, tool's power recovery      (trial)     as 43          -         -            -               0          0      -
+45    Top, power weighed (1)          (trial)     global route   -         -            -               1 edge     -      -
+46    Top, power weighed (3)          (trial)     trial FAIL     +0.158    0            -0.019          0          0      -
+47    Top, ECO slew margin 20%        (trial)     trial FAIL     +0.120    0            +0.042          0          0      -
+48    Top, routed margin 20%          (trial)     trial FAIL     +0.112    0            +0.045          0          0      -
+49    Top, shared ties                (trial)     tree, stopped  -         -            -               -          -      -
+50    Top, ECO sizes long wires       (trial)     trial FAIL     +0.104    0            +0.051          0          0      -
+51    Top, 50 at GRT margin 10%       (trial)     trial FAIL     +0.103    0            +0.039          0          0      -
+52    Top, ECO splits long wires      (trial)     trial FAIL     +0.105    0            +0.047          0          0      -
+53    Top, second ECO pass            (trial)     trial PASS     +0.105    0            +0.051          0          0      -
+54    Release 1.4                     ce3b21a     sign-off OPEN  +0.105    0            +0.051          0          0      617,339
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 17 to 28 are the trials and first release runs of release 1.3, on
@@ -61,6 +86,20 @@ was not recorded; runs 18 and 19 failed the final lead report, and run
 26's figures are before the scan ports' bound was widened. Run 23 ran on a
 working tree between two commits. Run 29 is release 1.3's release run, and
 runs/signoff.csv holds its figures.
+
+Runs 30 to 53 are the attempts of release 1.4 on the top, each in a
+working tree of its own after commit e3df8c6 and before the commits that
+took their changes; the partition came out the same in each. Their overflow
+is the gcell edges over the adjusted capacity after the global route's last
+update, and ERROR marks the flow's own power recovery stopping there.
+Setup and hold are sign-off's from a partial run (``--only
+slack,electrical,clocks,power,size,parasitics``) after the hold ECO; a
+trial fails there on the electrical check (pins over the data limit) or on
+hold. Areas are sign-off's standard-cell area, antenna diodes included,
+where the record gives one. Run 54 is release 1.4's release run: the
+partition gives SIGNOFF PASS, the top SIGNOFF OPEN on its pending power
+goal (152.76 mW); runs/signoff.csv holds its figures. The record is
+16_release_1_4.rst.
 
 Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
 layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures
@@ -126,3 +165,8 @@ The records:
   25 and 28, and the release run 29 against run 16 (excerpts
   excerpts/signoff_release_29.txt, excerpts/handoff_release_29.txt and
   excerpts/signoff_release_bars_29.txt).
+- 16_release_1_4.rst: the power and area recovery of release 1.4: the
+  account of release 1.3 by class, stage and path, the screens, the
+  attempts 30 to 53, and the release run 54 against run 29 (excerpts
+  excerpts/signoff_release_54.txt, excerpts/handoff_release_54.txt and
+  excerpts/signoff_release_bars_54.txt).

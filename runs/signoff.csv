@@ -16,54 +16,20 @@ link_partition,setup_slack_ns,2.498
 link_partition,synth_cells,6935
 link_partition,timed_endpoints,18933
 link_partition,wire_length_um,433332
-link_partition_eco,bench_line_start_cycles,6
-link_partition_eco,bench_payload_cycles,450
-link_partition_eco,bench_window_end_ns,85775.2
-link_partition_eco,bench_window_start_ns,82245.4
-link_partition_eco,cell_area_um2,198047
-link_partition_eco,core_area_um2,263190
-link_partition_eco,die_area_um2,288896
-link_partition_eco,excepted_endpoints,24
-link_partition_eco,exceptions,8
-link_partition_eco,hold_slack_ns,0.083549
-link_partition_eco,max_delays_ns,4
-link_partition_eco,period_ns,7.843
-link_partition_eco,power_mw,14.9301
-link_partition_eco,setup_slack_ns,2.06625
-link_partition_eco,synth_cells,6935
-link_partition_eco,timed_endpoints,18933
-link_partition_eco,wire_length_um,432789
 panel_tx,bench_line_start_cycles,6
 panel_tx,bench_payload_cycles,450
 panel_tx,bench_window_end_ns,85775.2
 panel_tx,bench_window_start_ns,82245.4
-panel_tx,cell_area_um2,686482
+panel_tx,cell_area_um2,617339
 panel_tx,core_area_um2,1.60394e+07
 panel_tx,die_area_um2,1.6233e+07
-panel_tx,excepted_endpoints,17644
+panel_tx,excepted_endpoints,17648
 panel_tx,exceptions,17
-panel_tx,hold_slack_ns,0.023153
+panel_tx,hold_slack_ns,0.051185
 panel_tx,max_delays_ns,31.843
 panel_tx,period_ns,7.843
-panel_tx,power_mw,155.235
-panel_tx,setup_slack_ns,0.679302
+panel_tx,power_mw,152.765
+panel_tx,setup_slack_ns,0.105449
 panel_tx,synth_cells,18541
-panel_tx,timed_endpoints,63537
-panel_tx,wire_length_um,6.04539e+06
-panel_tx_eco,bench_line_start_cycles,6
-panel_tx_eco,bench_payload_cycles,450
-panel_tx_eco,bench_window_end_ns,85775.2
-panel_tx_eco,bench_window_start_ns,82245.4
-panel_tx_eco,cell_area_um2,620948
-panel_tx_eco,core_area_um2,1.60394e+07
-panel_tx_eco,die_area_um2,1.6233e+07
-panel_tx_eco,excepted_endpoints,18540
-panel_tx_eco,exceptions,15
-panel_tx_eco,hold_slack_ns,0.039893
-panel_tx_eco,max_delays_ns,31.843
-panel_tx_eco,period_ns,7.843
-panel_tx_eco,power_mw,156.76
-panel_tx_eco,setup_slack_ns,0.214005
-panel_tx_eco,synth_cells,18547
-panel_tx_eco,timed_endpoints,65138
-panel_tx_eco,wire_length_um,5.94549e+06
+panel_tx,timed_endpoints,63539
+panel_tx,wire_length_um,6.04872e+06
