@@ -392,10 +392,23 @@ TOP_ECO_REROUTE_BUFFER = sg13g2_buf_4
 
 .PHONY: top-eco top-eco-parasitics top-eco-final
 
+# Sign-off's parasitics of every corner into an ECO pass's folder:
+# $(call top_eco_parasitics,VARIABLE,FOLDER), VARIABLE naming the source
+define top_eco_parasitics
+@test -n "$($(1))" || (echo "top.mk: give $(1), a sign-off run's parasitics folder" >&2; exit 1)
+mkdir -p $(2)/parasitics
+$(foreach corner,$(TOP_ECO_CORNERS),cp $($(1))/$(corner).spef $(2)/parasitics/ &&) true
+endef
+
+# An ECO pass's layout into the folder that sign-off reads, with the hashes
+# of what it put there: $(call top_eco_install,FINAL,HASHES)
+define top_eco_install
+cp $(1)/panel_tx.gds $(1)/panel_tx.v $(1)/panel_tx.def $(TOP_FINAL)/
+cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $(2)
+endef
+
 top-eco-parasitics:
-	@test -n "$(TOP_ECO_PARASITICS)" || (echo "top.mk: give TOP_ECO_PARASITICS, a sign-off run's parasitics folder" >&2; exit 1)
-	mkdir -p $(TOP_ECO)/parasitics
-	$(foreach corner,$(TOP_ECO_CORNERS),cp $(TOP_ECO_PARASITICS)/$(corner).spef $(TOP_ECO)/parasitics/ &&) true
+	$(call top_eco_parasitics,TOP_ECO_PARASITICS,$(TOP_ECO))
 
 # The layout that the ECO starts from, in a folder of its own in the form that
 # sign-off reads, so that its parasitics are extracted from it even once the
@@ -450,8 +463,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 top-eco-final: $(TOP_FINAL)/eco.sha256
 
 $(TOP_FINAL)/eco.sha256: $(TOP_ECO_FINAL)/panel_tx.def
-	cp $(TOP_ECO_FINAL)/panel_tx.gds $(TOP_ECO_FINAL)/panel_tx.v $(TOP_ECO_FINAL)/panel_tx.def $(TOP_FINAL)/
-	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
+	$(call top_eco_install,$(TOP_ECO_FINAL),$@)
 
 # -----------------------------------------------------------------------------
 # Second ECO pass: the wires that the hold ECO's route left over the limit
@@ -477,9 +489,7 @@ TOP_ECO_SLEW2_MARGIN = 3
 .PHONY: top-eco-slew top-eco-slew-parasitics top-eco-slew-final
 
 top-eco-slew-parasitics:
-	@test -n "$(TOP_ECO_SLEW_PARASITICS)" || (echo "top.mk: give TOP_ECO_SLEW_PARASITICS, a sign-off run's parasitics folder" >&2; exit 1)
-	mkdir -p $(TOP_ECO_SLEW)/parasitics
-	$(foreach corner,$(TOP_ECO_CORNERS),cp $(TOP_ECO_SLEW_PARASITICS)/$(corner).spef $(TOP_ECO_SLEW)/parasitics/ &&) true
+	$(call top_eco_parasitics,TOP_ECO_SLEW_PARASITICS,$(TOP_ECO_SLEW))
 
 top-eco-slew: $(TOP_ECO_SLEW_FINAL)/panel_tx.def
 
@@ -506,8 +516,7 @@ $(TOP_ECO_SLEW_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco_slew
 top-eco-slew-final: $(TOP_FINAL)/eco_slew.sha256
 
 $(TOP_FINAL)/eco_slew.sha256: $(TOP_ECO_SLEW_FINAL)/panel_tx.def
-	cp $(TOP_ECO_SLEW_FINAL)/panel_tx.gds $(TOP_ECO_SLEW_FINAL)/panel_tx.v $(TOP_ECO_SLEW_FINAL)/panel_tx.def $(TOP_FINAL)/
-	cd $(TOP_FINAL) && sha256sum panel_tx.def panel_tx.gds panel_tx.v > $@
+	$(call top_eco_install,$(TOP_ECO_SLEW_FINAL),$@)
 
 # -----------------------------------------------------------------------------
 # SRAM clock lead of the final layout
