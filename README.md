@@ -40,7 +40,8 @@ The release note is "Panel-link transmitter: release 1.4"
 (doc/release_1.4.rst). The commits after ce3b21a change documents, runs/
 and pictures, except 7702bae, which adds the hold ECO's wire-splitting
 buffers to the names that the hold-buffer check knows (run 54's check failed
-on them and passes with it). CI (`.ci/run`) passes from a clean clone of 7702bae, the last commit that changes a build input or a check, with an empty HOME in 17 minutes ("ci: 31 passed, 0 failed"); a clean clone of ce3b21a passed it the same way in 18 minutes.
+on them and passes with it), and 8998df1, which lets both ECO passes share
+two make definitions with the same expanded commands. CI (`.ci/run`) passes from a clean clone of 8998df1, the last commit that changes a build file, with an empty HOME in 17 minutes ("ci: 31 passed, 0 failed"), as it did from clean clones of 7702bae (17 minutes) and ce3b21a (18 minutes).
 
 ## Releases
 
