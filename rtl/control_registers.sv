@@ -115,7 +115,6 @@ module control_registers
       held_data          <= '0;
       launch             <= '0;
       access_acknowledge <= 1'b0;
-      access_read_data   <= '0;
     end else begin
       launch <= '0;
       case (state)
@@ -132,14 +131,12 @@ module control_registers
             launch[partition_index] <= 1'b1;
             state                   <= STATE_WAIT;
           end else begin
-            access_read_data   <= (top_block && !held_write) ? top_read_data : '0;
             access_acknowledge <= 1'b1;
             state              <= STATE_ACKNOWLEDGE;
           end
         end
         STATE_WAIT: begin
           if (return_valid) begin
-            access_read_data   <= held_write ? '0 : return_data;
             access_acknowledge <= 1'b1;
             state              <= STATE_ACKNOWLEDGE;
           end
@@ -153,6 +150,21 @@ module control_registers
       endcase
     end
   end
+
+  // The read data has no reset. A core reset can fall after the ring node's
+  // synchronizer has taken the acknowledge, and the ring node then still
+  // copies the data.
+  always_ff @(posedge clk) begin
+    if ((state == STATE_DECODE) && !partition_block) begin
+      access_read_data <= (top_block && !held_write) ? top_read_data : '0;
+    end else if ((state == STATE_WAIT) && return_valid) begin
+      access_read_data <= held_write ? '0 : return_data;
+    end
+  end
+
+  // The ring node holds the access buses while the request is seen here
+  access_buses_stable: assert property (@(posedge clk) disable iff (!rst_n)
+                                        request_sync |-> $stable({access_write, access_address, access_write_data}));
 
   // --------------------------------------------------------------------------
   // Top registers

@@ -29,7 +29,6 @@ module line_write
 
   logic                             clear_n;
   logic                             request_sync;
-  logic [2:0]                       startup_q;
   logic                             hold_q;
   logic                             gate_open_q;
   logic                             write_allow_q;
@@ -41,20 +40,21 @@ module line_write
   logic [BANKS-1:0][PIXEL_BITS-1:0] bank_pixel;
 
   // --------------------------------------------------------------------------
-  // Synchronizers
+  // Clear and request
   // --------------------------------------------------------------------------
 
-  // Clear for the SRAM-facing registers, synchronous on both edges
-  synchronizer #(.STAGES(2)) u_clear_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (clear_n)
-  );
+  // Clear for the SRAM-facing registers, taken at a clock edge. It ends in
+  // the first cycle out of reset, so the pixel sampled at that edge is
+  // written.
+  always_ff @(posedge clk) begin
+    clear_n <= rst_n;
+  end
 
+  // The request synchronizer runs through a pixel reset, so the BIST state
+  // is known in the first cycle out of reset.
   synchronizer #(.STAGES(2)) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bist_request),
     .q     (request_sync)
   );
@@ -64,22 +64,22 @@ module line_write
   // --------------------------------------------------------------------------
 
   // The writes stop one cycle ahead of the gate so that the last A_CLK edge
-  // sees A_MEN low, and on exit the gate opens two cycles before the writes.
-  // startup_q keeps the gate shut after a pixel reset until the synchronized
-  // request is valid, so a pixel reset during BIST never reopens it.
+  // sees A_MEN low. On exit the gate and the writes open together, and the
+  // first A_CLK edge again sees A_MEN low. A pixel reset shuts the gate and
+  // stops the writes, while the acknowledge keeps following the request, so
+  // a BIST can start and end while the pixel domain is held in reset.
+  always_ff @(posedge clk) begin
+    hold_q           <= request_sync;
+    bist_acknowledge <= hold_q & ~gate_open_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      startup_q        <= '0;
-      hold_q           <= 1'b0;
-      gate_open_q      <= 1'b0;
-      write_allow_q    <= 1'b0;
-      bist_acknowledge <= 1'b0;
+      gate_open_q   <= 1'b0;
+      write_allow_q <= 1'b0;
     end else begin
-      startup_q        <= {startup_q[1:0], 1'b1};
-      hold_q           <= request_sync;
-      gate_open_q      <= startup_q[2] & ~hold_q;
-      write_allow_q    <= gate_open_q & ~hold_q & ~request_sync;
-      bist_acknowledge <= hold_q & ~gate_open_q;
+      gate_open_q   <= ~hold_q;
+      write_allow_q <= ~hold_q & ~request_sync;
     end
   end
 

@@ -75,8 +75,8 @@ module panel_tx
   logic [$clog2(GROUP_PIXELS/PIXELS_PER_CYCLE)-1:0]  pixel_offset;
   logic                                              pixel_parity;
   logic                                              line_toggle;
-  logic                                              line_frame;
-  logic                                              line_complete;
+  logic [1:0]                                        line_frame;
+  logic [1:0]                                        line_complete;
 
   pixel_input u_pixel_input (
     .clk             (clk_pixel),

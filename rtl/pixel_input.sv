@@ -21,8 +21,8 @@ module pixel_input
   output logic                                             pixel_parity,
 
   output logic                                             line_toggle,
-  output logic                                             line_frame,
-  output logic                                             line_complete
+  output logic [1:0]                                       line_frame,
+  output logic [1:0]                                       line_complete
 );
 
   localparam int GROUP_CYCLES = GROUP_PIXELS / PIXELS_PER_CYCLE;
@@ -119,21 +119,22 @@ module pixel_input
     if (!rst_n) begin
       marker_seen_q <= 1'b0;
       line_toggle   <= 1'b0;
-      line_complete <= 1'b0;
     end else if (line_start_q) begin
       marker_seen_q <= 1'b1;
       line_toggle   <= ~line_toggle;
-      line_complete <= marker_seen_q & line_full;
     end
   end
 
-  // The frame flag has no reset. A pixel reset can fall while the marker's
-  // toggle is still crossing, and the core then samples the flag after the
-  // reset; clearing it there would lose the frame start of a line already
-  // marked. The core reads it only after a toggle change, which writes it.
+  // Each marker writes its flags into the slot of the toggle's new value,
+  // which the core reads once it sees that value. The next marker can follow
+  // two pixel cycles later, so it writes the other slot, and a slot is
+  // written again two markers on, at least four pixel cycles later. The flags
+  // have no reset, because a pixel reset can fall while the core samples the
+  // flags of a line marked before it.
   always_ff @(posedge clk) begin
     if (line_start_q) begin
-      line_frame <= frame_start_q;
+      line_complete[!line_toggle] <= marker_seen_q & line_full;
+      line_frame[!line_toggle]    <= frame_start_q;
     end
   end
 

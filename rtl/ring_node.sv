@@ -108,30 +108,43 @@ module ring_node
     end
   end
 
+  logic launch;
+
+  assign launch = execute && (early_status == STATUS_OK);
+
   // A core reset ends a pending access at once, since its acknowledge will
   // never come and the core ignores a request left high across its reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_request    <= 1'b0;
-      access_write      <= 1'b0;
-      access_address    <= '0;
-      access_write_data <= '0;
-      access_done       <= 1'b0;
-      read_data         <= '0;
+      access_request <= 1'b0;
+      access_done    <= 1'b0;
+      read_data      <= '0;
     end else if (!core_running) begin
       access_request <= 1'b0;
-    end else if (execute && (early_status == STATUS_OK)) begin
-      access_request    <= 1'b1;
-      access_write      <= header[6];
-      access_address    <= frame_address;
-      access_write_data <= frame_data;
-      access_done       <= 1'b0;
+    end else if (launch) begin
+      access_request <= 1'b1;
+      access_done    <= 1'b0;
     end else if (access_request && acknowledge_sync) begin
       access_request <= 1'b0;
       access_done    <= 1'b1;
       read_data      <= access_read_data;
     end
   end
+
+  // The access buses have no reset. The core can copy them at any of its
+  // edges while it sees the request, and a ring reset in that window must
+  // not change them under it.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      access_write      <= header[6];
+      access_address    <= frame_address;
+      access_write_data <= frame_data;
+    end
+  end
+
+  // The core holds its read data while the acknowledge is seen here
+  read_data_stable: assert property (@(posedge clk) disable iff (!rst_n)
+                                     acknowledge_sync |-> $stable(access_read_data));
 
   // --------------------------------------------------------------------------
   // Response of the executed frame

@@ -9,8 +9,8 @@ module timing_generator
   input  logic        clk,
   input  logic        rst_n,
   input  logic        line_toggle,
-  input  logic        line_frame,
-  input  logic        line_complete,
+  input  logic [1:0]  line_frame,
+  input  logic [1:0]  line_complete,
   input  logic        pixel_reset_n,
   input  logic        bist_blank,
   input  logic [11:0] freerun_lines,
@@ -73,6 +73,13 @@ module timing_generator
 
   assign armed  = settle[3] && pixel_running;
   assign marker = armed && (toggle_sync != reference);
+
+  // Flags of the marker just seen
+  logic frame_flag;
+  logic complete_flag;
+
+  assign frame_flag    = line_frame[toggle_sync];
+  assign complete_flag = line_complete[toggle_sync];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,7 +153,7 @@ module timing_generator
       latched_frame <= 1'b0;
     end else if (marker_strobe) begin
       latched_valid <= 1'b1;
-      latched_frame <= line_frame;
+      latched_frame <= frame_flag;
     end else if (marker || freerun_strobe) begin
       latched_valid <= 1'b0;
     end
@@ -202,7 +209,7 @@ module timing_generator
     end else if (strobe) begin
       line_parity      <= !toggle_sync;
       line_frame_start <= frame_start_next;
-      line_valid       <= marker_strobe && line_complete && latched_valid && !blanking;
+      line_valid       <= marker_strobe && complete_flag && latched_valid && !blanking;
       line_number      <= frame_start_next ? 12'd0 : line_count_next[11:0];
     end
   end
