@@ -171,13 +171,23 @@ carry the pixel data.
 ===================================  ==================  =============================================
 Signal                               Direction           Crossing
 ===================================  ==================  =============================================
-Line toggle                          pixel to core       Three flops, flags held stable beside it
+Line toggle                          pixel to core       Three flops, flags in two slots beside it
 Pixel reset                          pixel to core       Two flops, arrives before the toggle
 BIST request and acknowledge         core and pixel      Two flops each way, four-phase
 Register request and acknowledge     ring and core       Two flops each way, four-phase, data held
 Core reset                           core to ring        Two flops
 Lock                                 port to core        Two flops in each lane
 ===================================  ==================  =============================================
+
+The data that a toggle or a handshake qualifies has no reset, so that no reset of the sending domain changes it while
+the other domain samples it. The ring node loads its access buses only in the cycle that raises its request, and the
+core loads its read data only in the cycle that raises the acknowledge. Neither is loaded again before the other domain
+has seen the handshake end. The pixel input writes the flags of each marker into the slot that the toggle's new value
+selects, and the core reads that slot once it sees the new value. The next marker writes the other slot, so a slot is
+written again two markers later, at least 53.9 ns after its toggle change, while the core samples it at most 47.1 ns
+after the change (the 7.843 ns crossing bound and five core cycles, a metastable first synchronizer stage included).
+The pixel side of the BIST handshake synchronizes the request and drives the acknowledge through a pixel reset, so a
+BIST can start and end while the pixel domain is held in reset.
 
 Each domain has its own reset, asserted asynchronously and released through two flops. A reset must be long enough
 for every synchronizer and handshake that it clears. The core reset therefore lasts at least 4 ring cycles, so that
@@ -422,6 +432,13 @@ drives, a register within about 100 um of the boundary. Each partition holds its
 
 The top has rows only where it places logic (the strip, the bank channels and the vertical channels), because the
 run time of the sign-off decks follows the row area.
+
+The BIST controller's 512 signature registers each take one bank's signature and feed the compare and the register
+read multiplexer. They are fenced in the left half of the middle vertical channel's rows under the arm, from 150 um
+below the arm, at half density, and the gates that read them take the right half. Their 512 wires then cross the
+fence's long side on the horizontal layers. Unfenced, the registers can spread along bank channel B, and their outputs
+then take every vertical track in the middle channel beside row 4. Fenced across the channel's full width, they left
+their wires to cross the fence's short lower side, where they took the last vertical track.
 
 Pins
 ----
