@@ -114,8 +114,13 @@ reason = "the line toggle, the four-phase BIST and register handshakes, and the 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_pixel_input.line_frame", "u_pixel_input.line_complete", "u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_write_data", "u_control_registers.access_read_data"]
-reason = "held stable by the sending domain while the line toggle or the handshake that qualifies them is in flight"
+from   = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_write_data", "u_control_registers.access_read_data"]
+reason = "registers without reset, loaded only in the cycle that raises the request or the acknowledge, and not loaded again before the other domain has seen that handshake end; neither reset changes them (assertions in control_registers and ring_node)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pixel_input.line_frame", "u_pixel_input.line_complete"]
+reason = "two slots without reset, each marker writing the one of the toggle's new value; markers are at least two pixel cycles apart, so a slot is written again at least 53.9 ns after its toggle change, and the core samples it at most 47.1 ns after (the 7.843 ns crossing bound and five core cycles, a metastable first synchronizer stage included)"
 
 [[crossing]]
 scheme = "other"
