@@ -28,6 +28,22 @@ proc clock_slew::worst_on_net {net} {
 # first stands beside the driver, for a weak driver whose own wire must stay
 # short; else they split the wire evenly. Returns the name of the repeater
 # nearest the driver, or the load's own name where none was needed.
+# Greatest slew at the pins of a net in one scene
+proc clock_slew::worst_in_scene {net scene} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        sta::redirect_string_begin
+        report_slews -scenes [get_scenes $scene] -digits 4 $pin
+        set text [sta::redirect_string_end]
+        foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+            if {[string is double -strict $value] && $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
 proc clock_slew::repeat_load {pin_name cell step prefix beside_driver} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]

@@ -64,8 +64,10 @@ report_scenes slew
 # The tree's cells were sized on estimated wires after the tree was built.
 # On sign-off's parasitics a few long clock wires still come near the SDC's
 # 0.3 ns clock-path limit (a buffer feeding two partition root gates' leaves
-# 1 mm to each side read 0.32 ns): each clock buffer or inverter whose net
-# passes the ECO's target at any scene takes the next size of its family.
+# 1 mm to each side read 0.32 ns), and a few leaves near sign-off's 150 ps at
+# the registers at the typical corner: each clock buffer or inverter whose
+# net passes the ECO's target at any scene, or its typical target at the
+# functional mode's typical scene, takes the next size of its family.
 source $::env(FLOW_COMMON)/clock_slew.tcl
 
 set clock_sized 0
@@ -82,7 +84,13 @@ for {set round 1} {$round <= 3} {incr round} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [clock_slew::worst_on_net $net] <= $::env(ECO_CLOCK_SLEW)} {
+        if {$driver eq ""} {
+            continue
+        }
+        set worst [clock_slew::worst_on_net $net]
+        if {$worst <= $::env(ECO_CLOCK_TYPICAL_SLEW)
+            || ($worst <= $::env(ECO_CLOCK_SLEW)
+                && [clock_slew::worst_in_scene $net func_typ] <= $::env(ECO_CLOCK_TYPICAL_SLEW))} {
             continue
         }
         set larger ""

@@ -378,6 +378,12 @@ TOP_ECO_SETUP_SLEW   = 0.2
 TOP_ECO_CLOCK_SLEW    = 0.28
 TOP_ECO_CLOCK_REPEATER = sg13g2_buf_16
 
+# Sign-off bounds the slew at the registers' clock pins at the typical corner
+# to 150 ps. A leaf buffer of the smallest size with eight scan flops on its
+# net can read just over it, so a clock cell whose net passes this at the
+# functional mode's typical scene is sized up too (ns)
+TOP_ECO_CLOCK_TYPICAL_SLEW = 0.14
+
 # Slew and capacitance margin of the repair on sign-off's parasitics (percent)
 TOP_ECO_SLEW_MARGIN = 10
 
@@ -434,7 +440,7 @@ $(TOP_BUILD)/stamps/eco: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $
     $(PROJECT_ROOT)/flow/common/clock_slew.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SLEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_REPEATER) \
-	    $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_REROUTE_LENGTH) $(TOP_ECO_REROUTE_SLEW) $(TOP_ECO_REROUTE_SPLIT) \
+	    $(TOP_ECO_CLOCK_TYPICAL_SLEW) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_REROUTE_LENGTH) $(TOP_ECO_REROUTE_SLEW) $(TOP_ECO_REROUTE_SPLIT) \
 	    $(TOP_ECO_REROUTE_BUFFER))
 
 # The ECO's database is the fill stage of a flow variant of its own, from
@@ -451,6 +457,7 @@ $(TOP_ECO_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_SLEW=$(TOP_ECO_SETUP_SLEW) \
 	    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_REPEATER=$(TOP_ECO_CLOCK_REPEATER) \
+	    ECO_CLOCK_TYPICAL_SLEW=$(TOP_ECO_CLOCK_TYPICAL_SLEW) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE_LENGTH=$(TOP_ECO_REROUTE_LENGTH) \
 	    ECO_REROUTE_SLEW=$(TOP_ECO_REROUTE_SLEW) ECO_REROUTE_SPLIT=$(TOP_ECO_REROUTE_SPLIT) \
 	    ECO_REROUTE_BUFFER=$(TOP_ECO_REROUTE_BUFFER)
