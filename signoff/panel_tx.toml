@@ -134,13 +134,6 @@ from   = ["scan_in"]
 modes  = ["func", "bist", "capture"]
 reason = "scan data: outside shift mode scan_en holds every scan flop on its functional input"
 
-[[crossing]]
-scheme = "static"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func", "bist", "capture"]
-reason = "the tester reads scan_out only in shift mode"
-
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
