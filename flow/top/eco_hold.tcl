@@ -65,93 +65,9 @@ report_scenes slew
 # On sign-off's parasitics a few long clock wires still come near the SDC's
 # 0.3 ns clock-path limit (a buffer feeding two partition root gates' leaves
 # 1 mm to each side read 0.32 ns), and a few leaves near sign-off's 150 ps at
-# the registers at the typical corner: each clock buffer or inverter whose
-# net passes the ECO's target at any scene, or its typical target at the
-# functional mode's typical scene, takes the next size of its family.
+# the registers at the typical corner (eco::repair_clock_slew).
 source $::env(FLOW_COMMON)/clock_slew.tcl
-
-set clock_sized 0
-set clock_split {}
-for {set round 1} {$round <= 3} {incr round} {
-    set sized 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        set worst [clock_slew::worst_on_net $net]
-        if {$worst <= $::env(ECO_CLOCK_TYPICAL_SLEW)
-            || ($worst <= $::env(ECO_CLOCK_SLEW)
-                && [clock_slew::worst_in_scene $net func_typ] <= $::env(ECO_CLOCK_TYPICAL_SLEW))} {
-            continue
-        }
-        set larger ""
-        if {[regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$driver getMaster] getName] -> stem drive]} {
-            set larger [get_lib_cells -quiet */$stem[expr {2 * $drive}]]
-        }
-        if {$larger eq ""} {
-            if {[lsearch $clock_split $net] < 0} {
-                lappend clock_split $net
-            }
-            continue
-        }
-        replace_cell [get_cells [$driver getName]] [lindex $larger 0]
-        incr sized
-    }
-    utl::info FLW 964 "ECO clock slew, round $round: $sized clock cells sized up."
-    incr clock_sized $sized
-    if {$sized == 0} {
-        break
-    }
-}
-
-# A net whose driver has no larger size (a buf_16, the pixel clock mux) gives
-# each of its far loads, those at least half as far as the farthest, a
-# repeater of its own halfway along its wire. The far loads of such a tree
-# net lie in different directions, so one shared repeater would only add a
-# stage (seen once: 0.43 ns behind it).
-set dbu [$block getDbUnitsPerMicron]
-set split_count 0
-foreach net $clock_split {
-    if {[clock_slew::worst_on_net $net] <= $::env(ECO_CLOCK_SLEW)} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] driver_x driver_y
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    set farthest 0
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
-    }
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) < $farthest / 2.0} {
-            continue
-        }
-        incr split_count
-        set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-        set repeater [insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -load_pins $pin \
-                          -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
-                          -buffer_name eco_clock_repeat_$split_count -net_name eco_clock_repeat_net_$split_count]
-        [[[$block findInst [get_full_name $repeater]] findITerm X] getNet] setSigType CLOCK
-        utl::info FLW 967 [format "ECO clock slew: %s halfway from %s to %s." [get_full_name $repeater] \
-                               [$net getName] [get_full_name $pin]]
-    }
-}
+lassign [eco::repair_clock_slew eco_clock_repeat] clock_sized split_count
 report_scenes clock
 
 # -----------------------------------------------------------------------------

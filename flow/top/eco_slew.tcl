@@ -1,7 +1,7 @@
 # =============================================================================
 # eco_slew.tcl
-# Second ECO pass on the routed top: the data wires that the hold ECO's own
-# route left over the slew limit, on sign-off's parasitics of its layout
+# Second ECO pass on the routed top: the wires that the hold ECO's own route
+# left over a slew limit, on sign-off's parasitics of its layout
 # =============================================================================
 
 # The hold ECO routes some 2,000 touched nets again, and a few long wires in
@@ -13,7 +13,11 @@
 # each the next size of its driver, or, with one load and more wire than
 # ECO_REROUTE_SPLIT um, a buffer halfway (eco::strengthen_wires). Ends that
 # then miss hold are padded as in the hold ECO, and only the touched nets
-# are routed again. With no such net it writes the layout unchanged.
+# are routed again. With no such net it writes the layout unchanged. The
+# route can also lengthen a clock wire: release 1.5's hold ECO took one
+# SRAM root branch from under the hold ECO's 0.28 ns target to 0.315 ns
+# against the 0.3 ns clock-path limit, so the clock cells get the hold
+# ECO's clock repair again (eco::repair_clock_slew).
 
 source [file join [file dirname [info script]] eco_session.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -42,6 +46,11 @@ lassign [eco::strengthen_wires [dict values $over] 0 $limit $::env(ECO_REROUTE_S
              $::env(ECO_REROUTE_BUFFER) eco_slew_split] sized splits
 utl::info FLW 968 "ECO slew pass: $sized drivers sized up, $splits wires split."
 report_scenes strengthened
+
+source $::env(FLOW_COMMON)/clock_slew.tcl
+lassign [eco::repair_clock_slew eco_slew_clock_repeat] clock_sized clock_repeaters
+utl::info FLW 975 "ECO slew pass: $clock_sized clock cells sized up, $clock_repeaters clock repeaters added."
+report_scenes clock
 
 source $::env(HOLD_REPAIR_TCL)
 hold_repair margin $::env(ECO_HOLD_MARGIN) missed_only 1 keep_places 1

@@ -477,7 +477,8 @@ $(TOP_FINAL)/eco.sha256: $(TOP_ECO_FINAL)/panel_tx.def
 # -----------------------------------------------------------------------------
 
 # The hold ECO routes every net that it touches again, and a few long wires
-# in bank channel B came back over the data limit (eco_slew.tcl says why).
+# in bank channel B came back over the data limit, or a clock wire over the
+# clock-path limit (eco_slew.tcl says why).
 # The second pass reads the ECO's layout with sign-off's parasitics of it,
 # copied once into its folder from a sign-off run of build/top/eco/final:
 #   make top-eco-slew-parasitics TOP_ECO_SLEW_PARASITICS=build/signoff/RUN/parasitics
@@ -501,9 +502,11 @@ top-eco-slew-parasitics:
 top-eco-slew: $(TOP_ECO_SLEW_FINAL)/panel_tx.def
 
 $(TOP_BUILD)/stamps/eco_slew: $(TOP_ECO_FINAL)/panel_tx.def $(TOP_ECO_SLEW_SPEF) \
-    $(addprefix $(TOP_FLOW)/,eco_slew.tcl eco_session.tcl eco_procs.tcl route.mk) $(HOLD_REPAIR_TCL) FORCE
+    $(addprefix $(TOP_FLOW)/,eco_slew.tcl eco_session.tcl eco_procs.tcl route.mk) $(HOLD_REPAIR_TCL) \
+    $(PROJECT_ROOT)/flow/common/clock_slew.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW2_LIMIT) $(TOP_ECO_SLEW2_MARGIN) \
-	    $(TOP_ECO_REROUTE_SPLIT) $(TOP_ECO_REROUTE_BUFFER))
+	    $(TOP_ECO_REROUTE_SPLIT) $(TOP_ECO_REROUTE_BUFFER) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_REPEATER) \
+	    $(TOP_ECO_CLOCK_TYPICAL_SLEW))
 
 $(TOP_ECO_SLEW_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco_slew
 	rm -rf $(TOP_ECO_SLEW_RESULTS) $(TOP_ECO_SLEW_FINAL)
@@ -515,7 +518,8 @@ $(TOP_ECO_SLEW_FINAL)/panel_tx.def: $(TOP_BUILD)/stamps/eco_slew
 	    ECO_SPEF_fast=$(TOP_ECO_SLEW)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW2_LIMIT=$(TOP_ECO_SLEW2_LIMIT) \
 	    ECO_SLEW2_MARGIN=$(TOP_ECO_SLEW2_MARGIN) ECO_REROUTE_SPLIT=$(TOP_ECO_REROUTE_SPLIT) \
-	    ECO_REROUTE_BUFFER=$(TOP_ECO_REROUTE_BUFFER)
+	    ECO_REROUTE_BUFFER=$(TOP_ECO_REROUTE_BUFFER) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+	    ECO_CLOCK_REPEATER=$(TOP_ECO_CLOCK_REPEATER) ECO_CLOCK_TYPICAL_SLEW=$(TOP_ECO_CLOCK_TYPICAL_SLEW)
 	$(call top_router_check,$(TOP_ECO_SLEW_LOGS)/6_0_eco_slew.log,$(TOP_ECO_SLEW_REPORTS)/eco_slew_drc.rpt)
 	$(call top_variant_final,eco_slew,$(TOP_ECO_SLEW_RESULTS),$(TOP_ECO_SLEW_FINAL),eco_slew)
 	cp $(TOP_ECO_SLEW_RESULTS)/6_final.def $@
