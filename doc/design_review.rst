@@ -550,3 +550,69 @@ P10  The hold ECO and the routed repairs       Low       The options stand in to
      and the router settings its antenna                 hold_missed_only, ROUTER_ANTENNA_ARGS).
      option, outside tools/.
 ===  ========================================  ========  ========================================  ==========================================
+
+Release 1.5
+===========
+
+Release 1.5 mends five reset and crossing faults of the top found at its ports against the interface specification,
+and lays the top out and signs it off again. The partition's RTL is unchanged. Each row below gives a fault, its fix at
+the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12 are
+the layout's answers to the new netlist, and F7 to F9 are weaknesses found on the way and left open.
+
+===  ========================================  ========  ========================================  ==========================================
+ID   Failing case                              Severity  Fix or reason for none                    Test or run
+===  ========================================  ========  ========================================  ==========================================
+F1   A core reset that fell after the ring     High      The read data has no reset and is loaded  reset_core run, core_reset_read_sweep:
+     node's acknowledge synchronizer took the            only with the acknowledge's rise. An      reads of FREERUN_LINES and EQ_CYCLES with
+     acknowledge cleared the read data, and              assertion in ring_node checks that it     the reset 8 to 11.75 ring cycles after
+     the read answered status 0 with 0.                  holds while the acknowledge is seen.      byte 0
+F2   A pixel reset held across the BIST's      High      The pixel side's request synchronizer,    bist_traffic run, bist_pixel_reset: the
+     start held the acknowledge at 0, and the            its copy of the request and the           start write 100 core cycles into a pixel
+     BIST waited for the reset to end.                   acknowledge run through a pixel reset;    reset held up to 70,000 cycles
+                                                         the reset still shuts the SRAM clock
+                                                         gate and stops the writes.
+F3   A marker two pixel cycles after a         High      Each marker writes its flags into one of  frames run, short_line: blanking lines of
+     line's end marker rewrote the line's                two slots chosen by the toggle's new      2, 3, 4, 5 and 2 pixel cycles after a
+     flags while the core sampled them, and              value, which the core reads with the      complete line
+     the complete line went out blank.                   synchronized toggle; the slots have no
+                                                         reset.
+F4   The write path opened four pixel edges    High      With the request known in every cycle,    reset_pixel run, pixel_reset_first_line:
+     after the pixel input took markers and              the gate and the writes open at the 3rd   markers on the 3rd to 7th edge after a
+     valid cycles, so pixels of the 3rd to 6th           edge, and the write-port clear ends in    minimum pixel reset
+     edge after a pixel reset were lost from a           time for the pixel sampled there.
+     line sent valid.
+F5   A ring reset cleared the access buses     High      The access buses have no reset and are    reset_ring run, ring_reset_request_sweep,
+     while the core could copy them, which               loaded only with the request's rise. An   with the assertion in control_registers
+     could tear a write into one never sent.             assertion in control_registers checks     (the ports alone cannot see the tear in a
+                                                         that they hold while the request is       zero-delay run)
+                                                         seen.
+F6   The new netlist's placement spread the    Medium    The registers are fenced in the left      The top's global route check: no gcell
+     BIST's signature registers along bank               half of the middle channel's rows under   edge over the adjusted capacity
+     channel B; 192 gcell edges of the middle            the arm, and their readers take the
+     channel went over the adjusted capacity.            right half (plan, section Lower band).
+F7   With a complete line right after a line   Medium    None in this release: the specification   The frames run keeps the line after the
+     of 2 to 5 pixel cycles, the writes of               allows the payload to carry pixels of     short one blank; the overtaking case is
+     the next line reach SRAM addresses in               the line after, but an SRAM read of an    not run
+     the cycle in which they are read, which             address written in the same cycle is
+     the bench's SRAM model reports.                     undefined.
+F8   The bench's twelve runs take 32 s on an   Low       None: the new BIST case alone takes       Sign-off's bench check notes the time
+     idle machine and over 40 s on a loaded              about 2 s and cannot be shorter.
+     one.
+F9   reset_all_random's transfer sweep takes   Low       None in this release.                     Not run
+     byte 0's time from the ring edge after
+     the frame is sent, which can be one edge
+     late.
+F10  Eight fenced signature registers on one   Medium    The hold ECO also sizes a clock cell      Sign-off's clocks check, every mode (run
+     sg13g2_buf_1 leaf read 152.7 ps at the              whose net passes 0.14 ns at the           73 and the release run)
+     typical corner, over sign-off's 150 ps              functional mode's typical scene.
+     at the registers.
+F11  No scan chain ends on a pixel or ring     Low       The waiver is gone; a layout whose chain  Sign-off's crossings check, 13 of 13
+     register any more, and sign-off's                   ends on such a register needs it back.
+     crossings check failed on the static
+     waiver for scan_out, which matched
+     nothing.
+F12  The hold ECO's route took an SRAM root    Medium    The second ECO pass repairs clock slews   The own clock-slew check, alone and flat
+     branch from under 0.28 ns to 0.315 ns               as the hold ECO does, with one shared     (run 75)
+     at the slow corner, over the 0.3 ns                 procedure.
+     clock-path limit (release run 74).
+===  ========================================  ========  ========================================  ==========================================

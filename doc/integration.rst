@@ -414,6 +414,20 @@ Release 1.4 rebuilds both levels from release 1.3's sources with less area and p
 - The clock pins of the partitions stay within the 0.3 ns clock-path limit (the own clock-slew check, flat at the
   top, run 54).
 
+Release 1.5
+===========
+
+Release 1.5 mends five reset and crossing faults of the top and lays the top out again. Its ports, port timing,
+registers and reset rules are release 1.4's. For the integrator:
+
+- The pixel domain writes every pixel that it accepts, from the third rising edge of ``pixel_clk`` after
+  ``pixel_rst_n`` rises, so the first line after a pixel reset goes out with all its pixels when it is complete.
+- A BIST starts and ends while ``pixel_rst_n`` is held low, within 65,536 core cycles of its start write.
+- A complete line followed by a blanking line of two pixel cycles goes out valid.
+- A ring read that meets a core reset answers status 2 with data 0 or status 0 with the register's value, and a ring
+  write that meets a ring reset while the core takes it is performed once as sent or not at all.
+- The partition is release 1.4's: its layout, abstract and timing models are unchanged.
+
 Hand-off views
 ==============
 

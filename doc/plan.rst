@@ -436,9 +436,9 @@ run time of the sign-off decks follows the row area.
 The BIST controller's 512 signature registers each take one bank's signature and feed the compare and the register
 read multiplexer. They are fenced in the left half of the middle vertical channel's rows under the arm, from 150 um
 below the arm, at half density, and the gates that read them take the right half. Their 512 wires then cross the
-fence's long side on the horizontal layers. Unfenced, the registers can spread along bank channel B, and their outputs
-then take every vertical track in the middle channel beside row 4. Fenced across the channel's full width, they left
-their wires to cross the fence's short lower side, where they took the last vertical track.
+fence's long side on the horizontal layers, since the channel's 205 um of rows give only about 28 gcell columns of
+vertical tracks across its width. Unfenced, the registers can spread along bank channel B, and their outputs then
+take every vertical track in the middle channel beside row 4.
 
 Pins
 ----
@@ -586,8 +586,8 @@ Of the top's load, 40.3 mW is drawn in the four partitions. Its drop peaks where
 and 4 and rows 3 and 4 cross, farthest from the supply taps, which lie on the left edge and the left half of the bottom
 edge only. The partition's traffic load of 14.9 mW gives 0.061% in sign-off's IR check. The shift IR check draws
 the maps of the frame mean (doc/images/ir_top_shift_frame_VDD.png and doc/images/ir_partition_shift_frame_VDD.png),
-and those of the phases and of traffic lie beside them. The maps are drawn from the final layouts of run 29 (release
-1.3), whose frame means are 75.6 mW with 0.358% on VDD and 0.356% on VSS at the top, and 9.9 mW with 0.092% and
+and those of the phases and of traffic lie beside them. The maps are drawn from the final layouts of run 75 (release
+1.5), whose frame means are 74.8 mW with 0.338% on VDD and 0.339% on VSS at the top, and 9.9 mW with 0.092% and
 0.069% in the partition.
 
 For information, the shift IR check also solves each phase alone with the other roots stopped, and estimates the
@@ -627,9 +627,10 @@ Group    Banks         Power       VDD         VSS
 On VSS each group's drop peaks in the right half of the arm, in or beside the bank channel that its SRAMs face. On
 VDD every group peaks at the same node, at the lower end of vertical channel 1 (1,675 um, 1,413 um). The worst, 0.827% on VDD in group 3, passes and stays close to the traffic load's 0.822% (VDD) and 0.771% (VSS) at
 156.6 mW. The figures above are run 15's. In run 29 (release 1.3) each group draws about 128 mW, and the worst drop
-is 0.703% on VDD and 0.701% on VSS, both in group 0, against 0.809% and 0.779% for traffic at 155.2 mW. The maps are
-drawn by the shift IR check on the final layouts of run 29 (doc/images/ir_top_bist_group0_VDD.png to
-doc/images/ir_top_bist_group3_VDD.png).
+is 0.703% on VDD and 0.701% on VSS, both in group 0, against 0.809% and 0.779% for traffic at 155.2 mW. In run 75
+(release 1.5) the worst is 0.686% on VDD in group 3 and 0.679% on VSS in group 0, against 0.789% and 0.778% for
+traffic at 153.8 mW. The maps are drawn by the shift IR check on the final layouts of run 75
+(doc/images/ir_top_bist_group0_VDD.png to doc/images/ir_top_bist_group3_VDD.png).
 
 The free rows of both levels hold the kit's decap cells, placed ahead of the detailed route in every gap of four
 sites or more, and the narrower gaps hold fill cells. A decap is an NMOS and a PMOS of 1 um gate length, each with its

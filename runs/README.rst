@@ -75,6 +75,28 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 52    Top, ECO splits long wires      (trial)     trial FAIL     +0.105    0            +0.047          0          0      -
 53    Top, second ECO pass            (trial)     trial PASS     +0.105    0            +0.051          0          0      -
 54    Release 1.4                     ce3b21a     sign-off OPEN  +0.105    0            +0.051          0          0      617,339
+55    Top, release 1.4 rebuilt        ad66993     global route   -         -            -               none       -      -
+56    Top, 1.5 RTL, no fence          (trial)     global route   -         -            -               192 edges  -      -
+57    Top, BIST fence at the arm      (trial)     global route   -         -            -               12 edges   -      -
+58    Top, fence 100 um below         (trial)     global route   -         -            -               1 edge     -      -
+59    Top, fence under column 2       (trial)     placement      -         -            -               ERROR      -      -
+60    Top, fence, left channel        (trial)     global route   -         -            -               2 edges    -      -
+61    Top, fence 150 um below         (trial)     global route   -         -            -               1 edge     -      -
+62    Top, fence at 70%               (trial)     global route   -         -            -               1 edge     -      -
+63    Top, 61 with readers            (trial)     placement      -         -            -               -          -      -
+64    Top, 60 with readers            (trial)     placement      -         -            -               -          -      -
+65    Top, fence full height          (trial)     global route   -         -            -               4 edges    -      -
+66    Top, 65 with readers            (trial)     placement      -         -            -               -          -      -
+67    Top, 61 sized for readers       (trial)     placement      -         -            -               -          -      -
+68    Top, 61, Metal5 in full         (trial)     global route   -         -            -               1 edge     -      -
+69    Top, 62, Metal2 at 0.15         (trial)     global route   -         -            -               2 edges    -      -
+70    Top, fence in left half         1b452bf     trial FAIL     +0.080    0            +0.038          none       0      -
+71    Top, 70 at 70%                  (trial)     global route   -         -            -               none       -      -
+72    Release run, stopped            d23f489     partition      -         -            -               -          -      -
+73    Top, ECO typical clock slew     9547ef3     trial PASS     +0.097    0            +0.038          none       0      -
+74    Release 1.5                     9547ef3     sign-off OPEN  +0.097    0            +0.038          none       0      618,957
+                                                  own FAIL
+75    Top, second pass clock repair   68b95a8     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 17 to 28 are the trials and first release runs of release 1.3, on
@@ -100,6 +122,22 @@ where the record gives one. Run 54 is release 1.4's release run: the
 partition gives SIGNOFF PASS, the top SIGNOFF OPEN on its pending power
 goal (152.76 mW); runs/signoff.csv holds its figures. The record is
 16_release_1_4.rst.
+
+Runs 55 to 71 place release 1.5's top (release 1.4's sources in run 55)
+and were judged at the global route; ERROR marks a fence with no rows, and
+a dash a placement whose estimate ruled out routing it. Run 70 went on
+through the hold ECO on the main build, and its partial sign-off
+(``--only slack,electrical,crossings,clocks,size,power,goals``) failed on
+the clock-pin slew at the typical corner and on an unused crossing
+waiver; run 72, a release run started beside it, was stopped. Run 73 is
+run 70's layout with the commits that mend both, whose partial sign-off
+passes. Run 74 is release 1.5's release run: the partition gives SIGNOFF
+PASS, the top SIGNOFF OPEN on its pending power goal (153.70 mW), and the
+own clock-slew check failed at one SRAM root buffer (0.315 ns). Run 75 is
+run 74's layout through the second ECO pass of commit 68b95a8 on the main
+build, with the top's full sign-off and every own step of the top; runs/
+signoff.csv holds run 74's partition figures and run 75's top figures.
+The record is 17_release_1_5.rst.
 
 Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
 layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures
@@ -170,3 +208,8 @@ The records:
   attempts 30 to 53, and the release run 54 against run 29 (excerpts
   excerpts/signoff_release_54.txt, excerpts/handoff_release_54.txt and
   excerpts/signoff_release_bars_54.txt).
+- 17_release_1_5.rst: the five reset and crossing faults of release 1.5
+  and their tests, the placements of the new netlist (runs 55 to 71), the
+  trials after the global route, the release run 74 and run 75 against
+  run 54 (excerpts excerpts/signoff_release_74.txt,
+  excerpts/handoff_release_74.txt and excerpts/signoff_75.txt).

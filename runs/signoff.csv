@@ -20,16 +20,16 @@ panel_tx,bench_line_start_cycles,6
 panel_tx,bench_payload_cycles,450
 panel_tx,bench_window_end_ns,85775.2
 panel_tx,bench_window_start_ns,82245.4
-panel_tx,cell_area_um2,617339
+panel_tx,cell_area_um2,619050
 panel_tx,core_area_um2,1.60394e+07
 panel_tx,die_area_um2,1.6233e+07
-panel_tx,excepted_endpoints,17648
+panel_tx,excepted_endpoints,17076
 panel_tx,exceptions,17
-panel_tx,hold_slack_ns,0.051185
+panel_tx,hold_slack_ns,0.003683
 panel_tx,max_delays_ns,31.843
 panel_tx,period_ns,7.843
-panel_tx,power_mw,152.765
-panel_tx,setup_slack_ns,0.105449
-panel_tx,synth_cells,18541
-panel_tx,timed_endpoints,63539
-panel_tx,wire_length_um,6.04872e+06
+panel_tx,power_mw,153.77
+panel_tx,setup_slack_ns,0.149069
+panel_tx,synth_cells,18580
+panel_tx,timed_endpoints,63188
+panel_tx,wire_length_um,6.30997e+06

@@ -12,36 +12,52 @@ link training.
 
 ![Routed top: the SRAM arm at the upper left, the notch at the upper right, the four partitions along the bottom edge](doc/images/panel_tx_routed.png)
 
-The picture is the final routed top of run 54 (release 1.4, commit
-ce3b21a, after the hold ECO and its second pass), drawn by
+The picture is the final routed top of run 74 (release 1.5, commit
+9547ef3, after the hold ECO and its second pass), drawn by
 `make readme-picture`: the sixteen SRAMs in the arm with their two bank
-channels, the notch left empty for the receiver's PHY, the crossbar in the
-vertical channels, and the four partitions along the bottom edge with the
-link pins below them. The second picture is the same view with the 209
-spare groups highlighted
-([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)).
+channels, the notch left empty for the receiver's PHY, the crossbar and the
+BIST controller in the vertical channels, and the four partitions along the
+bottom edge with the link pins below them. The second picture is the same
+view with the 209 spare groups highlighted
+([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)). The IR
+maps in doc/images are drawn by the shift IR check from run 75's layouts.
 
-**Status: release 1.4; the partition is signed off, and the top passes
-every sign-off check but its power goal, which is pending (SIGNOFF OPEN).** Release 1.4 rebuilds both
-levels from release 1.3's sources with less area and power at the same
-function, clocks, modes, outline and limits (plan, section Release 1.4:
-power and area recovery). One `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit ce3b21a with an empty build folder (run 54) gives
-SIGNOFF PASS (30 passed) for the partition and SIGNOFF OPEN (30 passed, goals open) for the top: every check
-passes but the top's goal of at most 150.0 mW, which reads 152.76 mW
-(release 1.3: 155.24) and stands in signoff/pending after three attempts
-(run record Release 1.4). The top's standard-cell area fell from 686,482 to
-617,339 um2 (goal at most 620,000), its spares from 9.88% to 4.39%,
-and its global route needs no track over the adjusted capacity. Every own
-step passes (the top's hold-buffer check once commit 7702bae named the
-ECO's new wire-splitting buffers; run 54's own run of it failed on their
-names alone), and `make handoff` builds every hand-off view. `signoff run --release` passes at the partition on run 54's build; at the top it was not run, since nothing may be open at a release.
-The release note is "Panel-link transmitter: release 1.4"
-(doc/release_1.4.rst). The commits after ce3b21a change documents, runs/
-and pictures, except 7702bae, which adds the hold ECO's wire-splitting
-buffers to the names that the hold-buffer check knows (run 54's check failed
-on them and passes with it), and 8998df1, which lets both ECO passes share
-two make definitions with the same expanded commands. CI (`.ci/run`) passes from a clean clone of 8998df1, the last commit that changes a build file, with an empty HOME in 17 minutes ("ci: 31 passed, 0 failed"), as it did from clean clones of 7702bae (17 minutes) and ce3b21a (18 minutes).
+**Status: release 1.5; the partition is signed off, and the top passes
+every sign-off check but its power goal, which stays pending (SIGNOFF
+OPEN).** Release 1.5 mends five reset and crossing faults of the top that
+were found at its ports, each with a test in the bench that fails on
+release 1.4's RTL and passes now, gives the top's crossing waivers reasons
+that are true of every bus they list, and lays out and signs off the top
+again (run record Release 1.5, design review section Release 1.5).
+
+- Run 74, the release run: `make signoff SIGNOFF_ARGS=--record` and
+  `make handoff` from a clean clone of commit 9547ef3 with an empty build
+  folder. The partition gives SIGNOFF PASS (29 passed), and `--release`
+  on the same partition layout from the project's checkout gives SIGNOFF
+  PASS (31 passed); the top gives SIGNOFF OPEN (29 passed, goals
+  open): every check passes, crossings among them, but the top's goal of at
+  most 150.0 mW, which reads 153.70 mW (release 1.4: 152.76) and stands in
+  signoff/pending. The clone lay outside the project's folder, so
+  sign-off's lock check had no lock to compare there (N/A); from the
+  project's own checkout at the same sources it passes at both levels.
+  `make handoff` builds all 36 views. One own step failed: the clock-slew
+  check read 0.315 ns at one SRAM root buffer's input at the slow corner,
+  over 0.3 ns, after the hold ECO's route had lengthened that branch.
+- Commit 68b95a8 lets the second ECO pass repair clock slews as the hold
+  ECO does. Run 75 is run 74's layout through that pass on the main build
+  at 68b95a8 (the hold ECO's DEF is byte-identical), with the top's full
+  sign-off and every own step: the top gives SIGNOFF OPEN (30 passed, the
+  lock check among them, goals open on power at 153.77 mW), and every own
+  step passes, the clock-slew check at 0.278 ns worst (excerpt
+  runs/excerpts/signoff_75.txt). Its hold slack is +0.004 ns, flat and on
+  the partition's models. A clean release run of 68b95a8 was not made.
+- The top's `--release` was not run: nothing may be open at a release.
+
+The release note is "Panel-link transmitter: release 1.5"
+(doc/release_1.5.rst). After 68b95a8 the commits change documents, runs/,
+pictures and the pending row's reason only. CI (`.ci/run`) passes from
+clean clones with an empty HOME of 9547ef3 (30 minutes beside the release
+run, "ci: 31 passed, 0 failed") and of 68b95a8 (27 minutes beside run 75, "ci: 31 passed, 0 failed").
 
 ## Releases
 
@@ -56,97 +72,111 @@ record describes.
 | 1.2 | 19f3c7f | 16 | LOCK_LOST as a metal-only ECO of release 1.1's partition on spare cells | runs/14_release_1_2.rst |
 | 1.3 | 8dadaa2 | 29 | All-layer revision: LOCK_LOST in the RTL, transition limits, capture gate | runs/15_release_1_3.rst |
 | 1.4 | ce3b21a | 54 | Power and area recovery: placement's own buffers out, setup repair at failing ends, smaller spare groups, a second ECO pass; power goal pending | runs/16_release_1_4.rst |
+| 1.5 | 9547ef3 | 74 | Five reset and crossing faults of the top mended, each with a bench test; crossing waivers with true reasons; BIST registers fenced; power goal pending | runs/17_release_1_5.rst |
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
-All figures come from run 54: `make signoff SIGNOFF_ARGS=--record` and
-`make handoff` from a clean checkout of commit ce3b21a with an empty build
-folder (record runs/16_release_1_4.rst, excerpts
-runs/excerpts/signoff_release_54.txt and runs/excerpts/handoff_release_54.txt;
-the release bars in runs/excerpts/signoff_release_bars_54.txt). Release
-1.3's figures (run 29) are in doc/release_1.3.rst, and the run record
-compares the two class by class.
+All figures come from run 74: `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean clone of commit 9547ef3 with an empty build
+folder (record runs/17_release_1_5.rst, excerpts
+runs/excerpts/signoff_release_74.txt and runs/excerpts/handoff_release_74.txt).
+Release 1.4's figures (run 54) are in doc/release_1.4.rst, and the run
+record compares the two.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
-| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.498 ns | setup slack +0.105 ns; flat +0.105 ns | met |
-| Hold at all corners, every mode, stagger included | no negative slack | +0.108 ns | +0.051 ns; flat +0.051 ns (all four modes pass) | met |
-| Top standard-cell area (release 1.4) | at most 620,000 um2 (goal, sign-off `cell_area_um2`) | - | 617,339 um2 (release 1.3: 686,482) | met |
-| Power, payload window (release 1.4) | top at most 150.0 mW with the partitions; partition at most 14.41 mW (goals) | 14.405 mW | 152.76 mW (release 1.3: 155.24) | partition met; top not met, pending (signoff/pending) |
-| Top spares (release 1.4) | 2% to 5% of the other standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.80%, farthest cell 175.7 um | 209 groups, 4.39%, farthest cell 184.3 um | met |
+| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.498 ns | setup slack +0.097 ns; flat +0.097 ns | met |
+| Hold at all corners, every mode, stagger included | no negative slack | +0.108 ns | +0.038 ns; flat +0.030 ns (all four modes pass) | met |
+| Top standard-cell area (release 1.4) | at most 620,000 um2 (goal, sign-off `cell_area_um2`) | - | 618,957 um2 (release 1.4: 617,339) | met |
+| Power, payload window (release 1.4) | top at most 150.0 mW with the partitions; partition at most 14.41 mW (goals) | 14.405 mW | 153.70 mW (release 1.4: 152.76) | partition met; top not met, pending (signoff/pending) |
+| Top spares (release 1.4) | 2% to 5% of the other standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.80%, farthest cell 175.7 um | 209 groups, 4.38%, farthest cell 185.0 um | met |
 | Top global route (release 1.4) | no gcell edge over the adjusted capacity | none | none | met |
-| Data transition | at most 0.8 ns on every pin, every mode and corner (SDC, `max_slew_ns`) | sign-off electrical passes; worst 0.519 ns at the slow corner | sign-off electrical passes; worst 0.750 ns at the slow corner | met |
-| Clock-path transition | at most 0.3 ns at every pin of every clock tree, every mode and corner (own check) | worst 0.213 / 0.140 / 0.092 ns (slow / typical / fast) | worst 0.274 / 0.191 / 0.145 ns, alone and flat | met |
-| Scan capture | no unknown value captured | 1,993 bits unloaded, none unknown | 13,099 bits unloaded, none unknown | met |
+| Reset and crossing cases (release 1.5) | the five cases of the interface specification's Resets, Memory BIST and Where requests meet sections that release 1.4 failed | - | each bench test passes; each fails on release 1.4's RTL (run record Release 1.5); crossings check passes with its waivers | met |
+| Data transition | at most 0.8 ns on every pin, every mode and corner (SDC, `max_slew_ns`) | sign-off electrical passes; worst 0.519 ns at the slow corner | sign-off electrical passes; worst 0.798 ns at the slow corner | met |
+| Clock-path transition | at most 0.3 ns at every pin of every clock tree, every mode and corner (own check) | worst 0.213 / 0.140 / 0.092 ns (slow / typical / fast) | run 74: 0.315 ns at one SRAM root buffer's input at the slow corner, check fails; run 75 (commit 68b95a8): worst 0.278 / 0.227 / 0.193 ns, alone and flat | met in run 75, not in run 74 |
+| Scan capture | no unknown value captured | 1,993 bits unloaded, none unknown | 13,097 bits unloaded, none unknown | met |
 | LOCK_LOST | set on a lock loss in DATA, cleared by a write of 1, set wins, each lane its own (interface specification) | port bench passes on the RTL and the routed netlist; 7 of 7 mutants of the change caught; main bench runs the lock-loss case | top bench's lock_loss and reset_core runs pass | met |
 | Throughput | 240 pixels a link in at most 600 of 944 cycles (goal bench_payload_cycles at most 600) | - | 450 cycles (run workload) | met |
 | Line start | first symbol on every link in the same cycle, at most 7 cycles after the strobe | - | 6 cycles on all sixteen links | met |
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization and die area | 68%; die at most 288,900 um2 | 68.1% of the core on the synthesized cells (48 rows); die 288,896 um2 | - | met |
-| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.071% (sign-off) | 0.624% (sign-off) | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.092% (VDD), 0.069% (VSS) at 9.9 mW | 0.361% (VDD), 0.354% (VSS) at 73.7 mW, every root pulsing once a frame | met |
-| Static IR drop, BIST (estimate) | within the top's 1.25% at 1.25 times the estimated load | - | 0.677% (VDD), 0.681% (VSS), group 0 | met |
-| Hold buffers | under 2% of standard-cell area | 0.008% (2 cells) | 1.386% (8,201 um2 in 606 cells) | met |
-| SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | all 64 pins in the window at every corner, 0.369, 0.271 and 0.178 ns from the nearest bound | met |
+| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.071% (sign-off) | 0.630% (sign-off) | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.092% (VDD), 0.069% (VSS) at 9.9 mW | 0.337% (VDD), 0.339% (VSS) at 74.8 mW, every root pulsing once a frame | met |
+| Static IR drop, BIST (estimate) | within the top's 1.25% at 1.25 times the estimated load | - | 0.686% (VDD, group 3), 0.678% (VSS, group 0) | met |
+| Hold buffers | under 2% of standard-cell area | 0.008% (2 cells) | 0.694% (4,117 um2 in 407 cells) | met |
+| SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | all 64 pins in the window at every corner, 0.417, 0.225 and 0.107 ns from the nearest bound (run 75: 0.416, 0.213 and 0.081) | met |
 | Scan | full scan, chains of at most 1,000 flops, balanced, unused spare flops off the chains | 4 chains of 499, 498, 498 and 498 flops | 8 chains of 640 or 641 flops | met; the shift simulation passes on both final netlists with the stagger |
 | Memory BIST | march over four backgrounds, every bank, status and signatures over the ring | - | passes on the final netlists in 49,573 cycles (limit 65,536); a stuck cell in bank 5 is reported | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
 | DRC, LVS | no violation, no waiver | pass (862 rules of the kit's deck) | pass (862 rules of the kit's deck) | met; density not checked by sign-off |
 | Router markers | none | 0 | 0 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and spare inventory of each level | built, LEF and Liberty committed | built (36 views in all) | met |
-| Size | about 25,000 cells a partition, 22,000 in the top | 6,935 cells at synthesis | 18,541 cells at synthesis | below the estimates (runs/01_first_synthesis.rst) |
+| Size | about 25,000 cells a partition, 22,000 in the top | 6,935 cells at synthesis | 18,580 cells at synthesis | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
 
 Closed:
 
 - The specification (doc/interface.rst, doc/plan.rst) and the review table
-  (doc/design_review.rst), including release 1.4's section: the release
-  plan's A1 to A5 and the project's own review P1 to P10.
-- The account of release 1.3 (run record Release 1.4, `make cell-account`):
-  area and sign-off's power by class at both levels, the stage that put in
-  each setup-repair buffer and the worst path through each; none lay on a
-  path under 0.5 ns of slack.
-- Area recovery at the top: the placer's own buffers leave before the slew
-  repair, scan_en keeps the tester's 20 ns bound in the layout flow's own
-  mode, repairs before routing take a 10% slew margin (20% on the global
-  route), setup repair acts only at failing ends, the spare groups are
-  smaller, and the hold ECO with a second pass mends the long wires that
-  its own route leaves over the data limit. The top's cell area, spare
-  share and global route meet release 1.4's targets.
-- Both levels rebuilt from the sources in run 54; the partition gives
-  SIGNOFF PASS, and every own check passes at both levels (hold buffers,
-  spares with the new 5% bound at the top, IR for traffic, shift and BIST,
-  TopMetal2, flat timing, clock slew, SRAM clock lead, scan shift and
-  capture runs, BIST runs, floorplan, four-state run, port bench, LOCK_LOST
-  mutants, equivalence of both levels).
-- No layout script names an option of the layout tool's own: the setup
-  repair, hold repair and router options stand in tools/.
-- Releases 1.0 to 1.3 stay buildable from their commits (table above);
-  they were not rebuilt in this release, except release 1.3's layouts for
-  its account.
+  (doc/design_review.rst), including release 1.5's section: the five faults
+  F1 to F5, the layout's fence F6 and the weaknesses F7 to F9.
+- The five reset and crossing faults of the top, each mended at its cause
+  and wherever the design had the same cause: the ring node's access buses
+  and the core's read data have no reset and are loaded only with the rise
+  of their request or acknowledge; the pixel input writes each marker's
+  flags into one of two slots chosen by the line toggle, without reset; the
+  pixel side of the BIST handshake runs through a pixel reset; the SRAM
+  write path opens at the third pixel edge after a pixel reset. Each has a
+  test in the sign-off bench, inside an existing run, that fails on release
+  1.4's RTL and passes on release 1.5's; the torn ring write is judged by
+  an assertion in control_registers, since a zero-delay run cannot show it
+  at the ports.
+- The top's crossing waivers: the qualified entry is split in two, each
+  with a reason that is true of every bus it lists, and the unused entry
+  for scan_out is gone; sign-off's crossings check passes in run 74.
+- The top laid out again: the BIST controller's signature registers are
+  fenced beside their readers (plan, section Lower band), the global route
+  has no gcell edge over the adjusted capacity, and the hold ECO sizes the
+  clock cells that sign-off's typical-corner bound at the registers needs.
+- Both levels rebuilt from the sources in run 74; the partition gives
+  SIGNOFF PASS, the top passes every check but its pending power goal, and
+  every own step passes in run 74 but the clock-slew check, which passes
+  in run 75 after commit 68b95a8 (hold buffers, spares, IR for traffic,
+  shift and BIST, TopMetal2, flat timing, clock slew, SRAM clock lead, scan
+  shift and capture runs, BIST runs, floorplan, four-state run, port
+  bench, LOCK_LOST mutants, equivalence of both levels).
+- The account of release 1.3 and the area recovery of release 1.4 (run
+  record Release 1.4, `make cell-account`); releases 1.0 to 1.4 stay
+  buildable from their commits (table above) and were not rebuilt in this
+  release, except release 1.4's sources as run 55 for the placement's
+  reference.
 
 Open:
 
-- The top's power goal: 152.76 mW against 150.0 mW, pending in
-  signoff/pending. Buffers out of the placement, the layout tool's power
-  recovery and power weighed in every step each ended near 152.7 mW. The
-  account shows why: the data buffers' own power is 2.2 mW in all, and the
-  rest of the top's own 95.14 mW is wire switching, the clock tree
-  (10.97 mW), the registers (31.91 mW) and the SRAMs (32.58 mW).
-  Power that only RTL clock gating can save is left to a later release.
-  With the row pending, the top's verdict is SIGNOFF OPEN and its release
-  bars do not pass.
+- The top's power goal: 153.70 mW against 150.0 mW, pending in
+  signoff/pending (release 1.4: 152.76). Release 1.4's three attempts each
+  ended near 152.7 mW; its account showed that the data buffers' own power
+  is 2.2 mW in all and the rest of the top's own power is wire switching,
+  the clock tree, the registers and the SRAMs. Release 1.5's placement has
+  8% more wire capacitance (1,064 against 986 pF at the typical corner),
+  which adds 0.9 mW. Power that only RTL clock gating can save is left to a
+  later release. With the row pending, the top's verdict is SIGNOFF OPEN
+  and its release bars do not pass.
 
 Weaknesses that stay:
 
+- Run 75's hold slack is +0.004 ns (functional and BIST modes, fast
+  corner, on the partition's models and flat), against run 74's +0.038
+  ns; the second pass repairs only ends that miss, and the path was not
+  read.
 - The hold ECO routes about 2,000 touched nets again, and long wires in
   bank channel B can come back slower than sign-off read them before; the
   ECO strengthens or splits the long touched wires near the limit, and a
   second pass on sign-off's parasitics of the ECO's layout mends what is
-  left (four nets in run 54). A pass could in turn leave a wire over; the
-  release run's electrical check is the judge.
+  left (one net in run 74). A pass could in turn leave a wire over; the
+  release run's electrical check is the judge, and in run 74 the worst
+  data pin reads 0.798 ns, 2 ps under the limit.
 - The flow's own extraction reads some long wires faster than sign-off's,
   so the routed repairs cannot see them; the layout tool holds the routed
   repair's slew margin to about 8%.
@@ -159,7 +189,7 @@ Weaknesses that stay:
   behind buffers (eight in front of the pixel tree's root, three in front of the
   top's core tree and each partition's clock pin, the first a buf_16 and
   the rest buf_2), which adds latency; the top's clock skew reads
-  1.314 ns.
+  0.924 ns.
 - The repair session with test_mode free also times paths that exist in no
   mode; its rounds end without setup repair.
 - The clock-slew check reads the clock path only; gate enables and mux
@@ -176,10 +206,30 @@ Weaknesses that stay:
   bench cannot place an access in a chosen core cycle.
 - The top's own registers are held to the rule that unnamed bits read 0 by
   reading the RTL only; the bench checks it on the partition's registers.
-- Sign-off's mutant draw leaves survivors at the top and in the partition
-  (run 54's figures are in the excerpt); the bank output gate's enable
-  stuck at 1 is caught by the capture run on the netlist and its planted
-  fault, not by the RTL bench.
+- Sign-off's mutant draw leaves survivors: at the top 27 of 30 and 19 of
+  20 are caught in run 74 (a packet arbiter condition, the bank output
+  gate's enable stuck at 1, the pixel clock mux's select stuck at 0, and the
+  line read's issue flag without reset), in the partition 30 of 30 and 19
+  of 20. The bank output gate's enable stuck at 1 is caught by the capture
+  run on the netlist and its planted fault, not by the RTL bench.
+- With a complete line right after a line of 2 to 5 pixel cycles, the
+  writes of the next line reach SRAM addresses in the cycle in which they
+  are read, which the bench's SRAM model reports; the specification lets
+  the payload carry pixels of the line after, but such a read is
+  undefined. The frames run keeps that line blank (design review F7).
+- The bench's twelve runs take about 32 s on an idle machine and over 40 s
+  on a loaded one, where sign-off notes that gatesim and mutants slow down.
+- reset_all_random's transfer sweep takes byte 0's time from the ring edge
+  after the frame is sent, which can be one edge late; it was not changed.
+- The test of the first line after a pixel reset accepts the line blank as
+  well as valid with every pixel, as either mend was acceptable; release
+  1.5 sends every such line valid. The torn ring write is seen only by the
+  design's assertion, and the line flags' slots rest on a timing argument
+  (53.9 ns against at most 47.1 ns) that the crossing bound of the SDC
+  carries and no simulation shows.
+- Which registers end the scan chains follows the placement; no chain ends
+  on a pixel or ring register now, so the crossing waiver for scan_out is
+  gone, and a layout whose chain ends on one needs it back.
 - The IR, flat timing and clock-slew faults run on the flow's own
   extraction and netlists, since sign-off's copy of the project keeps none
   of its own run's files; the checks themselves run on sign-off's.
