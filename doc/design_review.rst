@@ -578,9 +578,9 @@ F3   A marker two pixel cycles after a         High      Each marker writes its 
                                                          reset.
 F4   The write path opened four pixel edges    High      With the request known in every cycle,    reset_pixel run, pixel_reset_first_line:
      after the pixel input took markers and              the gate and the writes open at the 3rd   markers on the 3rd to 7th edge after a
-     valid cycles, so pixels of the 3rd to 6th           edge, and the write-port clear ends in    minimum pixel reset
-     edge after a pixel reset were lost from a           time for the pixel sampled there.
-     line sent valid.
+     valid cycles, so pixels of the 3rd to               edge, and the write-port clear ends in    minimum pixel reset
+     6th edge after a pixel reset were lost              time for the pixel sampled there.
+     from a line sent valid.
 F5   A ring reset cleared the access buses     High      The access buses have no reset and are    reset_ring run, ring_reset_request_sweep,
      while the core could copy them, which               loaded only with the request's rise. An   with the assertion in control_registers
      could tear a write into one never sent.             assertion in control_registers checks     (the ports alone cannot see the tear in a
