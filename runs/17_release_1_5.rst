@@ -252,10 +252,12 @@ Clock latency / skew, top (ns)                 3.972 / 0.931
 =============================================  ===============================
 
 The worst hold slack fell from +0.038 to +0.004 ns, in the functional and
-BIST modes at the fast corner, on the partition's models and flat alike,
-although the second pass repairs only ends that miss (its hold margin of
-0.05 ns applies to them alone). The path was not read; the repeaters on the
-core clock net are the change of the pass that moves clock arrivals.
+BIST modes at the fast corner, on the partition's models and flat alike.
+The path runs from bank 7's BIST address register to its SRAM's
+A_BIST_CLK input, and the clock arrives later there behind the new
+repeater on the SRAM root branch (eco_slew_clock_repeat_1, 0.149 ns at the
+fast corner). The second pass repairs hold only at ends that miss (its
+0.05 ns margin applies to them alone), so it left the end at +0.004 ns.
 
 Not checked
 -----------

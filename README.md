@@ -168,8 +168,9 @@ Weaknesses that stay:
 
 - Run 75's hold slack is +0.004 ns (functional and BIST modes, fast
   corner, on the partition's models and flat), against run 74's +0.038
-  ns; the second pass repairs only ends that miss, and the path was not
-  read.
+  ns: bank 7's BIST address register into its SRAM, whose clock now comes
+  behind the second pass's repeater on the SRAM root branch; the pass
+  repairs hold only at ends that miss.
 - The hold ECO routes about 2,000 touched nets again, and long wires in
   bank channel B can come back slower than sign-off read them before; the
   ECO strengthens or splits the long touched wires near the limit, and a
