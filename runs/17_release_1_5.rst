@@ -255,7 +255,7 @@ The worst hold slack fell from +0.038 to +0.004 ns, in the functional and
 BIST modes at the fast corner, on the partition's models and flat alike.
 The path runs from bank 7's BIST address register to its SRAM's
 A_BIST_CLK input, and the clock arrives later there behind the new
-repeater on the SRAM root branch (eco_slew_clock_repeat_1, 0.149 ns at the
+repeater on the SRAM root branch (eco_slew_clock_repeat_131628, 0.149 ns at the
 fast corner). The second pass repairs hold only at ends that miss (its
 0.05 ns margin applies to them alone), so it left the end at +0.004 ns.
 
