@@ -57,7 +57,9 @@ The release note is "Panel-link transmitter: release 1.5"
 (doc/release_1.5.rst). After 68b95a8 the commits change documents, runs/,
 pictures and the pending row's reason only. CI (`.ci/run`) passes from
 clean clones with an empty HOME of 9547ef3 (30 minutes beside the release
-run, "ci: 31 passed, 0 failed") and of 68b95a8 (27 minutes beside run 75, "ci: 31 passed, 0 failed").
+run, "ci: 31 passed, 0 failed") and of 68b95a8 (27 minutes beside run 75, "ci: 31 passed, 0 failed"), and
+from a clean clone of 3425d0e, whose later commits change this README only,
+in 15 minutes ("ci: 31 passed, 0 failed").
 
 ## Releases
 
