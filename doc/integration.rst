@@ -172,8 +172,10 @@ Reset            Minimum low time        Effect when asserted alone
                                          gives no line strobe
 ``pixel_rst_n``  8 pixel cycles          Pixel input is ignored and the line being written is lost. No
                                          marker strobe is issued, and the timing generator runs free if the
-                                         reset lasts long enough. The line being sent goes on to its end, and
-                                         the first line after the reset is blank. The BIST is not disturbed
+                                         reset lasts long enough. The line being sent goes on to its end.
+                                         Every line sent at a strobe from the reset's assertion up to and
+                                         including the first strobe after it ends is blank, even one whose
+                                         marker came before the reset. The BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost, and ``ring_out_valid`` stays low until 16
                                          cycles after valid bytes are accepted again. An access already taken
                                          by the core is performed once and its response is lost. Core and

@@ -97,7 +97,8 @@ Every line of the 2,250-line frame starts with a one-cycle ``pix_line_start`` (t
 included. ``pix_frame_start`` is high with the marker of the first line of a frame and is ignored in other cycles.
 An active line has exactly 480 cycles with ``pix_valid`` high, in or after the marker's cycle and before the next
 marker. A blanking line has none. Valid cycle c of a line (c = 0 to 479) carries pixels x = 8 c + k (k = 0 to 7).
-The nominal line lasts 550 pixel cycles, which is 944.4 core cycles.
+The nominal line lasts 550 pixel cycles, which is 944.4 core cycles. A line lasts at most 636 pixel cycles. A longer
+one can be overtaken by free run (section 5.1), which then drops its end marker.
 
 A line is complete when exactly 480 valid cycles came between its marker and the next marker, and a marker was
 sampled since the pixel reset ended. Only a complete line is sent with its pixels. Valid cycles after the 480th are
@@ -118,13 +119,14 @@ ended at that marker (the line before it). The first symbol of the line (t0) lea
 (section 7) in the same cycle, 6 cycles after the strobe.
 
 A marker that comes less than 800 cycles after the last strobe is dropped. It gives no strobe, and the line that
-ended at it is never sent. The first marker after a core reset always gives a strobe. Markers are not seen while the
-core is in reset, in the first four cycles after it, or while the pixel reset (synchronized into the core) is
+ended at it is never sent. The first marker after a core reset gives a strobe unless a free-run strobe came less than
+800 cycles before it. A marker sampled by ``pixel_clk`` before ``core_rst_n`` rises is not seen, and one sampled 2 or
+more core cycles after the rise is seen. No marker is seen while the pixel reset (synchronized into the core) is
 asserted. The line toggle is taken as the new reference then, so no reset on its own produces a strobe.
 
-When no marker has come for 1,100 cycles (counted from the last marker, dropped markers included, or from the end of
-a core reset), the timing generator runs free. It issues a strobe then and one every 944 cycles until the next marker
-comes. Free-run lines are blank.
+When no marker has come for 1,100 cycles, counted from the strobe of the last marker (for a dropped marker, from the
+cycle in which the core saw it) or from the cycle in which the core logic leaves reset, the timing generator runs
+free. It issues a strobe then and one every 944 cycles until the next marker comes. Free-run lines are blank.
 
 Line header
 -----------
@@ -220,9 +222,10 @@ State  Name     Link output                                                     
 =====  =======  ==============================================================  =================================
 
 A lane is in CLOCK after a core reset. Lock passes through a two-flop synchronizer. Lock held high for 4 cycles is
-always seen, and with EQ_CYCLES above 0 the first EQ symbol leaves the port no later than 12 cycles after
-``link_lock`` rises. EQ_CYCLES is read when the lane enters EQ, and with EQ_CYCLES = 0 the lane goes from CLOCK
-straight to WAIT. The lane enters DATA at the first t0 after its last EQ cycle.
+always seen, and the first symbol after the CLOCK pattern (EQ, or with EQ_CYCLES = 0 WAIT or a line start) leaves the
+port no later than 12 cycles after ``link_lock`` rises. EQ_CYCLES is read when the lane enters EQ, and with
+EQ_CYCLES = 0 the lane goes from CLOCK straight to WAIT. The lane enters DATA at the first t0 after its last EQ cycle,
+or, with EQ_CYCLES = 0, after its last CLOCK cycle. That t0 can be the next cycle, and then no WAIT pattern is sent.
 
 Lock seen low sends the lane to CLOCK from any state at once, in mid-line too. The link shows the CLOCK pattern no
 later than 8 cycles after ``link_lock`` falls, when lock stays low for at least 4 cycles. Shorter pulses of either
@@ -312,7 +315,10 @@ Address       Name              Type  Reset    Fields
                                                bank n in bit 16 + n. Done, pass and the flags clear at the start
 0x02          FREERUN_LINES     RW    2250     [11:0] lines per frame in free run
 0x03          LINE_STATUS       R     0        [11:0] number of the last line sent, [12] free running (1 from
-                                               the first free-run strobe until the next marker)
+                                               the first free-run strobe until the next marker that the core
+                                               sees, dropped or not). Both fields take a line's values in the
+                                               cycle after its strobe, 5 cycles before its t0, and the
+                                               free-running bit falls in the cycle after the core sees a marker
 0x10 + n      BIST_SIGNATURE_n  R     0        [31:16] reference signature, [15:0] test signature of the last
                                                background of the last run on bank n (n = 0 to 15)
 ============  ================  ====  =======  =================================================================
@@ -379,8 +385,8 @@ A bank passes when the signatures are equal for all four backgrounds. Both signa
 phase. The signature is a 16-bit serial-equivalent MISR on x^16 + x^12 + x^3 + x + 1. Each 32-bit read is folded in as
 two steps, bits [15:0] first and then [31:16]. One step with input d is
 s = {s[14:0], 1'b0} xor (s[15] ? 16'h100B : 16'h0000) xor d.
-On a fault-free bank BIST_SIGNATURE_n reads 0xD0EDD0ED after the run. The signatures are meaningful only when done is
-set.
+On a fault-free bank BIST_SIGNATURE_n reads 0xD0EDD0ED after the run. The signatures and the bank pass flags are
+meaningful only when done is set.
 
 A run takes at most 65,536 cycles from the start write to the fall of busy. The contents of the line buffer are lost.
 Blanking starts when the start write is performed and ends after the second strobe that follows the fall of busy:
@@ -407,8 +413,10 @@ Reset            Minimum low time        Effect of this reset alone
 ``pixel_rst_n``  8 pixel cycles          Pixel input is ignored and the line being written is lost. No marker
                                          strobe is issued while the core sees the reset, and the timing
                                          generator runs free (section 5.1) if it lasts long enough. The line
-                                         being sent goes on to its end. The line sent at the first strobe
-                                         after the reset is blank. The BIST is not disturbed
+                                         being sent goes on to its end. Every line sent at a strobe from the
+                                         reset's assertion up to and including the first strobe after it
+                                         ends is blank, even one whose marker came before the reset. The
+                                         BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost and ``ring_out_valid`` is low until 16
                                          cycles after valid bytes are accepted again. Cycles sampled in reset
                                          count as cycles with ``ring_in_valid`` low. An access already taken
@@ -417,8 +425,9 @@ Reset            Minimum low time        Effect of this reset alone
 
 A ring access meets a core reset as follows. If ``core_rst_n`` is high from the arrival of byte 0 until the
 response's byte 0 leaves, the access is performed as usual. If ``core_rst_n`` is low when byte 6 arrives, the status
-is 2. If it is low at some other time in that window, the status is 0 or 2. A write answered with status 2 leaves no
-effect after the reset, because the reset returns every register to its reset value.
+is 2 (a bad address is always answered 1). If it is low at some other time in that window, the status is 0 or 2. A
+write answered with status 2 leaves no effect after the reset, because the reset returns every register to its reset
+value.
 
 Where requests meet
 ===================
@@ -434,7 +443,8 @@ CONFIG or CONTROL written during a line     The line carries the values copied a
                                             the next line. A write whose access (byte 6 arrival to response byte
                                             0) contains the strobe (6 cycles before t0) lands on either line. A
                                             packet never mixes old and new bytes, and its CRC always matches
-Ring access during the BIST                 Performed as usual. Signatures have no meaning until done is set
+Ring access during the BIST                 Performed as usual. Signatures and bank pass flags have no meaning
+                                            until done is set
 Ring access during a core reset             Status 2 or performed, as in section 11
 BIST start while busy                       Ignored, status 0
 BIST start during traffic                   A line whose strobe came before the write is sent in full. A line
