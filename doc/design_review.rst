@@ -557,7 +557,8 @@ Release 1.5
 Release 1.5 mends five reset and crossing faults of the top found at its ports against the interface specification,
 and lays the top out and signs it off again. The partition's RTL is unchanged. Each row below gives a fault, its fix at
 the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12 are
-the layout's answers to the new netlist, and F7 to F9 are weaknesses found on the way and left open.
+the layout's answers to the new netlist, and F7 to F9 are weaknesses found on the way and left open. F13 and F14 concern
+the bench's answer to sign-off's surviving mutants.
 
 ===  ========================================  ========  ========================================  ==========================================
 ID   Failing case                              Severity  Fix or reason for none                    Test or run
@@ -615,4 +616,23 @@ F12  The hold ECO's route took an SRAM root    Medium    The second ECO pass rep
      branch from under 0.28 ns to 0.315 ns               as the hold ECO does, with one shared     (run 75)
      at the slow corner, over the 0.3 ns                 procedure.
      clock-path limit (release run 74).
+F13  Four mutants of sign-off's draw at the    Low       The first_cycle run sends a valid line    first_cycle run, capture_line: 29 of 30
+     top survived the bench: the pixel root's            in capture with pixel_clk held low and    caught (run 77); the two left are the
+     clock mux held on pixel_clk, bank 11's              checks every link's t0, header, idles     arbiter condition and issue_q
+     output gate held open, a packet arbiter             and zero pixels, which catches the first
+     condition stuck at 1 and line_read's                two. The other two change no port: the
+     issue_q without reset.                              arbiter's extra shift comes after the
+                                                         last payload cycle has left and a strobe
+                                                         clears the gearbox before it is read
+                                                         again; the stale issue_q after a core
+                                                         reset sends one word that every lane
+                                                         drops, since no line is being sent then.
+F14  The capture test rests on the plan, not   Low       None: the interface specification gives   No further test
+     the interface specification: zero                   test mode only its SRAM enables. The
+     pixels come from the bank output                    test catches the held-open gate only
+     registers keeping their reset value in              while the SRAM model keeps a nonzero
+     capture, and the line runs past 636                 word from before test mode.
+     pixel cycles (in capture a pixel cycle
+     is a core cycle) to clear the 800-cycle
+     marker spacing.
 ===  ========================================  ========  ========================================  ==========================================
