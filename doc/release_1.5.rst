@@ -12,10 +12,9 @@ Design
 line buffer of sixteen two-port 512x32 SRAMs, the crossbar, the timing generator, the register-ring node and the
 memory BIST drives sixteen serial links through four instances of the hardened ``link_partition``. Release 1.5
 mends five reset and crossing faults of the top, found at its ports against the interface specification, and lays
-out and signs off the top again. The partition's RTL and layout are release 1.4's. Its results come from run 74, a
-``make signoff`` and ``make handoff`` from a clean checkout of commit 9547ef3.
-The partition is signed off. The top passes every sign-off check but its power goal, which stays pending, and
-one own check failed in run 74, which commit 68b95a8 mends (run 75).
+out and signs off the top again. The partition's RTL and layout are release 1.4's. Its results come from run 76, a
+``make signoff`` and ``make handoff`` from a clean checkout of commit 78fd11a. The partition is signed off. The top
+passes every sign-off check and every own check but its power goal, which stays pending.
 
 Changes
 =======
@@ -38,7 +37,8 @@ Waivers    The top's qualified crossing entry is split in two, each with a reaso
 Placement  The BIST controller's signature registers are fenced in the left half of the middle vertical channel's
            rows under the arm, and their readers take the right half (plan, section Lower band)
 ECO        The hold ECO also sizes a clock cell whose net passes 0.14 ns at the functional mode's typical scene, and
-           the second pass repairs clock slews as the hold ECO does (commit 68b95a8, after run 74)
+           the second pass repairs clock slews as the hold ECO does (commit 68b95a8, after run 74, whose own
+           clock-slew check failed at 0.315 ns)
 =========  ============================================================================================================
 
 The faults, their tests and the weaknesses found on the way are in the design review, section Release 1.5 (F1 to
@@ -47,39 +47,40 @@ F9), and the runs in the run record of release 1.5.
 Results
 =======
 
-The main results of run 74 are listed below beside those of run 54 (release 1.4). The README gives every target of
+The main results of run 76 are listed below beside those of run 54 (release 1.4). The README gives every target of
 the requirements against its result, and the run record of release 1.5 compares the two at more length.
 
 ============================================  ===================================  ===================================
-Figure                                        Run 54 (release 1.4)                 Run 74 (release 1.5)
+Figure                                        Run 54 (release 1.4)                 Run 76 (release 1.5)
 ============================================  ===================================  ===================================
 Sign-off, partition and top                   partition SIGNOFF PASS, also with    partition SIGNOFF PASS, also with
                                               --release; top SIGNOFF OPEN (power   --release; top SIGNOFF OPEN (power
                                               goal pending)                        goal pending)
 Reset and crossing cases                      five fail                            all pass; crossings check passes
-Top standard-cell area                        617,339 um2                          618,957 um2 (goal at most 620,000)
-Top power, partitions included                152.76 mW                            153.70 mW (goal at most 150.0,
+Top standard-cell area                        617,339 um2                          619,050 um2 (goal at most 620,000)
+Top power, partitions included                152.76 mW                            153.77 mW (goal at most 150.0,
                                                                                    pending)
 Partition power                               14.405 mW                            14.405 mW (goal at most 14.41)
 Top global route                              no edge over the adjusted capacity   no edge over the adjusted capacity
-Setup slack at the slow corner                +2.498 ns partition, +0.105 ns top   +2.498 ns partition, +0.097 ns top
-Hold slack, worst over modes and corners      +0.108 ns partition, +0.051 ns top   +0.108 ns partition, +0.038 ns top
+Setup slack at the slow corner                +2.498 ns partition, +0.105 ns top   +2.498 ns partition, +0.149 ns top
+Hold slack, worst over modes and corners      +0.108 ns partition, +0.051 ns top   +0.108 ns partition, +0.004 ns top
 Worst data slew, top, slow corner             0.750 ns                             0.798 ns
-Worst clock-pin slew, top, slow corner        0.274 ns                             0.315 ns, over 0.3 (run 75:
-                                                                                   0.278 ns)
-SRAM clock lead, nearest bound (slow, typ,    0.369, 0.271, 0.178 ns               0.417, 0.225, 0.107 ns
+Worst clock-pin slew, top, slow corner        0.274 ns                             0.278 ns
+SRAM clock lead, nearest bound (slow, typ,    0.369, 0.271, 0.178 ns               0.416, 0.213, 0.081 ns
 fast)
-Hold cells, top                               1.386%                               0.694%
-Clock latency / skew, top                     3.908 / 1.314 ns                     3.973 / 0.924 ns
+Hold cells, top                               1.386%                               0.686%
+Clock latency / skew, top                     3.908 / 1.314 ns                     3.972 / 0.931 ns
 Bench                                         450 cycles, line start 6             450 cycles, line start 6
+Mutants caught, top, all / control            28 of 30 / 19 of 20                  29 of 30 / 19 of 20 (run 77, bench
+                                                                                   of commit 7d5534c)
 ============================================  ===================================  ===================================
 
 Open items
 ==========
 
-- The top's power goal: 153.70 mW against 150.0 mW (signoff/pending). Release 1.4's three attempts ended near
+- The top's power goal: 153.77 mW against 150.0 mW (signoff/pending). Release 1.4's three attempts ended near
   152.7 mW, and release 1.5's placement adds 8% of wire capacitance. Power that only RTL clock gating can save is
   left to a later release.
-- Run 74's own clock-slew check failed at one SRAM root buffer's input (0.315 ns). Commit 68b95a8 mends it, and
-  run 75 checks the mended layout on the main build; a clean release run of 68b95a8 is not made in this release.
-- The weaknesses F7 to F9 of the design review, section Release 1.5, and those that the README lists.
+- The top's hold slack is +0.004 ns, at bank 7's BIST address register into its SRAM behind the second ECO pass's
+  clock repeater.
+- The weaknesses F7 to F9, F13 and F14 of the design review, section Release 1.5, and those that the README lists.

@@ -11,7 +11,7 @@ at its ports against the interface specification, and lays out and signs
 off the top again (design review, section Release 1.5). The partition's RTL
 is unchanged, and its layout is rebuilt identically. This record gives each
 fault with its test, the placements that the new netlist needed, and the
-release run against run 54.
+release runs against run 54.
 
 Faults and tests
 ----------------
@@ -259,12 +259,45 @@ repeater on the SRAM root branch (eco_slew_clock_repeat_131628, 0.149 ns at the
 fast corner). The second pass repairs hold only at ends that miss (its
 0.05 ns margin applies to them alone), so it left the end at +0.004 ns.
 
+Run 76
+------
+
+Run 76 is the release run of commit 78fd11a: ``make signoff
+SIGNOFF_ARGS=--record``, then ``make handoff``, from a clean clone placed
+beside the project's folder, with an empty build folder and four threads
+(99 minutes, the last ten beside CI; make handoff 36 views, none missing).
+Its final layouts, netlists and DEFs are run 75's byte for byte, so its
+figures are run 75's. The partition gives SIGNOFF PASS (30 passed, the
+lock check among them), and ``--release`` on the same clone SIGNOFF PASS
+(31 passed). The top gives SIGNOFF OPEN: 30 checks pass, the lock and
+crossings checks among them (13 of 13), and the goals check fails only
+on its pending power goal, 153.77 mW against 150.0. Every own step
+passes: hold buffers 0.686% (402 cells), spares 4.38% in 209 groups,
+IR 0.630% for traffic, 0.338% for the staggered shift and 0.686% for
+the BIST load, TopMetal2, flat timing (+0.149 / +0.004 ns), clock slew
+0.278 ns worst, the SRAM clock lead (0.416, 0.213 and 0.081 ns from the
+bounds), scan shift and capture (13,097 bits, none unknown), the BIST
+runs (49,573 cycles), the floorplan check, both equivalences, the
+four-state run, the port bench and the LOCK_LOST mutants (7 of 7).
+runs/signoff.csv is unchanged by its record. The excerpts are
+excerpts/signoff_release_76.txt and excerpts/handoff_release_76.txt.
+
+Run 77
+------
+
+Run 77 runs the top's bench, coverage, mutants and gatesim checks
+(``--only bench,coverage,mutants,gatesim``) with the bench of commit
+7d5534c on the main build, whose layouts equal run 76's. The bench's
+first_cycle run now sends a valid line in capture, with pixel_clk held
+low, and checks every link's t0, header, idles and zero pixels. All four
+checks pass; the mutants check catches 29 of 30 (all) and 19 of 20
+(control), against 27 of 30 and 19 of 20 in run 76. The survivors left
+are the packet arbiter's condition stuck at 1 and line_read's issue_q
+without reset, which change no port (design review F13).
+
 Not checked
 -----------
 
-- A clean release run of commit 68b95a8 from an empty build folder; run
-  75 reuses run 74's layouts and the main build.
-- The hand-off views of run 75's top; run 74's were built.
 - The netlists with supply pins were neither simulated nor compared by
   LVS; the BIST and scan runs on the netlists are zero-delay.
 - The K + 3 synchronizer case and pixel traffic in the port bench.

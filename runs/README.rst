@@ -97,6 +97,8 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 74    Release 1.5                     9547ef3     sign-off OPEN  +0.097    0            +0.038          none       0      618,957
                                                   own FAIL
 75    Top, second pass clock repair   68b95a8     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
+76    Release 1.5, second pass        78fd11a     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
+77    Top bench, capture line         7d5534c     function       -         -            -               -          -      -
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 17 to 28 are the trials and first release runs of release 1.3, on
@@ -135,8 +137,13 @@ passes. Run 74 is release 1.5's release run: the partition gives SIGNOFF
 PASS, the top SIGNOFF OPEN on its pending power goal (153.70 mW), and the
 own clock-slew check failed at one SRAM root buffer (0.315 ns). Run 75 is
 run 74's layout through the second ECO pass of commit 68b95a8 on the main
-build, with the top's full sign-off and every own step of the top; runs/
-signoff.csv holds run 74's partition figures and run 75's top figures.
+build, with the top's full sign-off and every own step of the top. Run 76
+is the release run of commit 78fd11a from a clean clone, whose layouts
+equal run 75's byte for byte: the partition gives SIGNOFF PASS, the top
+SIGNOFF OPEN on its pending power goal (153.77 mW), and every own step
+passes. Run 77 is the top's function checks with the bench of 7d5534c on
+run 76's layouts (29 of 30 mutants caught). runs/signoff.csv holds run
+74's partition figures and run 75's top figures, which run 76 repeats.
 The record is 17_release_1_5.rst.
 
 Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
@@ -210,6 +217,7 @@ The records:
   excerpts/signoff_release_bars_54.txt).
 - 17_release_1_5.rst: the five reset and crossing faults of release 1.5
   and their tests, the placements of the new netlist (runs 55 to 71), the
-  trials after the global route, the release run 74 and run 75 against
-  run 54 (excerpts excerpts/signoff_release_74.txt,
-  excerpts/handoff_release_74.txt and excerpts/signoff_75.txt).
+  trials after the global route, the release runs 74 and 76, run 75 and
+  run 77 against run 54 (excerpts excerpts/signoff_release_74.txt,
+  excerpts/handoff_release_74.txt, excerpts/signoff_75.txt,
+  excerpts/signoff_release_76.txt and excerpts/handoff_release_76.txt).
