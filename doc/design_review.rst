@@ -558,7 +558,7 @@ Release 1.5 mends five reset and crossing faults of the top found at its ports a
 and lays the top out and signs it off again. The partition's RTL is unchanged. Each row below gives a fault, its fix at
 the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12 are
 the layout's answers to the new netlist, and F7 to F9 are weaknesses found on the way and left open. F13 and F14 concern
-the bench's answer to sign-off's surviving mutants.
+the bench's answer to sign-off's surviving mutants, and F15 the clock gating that the top's power goal lacks.
 
 ===  ========================================  ========  ========================================  ==========================================
 ID   Failing case                              Severity  Fix or reason for none                    Test or run
@@ -635,4 +635,11 @@ F14  The capture test rests on the plan, not   Low       None: the interface spe
      pixel cycles (in capture a pixel cycle
      is a core cycle) to clear the 800-cycle
      marker spacing.
+F15  Synthesis puts no clock gate on the       Medium    None in this release: the cause was not   Run 76's synthesis log and power report
+     top's own registers (the partition has              found. The register policy is the same
+     215), so only the RTL's gates stop                  at both levels, and a trial without it
+     clocks at the top. The BIST controller's            gated none either. RTL clock gates for
+     575 and the control registers' 437                  the idle registers belong to a release
+     registers never switch in the workload              that may change the RTL.
+     yet draw 5.5 mW at their clock pins.
 ===  ========================================  ========  ========================================  ==========================================

@@ -170,6 +170,13 @@ Open:
   which adds 0.9 mW. Power that only RTL clock gating can save is left to a
   later release. With the row pending, the top's verdict is SIGNOFF OPEN
   and its release bars do not pass.
+- Clock gating at the top: synthesis puts no clock gate on the top's own
+  registers (the partition has 215 for 1,220 bits; tools/README.rst gives
+  the log lines), so only the RTL's gates in front of the bank output
+  registers and the SRAM write clock stop clocks there. In run 76's
+  workload the BIST controller's 575 registers and the control registers'
+  437 never switch, yet draw 3.13 mW and 2.40 mW at their clock pins
+  (design review F15).
 
 Weaknesses that stay:
 
