@@ -635,11 +635,14 @@ F14  The capture test rests on the plan, not   Low       None: the interface spe
      pixel cycles (in capture a pixel cycle
      is a core cycle) to clear the 800-cycle
      marker spacing.
-F15  Synthesis puts no clock gate on the       Medium    None in this release: the cause was not   Run 76's synthesis log and power report
-     top's own registers (the partition has              found. The register policy is the same
-     215), so only the RTL's gates stop                  at both levels, and a trial without it
-     clocks at the top. The BIST controller's            gated none either. RTL clock gates for
-     575 and the control registers' 437                  the idle registers belong to a release
-     registers never switch in the workload              that may change the RTL.
-     yet draw 5.5 mW at their clock pins.
+F15  Synthesis puts no clock gate on the       Medium    None in this release: every register of   Run 76's synthesis log and power report;
+     top's own registers (the partition has              the top is cleared through a reset        trial syntheses not kept in the tree
+     215), so only the RTL's gates stop                  synchronizer whose test-mode bypass
+     clocks at the top. The BIST controller's            synthesis takes as neither a reset nor
+     575 and the control registers' 437                  timed, and it keeps every enable's
+     registers never switch in the workload              multiplexer behind it. With the port
+     yet draw 5.5 mW at their clock pins.                resets at the registers a trial gated
+                                                         2,184 bits with 392 gates. The mend
+                                                         changes the reset path of the RTL and
+                                                         belongs to a release that may do so.
 ===  ========================================  ========  ========================================  ==========================================

@@ -175,8 +175,11 @@ Open:
   the log lines), so only the RTL's gates in front of the bank output
   registers and the SRAM write clock stop clocks there. In run 76's
   workload the BIST controller's 575 registers and the control registers'
-  437 never switch, yet draw 3.13 mW and 2.40 mW at their clock pins
-  (design review F15).
+  437 never switch, yet draw 3.13 mW and 2.40 mW at their clock pins. The
+  cause is the reset synchronizers' test-mode bypass, which synthesis
+  takes as neither a reset nor timed, so it keeps every enable's
+  multiplexer behind it; a trial with the port resets at the registers
+  gated 2,184 bits (design review F15).
 
 Weaknesses that stay:
 
