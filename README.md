@@ -57,8 +57,9 @@ The release note is "Panel-link transmitter: release 1.5"
 (doc/release_1.5.rst). After 78fd11a the commits change documents, the
 bench's first_cycle run (checked by run 77), pictures and run records, and
 bring back release 1.2's ECO scripts outside the build. CI (`.ci/run`)
-passes from a clean clone of 8a2051d with an empty HOME in 14 minutes
-("ci: 31 passed, 0 failed").
+passes from clean clones with an empty HOME of 8a2051d and of 2ee3790,
+whose later commits change this README only, in 14 minutes each ("ci: 31
+passed, 0 failed").
 
 ## Releases
 
