@@ -555,10 +555,11 @@ Release 1.5
 ===========
 
 Release 1.5 mends five reset and crossing faults of the top found at its ports against the interface specification,
-and lays the top out and signs it off again. The partition's RTL is unchanged. Each row below gives a fault, its fix at
-the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12 are
-the layout's answers to the new netlist, and F7 to F9 are weaknesses found on the way and left open. F13 and F14 concern
-the bench's answer to sign-off's surviving mutants, and F15 the clock gating that the top's power goal lacks.
+and lays the top out and signs it off again. The partition's RTL is unchanged. Each row below gives a fault, its fix
+at the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12
+are the layout's answers to the new netlist, F7 and F8 are weaknesses found on the way and left open, and F9 is
+mended in the bench. F13 and F14 concern the bench's answer to sign-off's surviving mutants, and F15 the clock gating
+that the top's power goal lacks.
 
 ===  ========================================  ========  ========================================  ==========================================
 ID   Failing case                              Severity  Fix or reason for none                    Test or run
@@ -599,10 +600,10 @@ F7   With a complete line right after a line   Medium    None in this release: t
 F8   The bench's twelve runs take 32 s on an   Low       None: the new BIST case alone takes       Sign-off's bench check notes the time
      idle machine and over 40 s on a loaded              about 2 s and cannot be shorter.
      one.
-F9   reset_all_random's transfer sweep takes   Low       None in this release.                     Not run
-     byte 0's time from the ring edge after
-     the frame is sent, which can be one edge
-     late.
+F9   reset_all_random's transfer sweep took    Low       The sweep places the frame and the reset  reset_all_random run, reset_transfer_sweep
+     byte 0's time from the ring edge after              from one ring edge and takes byte 0's     (run 78); a ring node with a one-flop
+     the frame was sent, one edge late, and              time from the ring master, so resets      reset synchronizer fails it
+     never put a reset before byte 0.                    before byte 0 are tried too.
 F10  Eight fenced signature registers on one   Medium    The hold ECO also sizes a clock cell      Sign-off's clocks check, every mode (run
      sg13g2_buf_1 leaf read 152.7 ps at the              whose net passes 0.14 ns at the           73 and the release run)
      typical corner, over sign-off's 150 ps              functional mode's typical scene.

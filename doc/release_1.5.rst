@@ -83,4 +83,4 @@ Open items
   left to a later release.
 - The top's hold slack is +0.004 ns, at bank 7's BIST address register into its SRAM behind the second ECO pass's
   clock repeater.
-- The weaknesses F7 to F9, F13 and F14 of the design review, section Release 1.5, and those that the README lists.
+- The weaknesses F7, F8, F13 to F15 of the design review, section Release 1.5, and those that the README lists.

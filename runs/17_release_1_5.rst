@@ -295,6 +295,26 @@ checks pass; the mutants check catches 29 of 30 (all) and 19 of 20
 are the packet arbiter's condition stuck at 1 and line_read's issue_q
 without reset, which change no port (design review F13).
 
+Run 78
+------
+
+Run 78 runs the same function checks at both levels with the bench of
+commit 8a794dd on the main build (run 76's layouts). The reset_pixel
+run's first line after a pixel reset must now be valid on all sixteen
+links with every pixel checked (it accepted a blank line before), and
+reset_all_random's transfer sweep takes byte 0's time from the ring
+master and places frame and reset from one ring edge, so its windows no
+longer run one ring cycle late and resets before byte 0 are tried too
+(design review F9). Each stricter test was seen to fail on a scratch copy
+of the RTL that the earlier bench passed: a pixel input that drops the
+valid cycle sampled on the third edge after the reset (``link 0 sent the
+first line after the pixel reset blank (flags 03)``), and a ring node
+with a one-flop core-reset synchronizer (``reset over byte 6 (offset 2)
+answered status 0, expected 2``). The bench, coverage, mutants and
+gatesim checks pass at both levels: the top 29 of 30 and 19 of 20
+mutants, the partition 30 of 30 and 19 of 20, line coverage 99.79%. The
+twelve runs take 25.2 s in sign-off's simulation time.
+
 Not checked
 -----------
 

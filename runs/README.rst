@@ -99,6 +99,7 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 75    Top, second pass clock repair   68b95a8     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
 76    Release 1.5, second pass        78fd11a     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
 77    Top bench, capture line         7d5534c     function       -         -            -               -          -      -
+78    Bench, two tests tightened      8a794dd     function       -         -            -               -          -      -
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 17 to 28 are the trials and first release runs of release 1.3, on
@@ -142,7 +143,8 @@ is the release run of commit 78fd11a from a clean clone, whose layouts
 equal run 75's byte for byte: the partition gives SIGNOFF PASS, the top
 SIGNOFF OPEN on its pending power goal (153.77 mW), and every own step
 passes. Run 77 is the top's function checks with the bench of 7d5534c on
-run 76's layouts (29 of 30 mutants caught). runs/signoff.csv holds run
+run 76's layouts (29 of 30 mutants caught), and run 78 those of both
+levels with the bench of 8a794dd. runs/signoff.csv holds run
 74's partition figures and run 75's top figures, which run 76 repeats.
 The record is 17_release_1_5.rst.
 
@@ -217,7 +219,7 @@ The records:
   excerpts/signoff_release_bars_54.txt).
 - 17_release_1_5.rst: the five reset and crossing faults of release 1.5
   and their tests, the placements of the new netlist (runs 55 to 71), the
-  trials after the global route, the release runs 74 and 76, run 75 and
-  run 77 against run 54 (excerpts excerpts/signoff_release_74.txt,
+  trials after the global route, the release runs 74 and 76, runs 75, 77
+  and 78 against run 54 (excerpts excerpts/signoff_release_74.txt,
   excerpts/handoff_release_74.txt, excerpts/signoff_75.txt,
   excerpts/signoff_release_76.txt and excerpts/handoff_release_76.txt).

@@ -50,12 +50,16 @@ again (run record Release 1.5, design review section Release 1.5).
 - Run 77 runs the top's bench, coverage, mutants and gate-level checks on
   run 76's layout with the bench of commit 7d5534c, whose first_cycle run
   sends a valid line in capture: 29 of 30 mutants caught, 19 of 20 in the
-  control logic (run 76: 27 of 30 with the earlier bench).
+  control logic (run 76: 27 of 30 with the earlier bench). Run 78 repeats
+  these checks at both levels with the bench of commit 8a794dd, whose
+  reset_pixel and reset_all_random runs check the first line after a
+  pixel reset and the core reset around a ring access more strictly: all
+  pass, with the same mutant counts.
 - The top's `--release` was not run: nothing may be open at a release.
 
 The release note is "Panel-link transmitter: release 1.5"
 (doc/release_1.5.rst). After 78fd11a the commits change documents, the
-bench's first_cycle run (checked by run 77), pictures and run records, and
+bench (checked by runs 77 and 78), pictures and run records, and
 bring back release 1.2's ECO scripts outside the build. CI (`.ci/run`)
 passes from clean clones with an empty HOME of 8a2051d and of 2ee3790,
 whose later commits change this README only, in 14 minutes each ("ci: 31
@@ -123,8 +127,9 @@ Closed:
 
 - The specification (doc/interface.rst, doc/plan.rst) and the review table
   (doc/design_review.rst), including release 1.5's section: the five faults
-  F1 to F5, the layout's fence F6, the weaknesses F7 to F9 and the bench's
-  answer to the surviving mutants, F13 and F14. The interface
+  F1 to F5, the layout's fence F6, the weaknesses F7 and F8, the bench's
+  transfer sweep F9, its answer to the surviving mutants F13 and F14, and
+  the top's missing clock gates F15. The interface
   specification gives the longest line, which markers a core reset hides,
   where the free-run count starts, the 12-cycle training bound at every
   EQ_CYCLES, when LINE_STATUS changes, that the bank pass flags mean
@@ -247,11 +252,17 @@ Weaknesses that stay:
   undefined. The frames run keeps that line blank (design review F7).
 - The bench's twelve runs take about 32 s on an idle machine and over 40 s
   on a loaded one, where sign-off notes that gatesim and mutants slow down.
-- reset_all_random's transfer sweep takes byte 0's time from the ring edge
-  after the frame is sent, which can be one edge late; it was not changed.
-- The test of the first line after a pixel reset accepts the line blank as
-  well as valid with every pixel, as either mend was acceptable; release
-  1.5 sends every such line valid. The torn ring write is seen only by the
+- reset_all_random's transfer sweep places each frame and its core reset
+  from one ring edge and takes byte 0's time from the ring master. The
+  design answers status 2 from about 1.9 to 8.8 ring cycles after byte 0,
+  a cycle wider on each side than required, so a one-cycle error in the
+  sweep's own windows would go unseen; a check of byte 0's planned time
+  guards the placement, and each offset is tried at one random fraction
+  from one seed.
+- The test of the first line after a pixel reset requires it valid on all
+  sixteen links with every pixel, for markers on the 3rd to 7th edge after
+  the rise and, on the 3rd edge only, valid cycles starting 0 to 2 cycles
+  after the marker. The torn ring write is seen only by the
   design's assertion, and the line flags' slots rest on a timing argument
   (53.9 ns against at most 47.1 ns) that the crossing bound of the SDC
   carries and no simulation shows.
