@@ -15,6 +15,8 @@ nor CI reads them.
 
 They run at commit 19f3c7f (release 1.2, run 16), where the Makefile
 includes eco/sources.mk, flow/partition/eco.mk and tests/signoff_eco.mk.
-The ECO's Liberty and LEF views, which those scripts generate, are not kept.
+The ECO's Liberty and LEF views, which those scripts generate, are not kept,
+and neither is its partition-port bench eco/tb/link_partition_port_tb.sv,
+which stands unchanged as tb/link_partition_port_tb.sv.
 The run record "The LOCK_LOST metal-only ECO and the release 1.2 run"
 describes the change and its sign-off.
