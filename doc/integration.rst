@@ -174,8 +174,10 @@ Reset            Minimum low time        Effect when asserted alone
                                          marker strobe is issued, and the timing generator runs free if the
                                          reset lasts long enough. The line being sent goes on to its end.
                                          Every line sent at a strobe from the reset's assertion up to and
-                                         including the first strobe after it ends is blank, even one whose
-                                         marker came before the reset. The BIST is not disturbed
+                                         including the first strobe after it ends is blank, but for the
+                                         line that ended at a marker sampled before the assertion, which
+                                         is sent in full or never (interface specification, section
+                                         Resets). The BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost, and ``ring_out_valid`` stays low until 16
                                          cycles after valid bytes are accepted again. An access already taken
                                          by the core is performed once and its response is lost. Core and

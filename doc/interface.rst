@@ -415,8 +415,13 @@ Reset            Minimum low time        Effect of this reset alone
                                          generator runs free (section 5.1) if it lasts long enough. The line
                                          being sent goes on to its end. Every line sent at a strobe from the
                                          reset's assertion up to and including the first strobe after it
-                                         ends is blank, even one whose marker came before the reset. The
-                                         BIST is not disturbed
+                                         ends is blank, but for the line that ended at a marker sampled
+                                         before the assertion. That line is sent in full if the core saw
+                                         the marker before the reset, which it always does when the
+                                         assertion comes one pixel cycle and two core cycles or more after
+                                         the marker's sampling edge and never when it comes less than one
+                                         pixel cycle and one core cycle after it. Otherwise it is never
+                                         sent. The BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost and ``ring_out_valid`` is low until 16
                                          cycles after valid bytes are accepted again. Cycles sampled in reset
                                          count as cycles with ``ring_in_valid`` low. An access already taken

@@ -266,6 +266,13 @@ Weaknesses that stay:
   design's assertion, and the line flags' slots rest on a timing argument
   (53.9 ns against at most 47.1 ns) that the crossing bound of the SDC
   carries and no simulation shows.
+- The bench leaves the fate of a line to the design when a pixel reset
+  falls within 12 core cycles of a marker, so it does not check which
+  line a pixel reset asserted just after a marker lets through; a scratch
+  simulation, not kept in the tree, swept the assertion from 0 to 64 ns
+  after the marker's sampling edge at nine core phases and found that
+  line either sent in full or never sent, as the interface specification
+  now says.
 - Which registers end the scan chains follows the placement; no chain ends
   on a pixel or ring register now, so the crossing waiver for scan_out is
   gone, and a layout whose chain ends on one needs it back.
