@@ -63,7 +63,7 @@ bench (checked by runs 77 and 78), pictures and run records, and
 bring back release 1.2's ECO scripts outside the build. CI (`.ci/run`)
 passes from clean clones with an empty HOME of 8a2051d and 2ee3790 (14
 minutes each) and of 66e3bfc (15 minutes), "ci: 31 passed, 0 failed"
-each; the later commits change eco/release_1.2/ and this README only.
+each; the later commits change eco/release_1.2/ and documents only.
 
 ## Releases
 
