@@ -176,7 +176,10 @@ Reset            Minimum low time        Effect when asserted alone
                                          Every line sent at a strobe from the reset's assertion up to and
                                          including the first strobe after it ends is blank, but for the
                                          line that ended at a marker sampled before the assertion, which
-                                         is sent in full or never (interface specification, section
+                                         is sent or never sent. When the first marker after the reset comes
+                                         less than 270 pixel cycles after that marker, the payload of that
+                                         line, and of a line being sent at the assertion, can carry pixels
+                                         of the line after the reset (interface specification, section
                                          Resets). The BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost, and ``ring_out_valid`` stays low until 16
                                          cycles after valid bytes are accepted again. An access already taken

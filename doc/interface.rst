@@ -414,14 +414,17 @@ Reset            Minimum low time        Effect of this reset alone
                                          strobe is issued while the core sees the reset, and the timing
                                          generator runs free (section 5.1) if it lasts long enough. The line
                                          being sent goes on to its end. Every line sent at a strobe from the
-                                         reset's assertion up to and including the first strobe after it
-                                         ends is blank, but for the line that ended at a marker sampled
-                                         before the assertion. That line is sent in full if the core saw
-                                         the marker before the reset, which it always does when the
-                                         assertion comes one pixel cycle and two core cycles or more after
-                                         the marker's sampling edge and never when it comes less than one
-                                         pixel cycle and one core cycle after it. Otherwise it is never
-                                         sent. The BIST is not disturbed
+                                         reset's assertion up to and including the first strobe after it ends
+                                         is blank, but for the line that ended at a marker sampled before the
+                                         assertion. That line is sent if the core saw the marker before the
+                                         reset, which it always does when the assertion comes one pixel cycle
+                                         and two core cycles or more after the marker's sampling edge and
+                                         never when it comes less than one pixel cycle and one core cycle
+                                         after it. Otherwise it is never sent. When the first marker after the
+                                         reset comes less than 270 pixel cycles after that marker, the payload
+                                         of that line, and of a line being sent at the assertion, can carry
+                                         pixels of the line after the reset, as for a line shorter than 270
+                                         pixel cycles (section Where requests meet). The BIST is not disturbed
 ``ring_rst_n``   4 ring cycles (320 ns)  Frames in flight are lost and ``ring_out_valid`` is low until 16
                                          cycles after valid bytes are accepted again. Cycles sampled in reset
                                          count as cycles with ``ring_in_valid`` low. An access already taken
@@ -468,7 +471,8 @@ STATUS read in LOCK_LOST's set cycle        The read returns the flag's value fr
 Marker under 800 cycles after a strobe      Dropped (section 5.1). The line that ended at it is never sent and
                                             the next line is blank
 Line shorter than 270 pixel cycles          The line before it, if valid, can carry pixels of the line after it
-                                            in its payload, because that line's writes reach the half being read.
+                                            in its payload, because that line's writes reach the half being read,
+                                            and a word that is written while it is read gives an undefined pixel.
                                             Flags, line number and packets are not affected
 Input stopped and restarted                 Free run (section 5.1). The first marker after the restart is dropped
                                             or gives a strobe with a blank line. Lines are valid again from the

@@ -247,9 +247,9 @@ Weaknesses that stay:
   the 800-cycle marker spacing (design review F14).
 - With a complete line right after a line of 2 to 5 pixel cycles, the
   writes of the next line reach SRAM addresses in the cycle in which they
-  are read, which the bench's SRAM model reports; the specification lets
-  the payload carry pixels of the line after, but such a read is
-  undefined. The frames run keeps that line blank (design review F7).
+  are read, which the bench's SRAM model reports; such a read gives an
+  undefined pixel (interface specification, section Where requests
+  meet). The frames run keeps that line blank (design review F7).
 - The bench's twelve runs take about 32 s on an idle machine and over 40 s
   on a loaded one, where sign-off notes that gatesim and mutants slow down.
 - reset_all_random's transfer sweep places each frame and its core reset
@@ -268,11 +268,11 @@ Weaknesses that stay:
   carries and no simulation shows.
 - The bench leaves the fate of a line to the design when a pixel reset
   falls within 12 core cycles of a marker, so it does not check which
-  line a pixel reset asserted just after a marker lets through; a scratch
-  simulation, not kept in the tree, swept the assertion from 0 to 64 ns
-  after the marker's sampling edge at nine core phases and found that
-  line either sent in full or never sent, as the interface specification
-  now says.
+  line a pixel reset asserted just after a marker lets through. That line
+  is sent or never sent, and when the first marker after the reset comes
+  less than 270 pixel cycles after that marker, its payload, and that of
+  a line being sent at the assertion, can carry pixels of the line after
+  the reset (interface specification, section Resets).
 - Which registers end the scan chains follows the placement; no chain ends
   on a pixel or ring register now, so the crossing waiver for scan_out is
   gone, and a layout whose chain ends on one needs it back.
