@@ -5,6 +5,8 @@
 
 # Sign-off names the mode; the layout flow, which names none, times the
 # functional clocks with scan_en left free, so that shift paths get hold repair.
+# Synthesis names the mode synthesis: the layout flow's constraints, but for
+# the resets (section Resets).
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -86,7 +88,7 @@ switch $mode {
         set_case_analysis 1 [get_ports scan_en]
     }
     default {
-        # Layout flow: functional clocking, scan_en free so shift paths are repaired too
+        # Layout flow and synthesis: functional clocking, scan_en free so shift paths are repaired too
         set_case_analysis 0 [get_ports test_mode]
     }
 }
@@ -163,6 +165,18 @@ set reset_ports [get_ports {core_rst_n pixel_rst_n ring_rst_n}]
 if {$scan_mode} {
     # Resets in test mode: the tester holds them across whole frames
     set_max_delay -ignore_clock_latency 20.000 -from $reset_ports
+} elseif {$mode eq "synthesis"} {
+    # Synthesis: each register's clear comes from its synchronizer's bypass
+    # multiplexer, whose inputs are the reset port and test_mode. Synthesis
+    # turns a register's enable into a clock gate only where that clear is
+    # timed to the register's clock, so here each reset port is timed to its
+    # own clock and the static test_mode to the core clock. The layout and
+    # sign-off modes bound the reset wires instead; test_mode is constant in
+    # each of them.
+    set_input_delay 0.000 -clock core_clk [get_ports core_rst_n]
+    set_input_delay 0.000 -clock pixel_clk [get_ports pixel_rst_n]
+    set_input_delay 0.000 -clock ring_clk [get_ports ring_rst_n]
+    set_input_delay 0.000 -clock core_clk [get_ports test_mode]
 } else {
     # Resets: bound the wire to the synchronizers
     set_max_delay -ignore_clock_latency 4.000 -from $reset_ports
@@ -233,11 +247,11 @@ if {$scan_mode} {
     set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
-if {$mode eq "flow"} {
-    # Layout flow only: scan_en is free here, so it would be timed into the
-    # pixel and ring registers as a crossing from the core clock. Every
-    # sign-off mode holds scan_en by case analysis, and in the scan modes
-    # those registers run on the top's root.
+if {$mode in {flow synthesis}} {
+    # Layout flow and synthesis only: scan_en is free here, so it would be
+    # timed into the pixel and ring registers as a crossing from the core
+    # clock. Every sign-off mode holds scan_en by case analysis, and in the
+    # scan modes those registers run on the top's root.
     set_false_path -from [get_ports scan_en] -to [get_clocks {pixel_clk ring_clk}]
     # Nor does any sign-off mode time scan_en into the core clock's
     # registers: each holds it constant. The tester changes it halfway

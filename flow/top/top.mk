@@ -53,6 +53,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	SYNTH_TOP=panel_tx \
 	SYNTH_RTL="$(TOP_RTL)" \
 	SYNTH_SDC=$(TOP_SDC) \
+	SIGNOFF_MODE=synthesis \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(TOP_BUILD)/synth \
 	SYNTH_BLACKBOXES=link_partition \
