@@ -219,8 +219,8 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/cts.def $(TOP_GRT_SCRIPTS) FORCE
 # Detailed routing starts only from a global route that needs no more tracks
 # than there are: the capacity that the route is held to is the layers'
 # tracks less the adjustments of route.mk. The route as it stands after the
-# last incremental update is judged: the router's final overflow must read
-# 0, and no gcell edge may exceed the adjusted capacity (the router states
+# last route command in the log is judged: the router's final overflow must
+# read 0, and no gcell edge may exceed the adjusted capacity (the router states
 # each such edge, also where the layer still has free tracks). Release 1.3
 # accepted two such tracks; release 1.4 accepts none. A log that can't be
 # read fails.
