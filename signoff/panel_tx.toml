@@ -112,6 +112,16 @@ scheme = "synchroniser"
 from   = ["u_pixel_input.line_toggle", "u_mbist.bist_request", "u_line_write.bist_acknowledge", "u_ring_node.access_request", "u_control_registers.access_acknowledge", "u_scan_phase.u_reset_core.stage", "u_scan_phase.u_reset_pixel.stage"]
 reason = "the line toggle, the four-phase BIST and register handshakes, and the synchronized core and pixel resets each enter the other domain through a synchronizer wrapper"
 
+# Which registers end the scan chains follows the placement's stitching, and
+# a chain may end on a pixel or ring register, also on one that a qualified
+# entry below lists; this entry comes first, so that it takes those paths.
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "bist", "capture"]
+reason = "the tester reads scan_out only in shift mode"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_write_data", "u_control_registers.access_read_data"]
