@@ -536,10 +536,10 @@ P7   The hold ECO routes every touched net     Medium    Before its route the EC
      limit, and an ECO that repaired slew to             parasitics of the ECO's layout mends
      20% touched 3,169 nets and left 1.668               what is left; the repair on the global
      ns.                                                 route keeps a 20% slew margin.
-P8   A buffer's share of power is mostly the   High      None in the layout: the power goal is     Sign-off's goals check; the pending row
-     switching of the wire it drives (2.22 mW            pending with its best figure (run
-     internal against 16.97 mW switching on              record).
-     release 1.3's top), so taking buffers
+P8   A buffer's share of power is mostly the   High      None in the layout: release 1.4 left the  Sign-off's goals check; release 1.5
+     switching of the wire it drives (2.22 mW            power goal pending with its best figure   meets the goal in run 81 (147.48 mW)
+     internal against 16.97 mW switching on              (run record); release 1.5 meets it with
+     release 1.3's top), so taking buffers               clock gates on the top's registers (F15)
      out cannot give the 5.2 mW asked.
 P9   The flow's own power-recovery step stops  Low       Not used; the layout tool's recovery      Runs 35, 37 and 44
      on the timer's several corners, and the             took its changes back (no area saved).
@@ -559,7 +559,7 @@ and lays the top out and signs it off again. The partition's RTL is unchanged. E
 at the cause and the test that fails before the fix and passes after it (run record Release 1.5). F6 and F10 to F12
 are the layout's answers to the new netlist, F7 and F8 are weaknesses found on the way and left open, and F9 is
 mended in the bench. F13 and F14 concern the bench's answer to sign-off's surviving mutants, and F15 the clock gating
-that the top's power goal lacks.
+that the top's power goal lacked.
 
 ===  ========================================  ========  ========================================  ==========================================
 ID   Failing case                              Severity  Fix or reason for none                    Test or run
@@ -636,14 +636,16 @@ F14  The capture test rests on the plan, not   Low       None: the interface spe
      pixel cycles (in capture a pixel cycle
      is a core cycle) to clear the 800-cycle
      marker spacing.
-F15  Synthesis puts no clock gate on the       Medium    None in this release: every register of   Run 76's synthesis log and power report;
-     top's own registers (the partition has              the top is cleared through a reset        trial syntheses not kept in the tree
-     215), so only the RTL's gates stop                  synchronizer whose test-mode bypass
-     clocks at the top. The BIST controller's            synthesis takes as neither a reset nor
-     575 and the control registers' 437                  timed, and it keeps every enable's
-     registers never switch in the workload              multiplexer behind it. With the port
-     yet draw 5.5 mW at their clock pins.                resets at the registers a trial gated
-                                                         2,184 bits with 392 gates. The mend
-                                                         changes the reset path of the RTL and
-                                                         belongs to a release that may do so.
+F15  Synthesis put no clock gate on the       Medium    Every register of the top is cleared      Sign-off's power check, run 81:
+     top's own registers (the partition has              through a reset synchronizer whose        147.48 mW against the 150.0 mW goal
+     215), so only the RTL's gates stopped               test-mode bypass brings the reset port    (run 76: 153.77 mW); the top's
+     clocks at the top, and its power rose               and test_mode to the clear, and           equivalence check proves the gated
+     to 153.77 mW (release 1.4: 152.76). The             synthesis took those clears as untimed    netlist equal to the RTL
+     BIST controller's 575 and the control               and kept every enable's multiplexer.
+     registers' 437 registers never switch               The top is synthesized in its
+     in the workload yet drew 5.5 mW at                  constraints' mode synthesis, which times
+     their clock pins.                                   each reset port to its own clock and
+                                                         test_mode to the core clock: 257 gates
+                                                         on 1,439 bits. The layout and sign-off
+                                                         modes are unchanged, and so is the RTL.
 ===  ========================================  ========  ========================================  ==========================================

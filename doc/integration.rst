@@ -491,37 +491,38 @@ case analysis, so each mode has its own. The partition's LEF and its three Liber
 Status and open items
 =====================
 
-On the final layouts the partition passes sign-off (SIGNOFF PASS) in every mode; the top passes every check but its
-power goal (152.76 mW against 150.0), which is pending (SIGNOFF OPEN). The figures of the final run are listed below.
+On the final layouts both levels pass sign-off (SIGNOFF PASS) in every mode, and every goal is met. The figures of
+the final run are listed below.
 
 =============================================  ==========================================================
 Figure                                         Final run
 =============================================  ==========================================================
-Run and commit                                 Run 54, commit ce3b21a, make signoff from a clean checkout
-Top setup slack, slow corner                   +0.105 ns
-Top hold slack, worst over modes and corners   +0.051 (fast corner, capture and shift); +0.051 flat ns
+Run and commit                                 Run 81, commit 0bd2054, make signoff from a clean checkout
+Top power, partitions included                 147.48 mW (goal at most 150.0 mW)
+Top setup slack, slow corner                   +0.032 ns (a recovery check)
+Top hold slack, worst over modes and corners   +0.051 ns (fast corner, every mode); flat +0.051 ns
 Partition setup slack, slow corner             +2.498 ns
 Partition hold slack, worst                    +0.108 ns
 Worst clock-pin slew, slow corner              0.274 ns top, 0.213 ns partition (limit 0.3 ns)
-Spare groups                                   18 in the partition, 209 in the top
-Decap capacitance                              156 pF (5,067 cells) in the partition, 7.38 nF (211,487 cells, route stage) in the top
+Hold buffers, top                              1.180% of the top's standard-cell area (476 cells)
+Spare groups                                   18 in the partition, 204 in the top
+Decap capacitance                              156 pF (5,067 cells) in the partition, 7.35 nF (210,742 cells, route stage) in the top
 =============================================  ==========================================================
 
-Only the top's power goal of release 1.4 is open. Every register of every SRAM clock pin leads it within the
-window of the plan, section SRAM clock lead window, at all three corners. What the integrator must still allow for,
-and what was left unchecked, is listed below.
+Every register of every SRAM clock pin leads it within the window of the plan, section SRAM clock lead window, at
+all three corners. What the integrator must still allow for, and what was left unchecked, is listed below.
 
 =====================================  ================================================================================
 Item                                   State
 =====================================  ================================================================================
-BIST current                           A group of four banks under test draws about 128 mW with the partitions, 22 mW
-                                       of it in its four SRAMs. The estimated BIST load drops 0.677% at 1.25 times,
+BIST current                           A group of four banks under test draws about 122 mW with the partitions, 22 mW
+                                       of it in its four SRAMs. The estimated BIST load drops 0.650% at 1.25 times,
                                        within the top's 1.25%
-Shift current                          The staggered shift draws 73.7 mW over a frame; the phase windows are
+Shift current                          The staggered shift draws 75.0 mW over a frame; the phase windows are
                                        unjudged static estimates of a dynamic peak that the decaps smooth
-Hold-buffer area                       1.386% of the top's standard-cell area against the 2% limit,
+Hold-buffer area                       1.180% of the top's standard-cell area against the 2% limit,
                                        0.008% of the partition's
-Spare area                             The top's spares take 4.39% of its other standard-cell area in 209
+Spare area                             The top's spares take 4.33% of its other standard-cell area in 204
                                        groups of one flop and five gates, every row within 200 um of one
 Clock latency                          The pixel tree runs behind eight buffers and the top's core tree and
                                        each partition's clock pin behind three (a buf_16 and two buf_2), for the lead

@@ -904,8 +904,9 @@ at most 14.41. The power goal asks 5.2 mW of the top's own 97.6 mW. The account 
 of internal power in all); the rest must come from shorter or fewer wires and from the clock tree, and about 64 mW of
 the top's own power (registers and SRAMs) no layout step changes. Release 1.4's run 54 meets the area goal (617,339
 um2) and misses the power goal at 152.76 mW: three attempts on power (buffers out of the placement, the layout tool's
-power recovery, power weighed in every step) each ended near 152.7 mW, and the goal stands pending (run record
-Release 1.4).
+power recovery, power weighed in every step) each ended near 152.7 mW (run record Release 1.4). Release 1.5 takes
+the power from the registers instead: synthesis puts clock gates on the top's own registers, and release 1.5's run 81
+meets the goal at 147.48 mW (run record Release 1.5).
 
 Spare groups of the top
 -----------------------

@@ -10,8 +10,9 @@ Release 1.5 mends five reset and crossing faults of the top that were found
 at its ports against the interface specification, and lays out and signs
 off the top again (design review, section Release 1.5). The partition's RTL
 is unchanged, and its layout is rebuilt identically. This record gives each
-fault with its test, the placements that the new netlist needed, and the
-release runs against run 54.
+fault with its test, the placements that the new netlist needed, the
+release runs against run 54, and the clock gates that the top's power
+goal needed, with the final release run 81.
 
 Faults and tests
 ----------------
@@ -314,6 +315,132 @@ answered status 0, expected 2``). The bench, coverage, mutants and
 gatesim checks pass at both levels: the top 29 of 30 and 19 of 20
 mutants, the partition 30 of 30 and 19 of 20, line coverage 99.79%. The
 twelve runs take 25.2 s in sign-off's simulation time.
+
+Clock gates at the top (runs 79 to 83)
+--------------------------------------
+
+Release run 76 read 153.77 mW for the top, over release 1.4's 152.76 mW.
+Its synthesis log put no clock gate on any register of the top (the
+partition has 215 for 1,220 bits), and in its workload the BIST
+controller's 575 registers and the control registers' 437 never switch,
+yet drew 3.13 and 2.40 mW at their clock pins (design review F15). Every
+register of the top is cleared through a reset synchronizer whose
+test-mode bypass brings the reset port and test_mode to the clear. The
+layout flow's constraints, which synthesis read, bound the reset ports by
+a max-delay exception and give test_mode no delay, so synthesis took each
+clear as untimed and kept the multiplexer of every enable behind it.
+
+Trial syntheses of the top in a scratch folder, each from the same RTL:
+
+================================================================  ====================
+Constraints read by synthesis                                     Clock gates (bits)
+================================================================  ====================
+Layout flow's (release 1.5)                                       0 (0)
+Reset ports timed to the core clock, test_mode untimed            0 (0)
+test_mode timed to the core clock, reset ports under their bound  0 (0)
+Both timed to the core clock, the reset ports' bound kept too     0 (0)
+Both timed to the core clock, the bound dropped                   257 (1,439)
+Each reset port timed to its own clock, test_mode to the core     257 (1,439)
+The same, test_mode also timed to the pixel and ring clocks       0 (0)
+================================================================  ====================
+
+The two rows with gates gate the same bits; a reset port belongs to its
+own domain, so the mode times each to its own clock. Commit aa9c76b gives
+the top's constraints this mode, named synthesis, which the top's make
+include sets for synthesis alone: the layout flow's constraints, with
+each reset port timed to its own clock and test_mode to the core clock.
+The layout flow and every sign-off mode read the constraints as before,
+and the RTL is unchanged. The gated bits are the
+BIST controller's 556, the banks' 432, the control registers' 257, the
+line read's 157 and the timing generator's 37; the pixel and ring
+registers stay ungated. The netlist falls from 18,580 to 16,189 cells at
+synthesis as the enable multiplexers go.
+
+The new placement's global route had no edge over, but the repair on its
+wires (510 buffers on slews and fanout, 7 cells sized for setup) left
+three gcell edges one track over the adjusted capacity after the
+incremental update, in the crossbar channel and beside the line read: the
+update reroutes the touched nets in three rounds here, and stopped there.
+A higher round limit on the update changed nothing. Commit 2f83000 routes
+the whole repaired netlist again after the update, with the first route's
+30 rounds: no edge over, in under a second.
+
+Run 79 takes these commits on the main build (the partition unchanged)
+through routing, the hold ECO and its second pass, with a partial
+sign-off (``--only power,slack,electrical,clocks,goals``): 147.48 mW,
+setup +0.032 ns and hold +0.051 ns. The top's equivalence check proves the
+gated netlist equal to the RTL. Of the own steps, the hold-buffer and
+spare checks, the lead check, the scan shift and capture runs, the BIST
+runs, the floorplan check, the four-state run and the port bench pass; the
+IR, flat-timing and clock-slew checks read sign-off's run folder, which on
+the main build still held run 76's, so they do not count here. Commit
+6de952d removes the power row from signoff/pending.
+
+Run 80 is the release run of commit 6de952d (clean clone beside the
+project's folder, empty build folder, four threads). The partition gives
+SIGNOFF PASS (30 passed). The top gives SIGNOFF FAIL: 30 checks pass, and
+the crossings check fails on scan_out. The stitching by location follows
+the placement, and four of the eight chains now end on registers of the
+pixel or ring clock (line write's write address, the ring node's pipe
+data and access address, the ring reset synchronizer's last stage):
+``fail unlisted/func: 3 crossings with no [[crossing]] entry``, and the
+qualified entry of the ring node's access buses reached scan_out[6].
+Commit 0bd2054 brings back release 1.4's static entry for scan_out (the
+tester reads it only in shift mode), ahead of the qualified entries; the
+crossings check then passes on run 80's layout, 14 of 14. Every own step
+of run 80 passes.
+
+Run 81 is the release run of commit 0bd2054: ``make signoff
+SIGNOFF_ARGS=--record``, then ``make handoff``, from a clean clone placed
+beside the project's folder, with an empty build folder and four threads
+(148 minutes, beside run 80's last steps, run 82 and CI). Its final
+DEFs and netlists equal run 80's byte for byte. Both levels give SIGNOFF
+PASS: the partition 30 checks, the top 31, the lock, crossings (14 of 14)
+and goals checks among them. Every own step passes, and make handoff
+builds all 36 views. runs/signoff.csv is renewed by its record. The
+excerpts are excerpts/signoff_release_81.txt and
+excerpts/handoff_release_81.txt.
+
+Run 82 is the top's release bars, ``signoff run signoff/panel_tx.toml
+--release``, on run 80's clone brought to commit 0bd2054 (a change to the
+sign-off configuration alone), whose layouts equal run 81's byte for
+byte: SIGNOFF PASS, 32 checks, the faults check (21 of 21) and the
+record check (19 of 19, against runs/signoff.csv as run 80's record
+renewed it, which run 81's record repeats) among them. Run 83 is the
+partition's release bars on run 81's clone: SIGNOFF PASS, 31 checks. The
+excerpt is excerpts/signoff_release_bars_82.txt.
+
+=============================================  ===============================  ===============================
+Figure                                         Run 76                           Run 81
+=============================================  ===============================  ===============================
+Top power, with partitions (mW)                153.77                           147.48
+Sign-off sequential / clock / comb. (mW)       32.31 / 11.11 / 20.12            25.51 / 11.31 / 20.42
+Wire capacitance, typical corner (pF)          1,064.1                          1,041.4
+Cells at synthesis / placed, sign-off          18,580 / 36,810                  16,189 / 34,531
+Top cell area (um2), sign-off                  619,050                          610,152
+Setup, worst of modes, slow corner (ns)        +0.149                           +0.032 (recovery)
+Hold, worst of modes and corners (ns)          +0.004                           +0.051
+Flat timing, setup / hold (ns)                 +0.149 / +0.004                  +0.032 / +0.051
+Worst data slew, slow corner (ns)              0.798                            0.770
+Worst clock slew, top, slow/typ/fast (ns)      0.278 / 0.227 / 0.193            0.274 / 0.215 / 0.175
+SRAM lead margins, slow/typ/fast (ns)          0.416 / 0.213 / 0.081            0.421 / 0.287 / 0.173
+Clock latency / skew, top (ns)                 3.972 / 0.931                    3.850 / 1.417
+IR drop: traffic / shift / BIST (VDD)          0.630% / 0.338% / 0.686%         0.617% / 0.363% / 0.644%
+Hold-buffer share, top                         0.686% (402 cells)               1.180% (476 cells)
+Spares, top: groups, share                     209, 4.38%                       204, 4.33%
+Scan capture, bits unloaded, unknown           13,097, none                     13,097, none
+BIST on the netlist (cycles)                   49,573                           49,573
+Mutants caught, top: all / control             29 of 30 / 19 of 20 (run 77)     29 of 30 / 19 of 20
+=============================================  ===============================  ===============================
+
+The top's own power fell by 6.29 mW: sign-off's sequential power by 6.80
+mW, as the gated registers' clock pins stop, while the clock tree's power
+rose by 0.21 mW with the 257 gates. The worst setup slack is now the recovery path from
+the core reset synchronizer's last stage to a bank's read-data register,
++0.032 ns at the slow corner. The clock skew rose from 0.931 to 1.417 ns;
+this record has no account of it. No script of an earlier
+ECO became unused: the hold ECO and its second pass both changed the new
+layout.
 
 Not checked
 -----------

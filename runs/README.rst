@@ -100,6 +100,11 @@ Run   Level and change                Commit      Stage reached  Setup     TNS  
 76    Release 1.5, second pass        78fd11a     sign-off OPEN  +0.149    0            +0.004          none       0      619,050
 77    Top bench, capture line         7d5534c     function       -         -            -               -          -      -
 78    Bench, two tests tightened      8a794dd     function       -         -            -               -          -      -
+79    Top, clock gates (main build)   2f83000     sign-off part  +0.032    0            +0.051          none       0      -
+80    Release 1.5, clock gates        6de952d     sign-off FAIL  +0.032    0            +0.051          none       0      610,152
+81    Release 1.5, scan_out waiver    0bd2054     sign-off PASS  +0.032    0            +0.051          none       0      610,152
+82    Top release bars                0bd2054     release PASS   +0.032    0            +0.051          none       0      610,152
+83    Partition release bars          0bd2054     release PASS   +2.498    0            +0.108          none       0      196,728
 ====  ==============================  ==========  =============  ========  ===========  ==============  =========  =====  ===========
 
 Runs 17 to 28 are the trials and first release runs of release 1.3, on
@@ -144,9 +149,22 @@ equal run 75's byte for byte: the partition gives SIGNOFF PASS, the top
 SIGNOFF OPEN on its pending power goal (153.77 mW), and every own step
 passes. Run 77 is the top's function checks with the bench of 7d5534c on
 run 76's layouts (29 of 30 mutants caught), and run 78 those of both
-levels with the bench of 8a794dd. runs/signoff.csv holds run
-74's partition figures and run 75's top figures, which run 76 repeats.
-The record is 17_release_1_5.rst.
+levels with the bench of 8a794dd. Run 79 lays the top out again on the
+main build with the clock gates of commit aa9c76b and the full global
+route after the repair of 2f83000, with a partial sign-off (``--only
+power,slack,electrical,clocks,goals``: 147.48 mW). Run 80 is the release
+run of 6de952d: the partition gives SIGNOFF PASS, the top SIGNOFF FAIL
+on its crossings check alone, where chains now end on pixel and ring
+registers. Run 81 is the release run of 0bd2054, which lists that
+crossing: both levels give SIGNOFF PASS, and every own step passes. Run
+82 is the top's ``--release`` run on run 80's clone brought to 0bd2054
+(a change to the sign-off configuration alone), whose layouts equal run
+81's byte for byte: SIGNOFF PASS, 32 checks, the faults check (21 of 21)
+and the record check (19 of 19, against runs/signoff.csv as run 80's
+record renewed it, which run 81's record repeats) among them. Run 83 is
+the partition's ``--release`` run on run 81's clone: SIGNOFF PASS, 31
+checks. runs/signoff.csv holds run 81's figures. The record is
+17_release_1_5.rst.
 
 Runs 10 to 16 are clean ``make signoff`` runs; 10 and 11 built the same
 layouts, so did 14 and 15, and runs/signoff.csv holds run 15's figures
@@ -222,4 +240,7 @@ The records:
   trials after the global route, the release runs 74 and 76, runs 75, 77
   and 78 against run 54 (excerpts excerpts/signoff_release_74.txt,
   excerpts/handoff_release_74.txt, excerpts/signoff_75.txt,
-  excerpts/signoff_release_76.txt and excerpts/handoff_release_76.txt).
+  excerpts/signoff_release_76.txt and excerpts/handoff_release_76.txt),
+  the top's clock gates and runs 79 to 83 (excerpts
+  excerpts/signoff_release_81.txt, excerpts/handoff_release_81.txt and
+  excerpts/signoff_release_bars_82.txt).

@@ -20,16 +20,16 @@ panel_tx,bench_line_start_cycles,6
 panel_tx,bench_payload_cycles,450
 panel_tx,bench_window_end_ns,85775.2
 panel_tx,bench_window_start_ns,82245.4
-panel_tx,cell_area_um2,619050
+panel_tx,cell_area_um2,610152
 panel_tx,core_area_um2,1.60394e+07
 panel_tx,die_area_um2,1.6233e+07
-panel_tx,excepted_endpoints,17076
+panel_tx,excepted_endpoints,17176
 panel_tx,exceptions,17
-panel_tx,hold_slack_ns,0.003683
+panel_tx,hold_slack_ns,0.050525
 panel_tx,max_delays_ns,31.843
 panel_tx,period_ns,7.843
-panel_tx,power_mw,153.77
-panel_tx,setup_slack_ns,0.149069
-panel_tx,synth_cells,18580
-panel_tx,timed_endpoints,63188
-panel_tx,wire_length_um,6.30997e+06
+panel_tx,power_mw,147.479
+panel_tx,setup_slack_ns,0.031708
+panel_tx,synth_cells,16189
+panel_tx,timed_endpoints,64209
+panel_tx,wire_length_um,6.23313e+06

@@ -12,58 +12,43 @@ link training.
 
 ![Routed top: the SRAM arm at the upper left, the notch at the upper right, the four partitions along the bottom edge](doc/images/panel_tx_routed.png)
 
-The picture is the final routed top of run 76 (release 1.5, commit
-78fd11a, after the hold ECO and its second pass), drawn by
+The picture is the final routed top of run 81 (release 1.5, commit
+0bd2054, after the hold ECO and its second pass), drawn by
 `make readme-picture`: the sixteen SRAMs in the arm with their two bank
 channels, the notch left empty for the receiver's PHY, the crossbar and the
 BIST controller in the vertical channels, and the four partitions along the
 bottom edge with the link pins below them. The second picture is the same
-view with the 209 spare groups highlighted
+view with the 204 spare groups highlighted
 ([doc/images/panel_tx_spares.png](doc/images/panel_tx_spares.png)). The IR
-maps in doc/images are drawn by the shift IR check from run 75's layouts,
-which run 76 rebuilt byte for byte.
+maps in doc/images are drawn by the shift IR check from run 81's layouts.
 
-**Status: release 1.5; the partition is signed off, and the top passes
-every sign-off check but its power goal, which stays pending (SIGNOFF
-OPEN).** Release 1.5 mends five reset and crossing faults of the top that
-were found at its ports, each with a test in the bench that fails on
-release 1.4's RTL and passes now, gives the top's crossing waivers reasons
-that are true of every bus they list, and lays out and signs off the top
-again (run record Release 1.5, design review section Release 1.5).
+**Status: release 1.5; both levels are signed off (SIGNOFF PASS), and
+every goal is met.** Release 1.5 mends five reset and crossing faults of
+the top that were found at its ports, each with a test in the bench that
+fails on release 1.4's RTL and passes now, gives the top's crossing
+waivers reasons that are true of every bus they list, puts clock gates on
+the top's own registers, and lays out and signs off the top again (run
+record Release 1.5, design review section Release 1.5).
 
-- Run 76, the release run: `make signoff SIGNOFF_ARGS=--record` and
-  `make handoff` from a clean clone of commit 78fd11a beside the project's
-  folder, with an empty build folder (99 minutes). The partition gives
-  SIGNOFF PASS (30 passed, the lock check among them), and `--release` on
-  the same clone gives SIGNOFF PASS (31 passed); the top gives SIGNOFF OPEN
-  (30 passed, the lock check among them, goals open): every check passes,
-  crossings among them, but the top's goal of at most 150.0 mW, which reads
-  153.77 mW (release 1.4: 152.76) and stands in signoff/pending. Every own
-  step passes, and `make handoff` builds all 36 views. Its final layouts
-  equal run 75's byte for byte.
-- Run 74, the first release run of release 1.5 (commit 9547ef3), failed
-  one own step: the clock-slew check read 0.315 ns at one SRAM root
-  buffer's input at the slow corner, after the hold ECO's route had
-  lengthened that branch. Commit 68b95a8 lets the second ECO pass repair
-  clock slews as the hold ECO does; run 75 checked the mended layout on the
-  main build, and run 76 rebuilt it from a clean clone.
-- Run 77 runs the top's bench, coverage, mutants and gate-level checks on
-  run 76's layout with the bench of commit 7d5534c, whose first_cycle run
-  sends a valid line in capture: 29 of 30 mutants caught, 19 of 20 in the
-  control logic (run 76: 27 of 30 with the earlier bench). Run 78 repeats
-  these checks at both levels with the bench of commit 8a794dd, whose
-  reset_pixel and reset_all_random runs check the first line after a
-  pixel reset and the core reset around a ring access more strictly: all
-  pass, with the same mutant counts.
-- The top's `--release` was not run: nothing may be open at a release.
+- Run 81, the release run: `make signoff SIGNOFF_ARGS=--record` and
+  `make handoff` from a clean clone of commit 0bd2054 beside the project's
+  folder, with an empty build folder (148 minutes). The partition gives
+  SIGNOFF PASS (30 passed, the lock check among them); the top gives
+  SIGNOFF PASS (31 passed, the lock, crossings and goals checks among
+  them): 147.48 mW against the power goal of at most 150.0 mW (release
+  1.4: 152.76) and 610,152 um2 against the area goal of at most 620,000.
+  Every own step passes, and `make handoff` builds all 36 views.
+- Run 82 runs the top's release bars (`--release`) on run 80's clone
+  brought to commit 0bd2054, whose layouts equal run 81's byte for byte:
+  SIGNOFF PASS (32 passed, the faults and record checks among them). Run
+  83 runs the partition's release bars on run 81's clone: SIGNOFF PASS
+  (31 passed).
 
 The release note is "Panel-link transmitter: release 1.5"
-(doc/release_1.5.rst). After 78fd11a the commits change documents, the
-bench (checked by runs 77 and 78), pictures and run records, and
-bring back release 1.2's ECO scripts outside the build. CI (`.ci/run`)
-passes from clean clones with an empty HOME of 8a2051d and 2ee3790 (14
-minutes each) and of 66e3bfc (15 minutes), "ci: 31 passed, 0 failed"
-each; the later commits change eco/release_1.2/ and documents only.
+(doc/release_1.5.rst). After 0bd2054 the commits change documents, run
+records, pictures, the tools' README and runs/signoff.csv only. CI
+(`.ci/run`) passes from a clean clone of 0bd2054 with an empty HOME in
+21 minutes, beside the release runs: "ci: 31 passed, 0 failed".
 
 ## Releases
 
@@ -78,48 +63,47 @@ record describes.
 | 1.2 | 19f3c7f | 16 | LOCK_LOST as a metal-only ECO of release 1.1's partition on spare cells | runs/14_release_1_2.rst |
 | 1.3 | 8dadaa2 | 29 | All-layer revision: LOCK_LOST in the RTL, transition limits, capture gate | runs/15_release_1_3.rst |
 | 1.4 | ce3b21a | 54 | Power and area recovery: placement's own buffers out, setup repair at failing ends, smaller spare groups, a second ECO pass; power goal pending | runs/16_release_1_4.rst |
-| 1.5 | 78fd11a | 76 | Five reset and crossing faults of the top mended, each with a bench test; crossing waivers with true reasons; BIST registers fenced; power goal pending | runs/17_release_1_5.rst |
+| 1.5 | 0bd2054 | 81 | Five reset and crossing faults of the top mended, each with a bench test; crossing waivers with true reasons; BIST registers fenced; clock gates on the top's registers; every goal met | runs/17_release_1_5.rst |
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result.
-All figures come from run 76: `make signoff SIGNOFF_ARGS=--record` and
-`make handoff` from a clean clone of commit 78fd11a with an empty build
+All figures come from run 81: `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean clone of commit 0bd2054 with an empty build
 folder (record runs/17_release_1_5.rst, excerpts
-runs/excerpts/signoff_release_76.txt and runs/excerpts/handoff_release_76.txt),
-but the mutant counts, which come from run 77.
+runs/excerpts/signoff_release_81.txt and runs/excerpts/handoff_release_81.txt).
 Release 1.4's figures (run 54) are in doc/release_1.4.rst, and the run
 record compares the two.
 
 | Target | Specification | Partition | Top | Status |
 |---|---|---|---|---|
-| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.498 ns | setup slack +0.149 ns; flat +0.149 ns | met |
-| Hold at all corners, every mode, stagger included | no negative slack | +0.108 ns | +0.004 ns; flat +0.004 ns (all four modes pass) | met |
-| Top standard-cell area (release 1.4) | at most 620,000 um2 (goal, sign-off `cell_area_um2`) | - | 619,050 um2 (release 1.4: 617,339) | met |
-| Power, payload window (release 1.4) | top at most 150.0 mW with the partitions; partition at most 14.41 mW (goals) | 14.405 mW | 153.77 mW (release 1.4: 152.76) | partition met; top not met, pending (signoff/pending) |
-| Top spares (release 1.4) | 2% to 5% of the other standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.80%, farthest cell 175.7 um | 209 groups, 4.38%, farthest cell 185.0 um | met |
+| Core clock at the slow corner | 127.5 MHz (7.843 ns), 5% OCV, 235 ps setup and 50 ps hold uncertainty | setup slack +2.498 ns | setup slack +0.032 ns (a recovery check); flat +0.032 ns | met |
+| Hold at all corners, every mode, stagger included | no negative slack | +0.108 ns | +0.051 ns; flat +0.051 ns (all four modes pass) | met |
+| Top standard-cell area (release 1.4) | at most 620,000 um2 (goal, sign-off `cell_area_um2`) | - | 610,152 um2 (release 1.4: 617,339) | met |
+| Power, payload window (release 1.4) | top at most 150.0 mW with the partitions; partition at most 14.41 mW (goals) | 14.405 mW | 147.48 mW (release 1.4: 152.76) | met |
+| Top spares (release 1.4) | 2% to 5% of the other standard-cell area, every logic cell within 200 um of a group | 18 groups, 2.80%, farthest cell 175.7 um | 204 groups, 4.33%, farthest cell 188.4 um | met |
 | Top global route (release 1.4) | no gcell edge over the adjusted capacity | none | none | met |
 | Reset and crossing cases (release 1.5) | the five cases of the interface specification's Resets, Memory BIST and Where requests meet sections that release 1.4 failed | - | each bench test passes; each fails on release 1.4's RTL (run record Release 1.5); crossings check passes with its waivers | met |
-| Data transition | at most 0.8 ns on every pin, every mode and corner (SDC, `max_slew_ns`) | sign-off electrical passes; worst 0.519 ns at the slow corner | sign-off electrical passes; worst 0.798 ns at the slow corner | met |
-| Clock-path transition | at most 0.3 ns at every pin of every clock tree, every mode and corner (own check) | worst 0.213 / 0.140 / 0.092 ns (slow / typical / fast) | worst 0.278 / 0.227 / 0.193 ns, alone and flat (run 74, before commit 68b95a8: 0.315 ns at one SRAM root buffer's input) | met |
+| Data transition | at most 0.8 ns on every pin, every mode and corner (SDC, `max_slew_ns`) | sign-off electrical passes; worst 0.519 ns at the slow corner | sign-off electrical passes; worst 0.770 ns at the slow corner | met |
+| Clock-path transition | at most 0.3 ns at every pin of every clock tree, every mode and corner (own check) | worst 0.213 / 0.140 / 0.092 ns (slow / typical / fast) | worst 0.274 / 0.215 / 0.175 ns, alone and flat | met |
 | Scan capture | no unknown value captured | 1,993 bits unloaded, none unknown | 13,097 bits unloaded, none unknown | met |
 | LOCK_LOST | set on a lock loss in DATA, cleared by a write of 1, set wins, each lane its own (interface specification) | port bench passes on the RTL and the routed netlist; 7 of 7 mutants of the change caught; main bench runs the lock-loss case | top bench's lock_loss and reset_core runs pass | met |
 | Throughput | 240 pixels a link in at most 600 of 944 cycles (goal bench_payload_cycles at most 600) | - | 450 cycles (run workload) | met |
 | Line start | first symbol on every link in the same cycle, at most 7 cycles after the strobe | - | 6 cycles on all sixteen links | met |
 | Port budgets | input 5.4 ns on pixels, output 3.1 ns on links, 40 ns on ring ports | sign-off sdc check passes | sign-off sdc check passes in all four modes | met |
 | Partition utilization and die area | 68%; die at most 288,900 um2 | 68.1% of the core on the synthesized cells (48 rows); die 288,896 um2 | - | met |
-| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.071% (sign-off) | 0.630% (sign-off) | met |
-| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.092% (VDD), 0.069% (VSS) at 9.9 mW | 0.338% (VDD), 0.339% (VSS) at 74.8 mW, every root pulsing once a frame | met |
-| Static IR drop, BIST (estimate) | within the top's 1.25% at 1.25 times the estimated load | - | 0.686% (VDD, group 3), 0.679% (VSS, group 0) | met |
-| Hold buffers | under 2% of standard-cell area | 0.008% (2 cells) | 0.686% (4,068 um2 in 402 cells) | met |
-| SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | all 64 pins in the window at every corner, 0.416, 0.213 and 0.081 ns from the nearest bound | met |
+| Static IR drop, traffic | 2% at 1.25 times the heavier load: 0.6% in the partition and 1.0% in the top at the load itself | 0.071% (sign-off) | 0.617% (sign-off) | met |
+| Static IR drop, staggered shift | as above, 0.75% and 1.25% at 1.25 times the frame mean of the shift load | 0.092% (VDD), 0.069% (VSS) at 9.9 mW | 0.363% (VDD), 0.368% (VSS) at 75.0 mW, every root pulsing once a frame | met |
+| Static IR drop, BIST (estimate) | within the top's 1.25% at 1.25 times the estimated load | - | 0.644% (VDD, group 0), 0.650% (VSS, group 0) | met |
+| Hold buffers | under 2% of standard-cell area | 0.008% (2 cells) | 1.180% (6,902 um2 in 476 cells) | met |
+| SRAM clock lead | every register within the window derived from the Liberty (doc/plan.rst): slow 0.83 to 5.87 ns, typical 0.53 to 3.66, fast 0.36 to 2.22 | - | all 64 pins in the window at every corner, 0.421, 0.287 and 0.173 ns from the nearest bound | met |
 | Scan | full scan, chains of at most 1,000 flops, balanced, unused spare flops off the chains | 4 chains of 499, 498, 498 and 498 flops | 8 chains of 640 or 641 flops | met; the shift simulation passes on both final netlists with the stagger |
 | Memory BIST | march over four backgrounds, every bank, status and signatures over the ring | - | passes on the final netlists in 49,573 cycles (limit 65,536); a stuck cell in bank 5 is reported | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | - | closest pair 6.00 um | met |
 | DRC, LVS | no violation, no waiver | pass (862 rules of the kit's deck) | pass (862 rules of the kit's deck) | met; density not checked by sign-off |
 | Router markers | none | 0 | 0 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and spare inventory of each level | built, LEF and Liberty committed | built (36 views in all) | met |
-| Size | about 25,000 cells a partition, 22,000 in the top | 6,935 cells at synthesis | 18,580 cells at synthesis | below the estimates (runs/01_first_synthesis.rst) |
+| Size | about 25,000 cells a partition, 22,000 in the top | 6,935 cells at synthesis | 16,189 cells at synthesis | below the estimates (runs/01_first_synthesis.rst) |
 
 ## Status
 
@@ -129,7 +113,7 @@ Closed:
   (doc/design_review.rst), including release 1.5's section: the five faults
   F1 to F5, the layout's fence F6, the weaknesses F7 and F8, the bench's
   transfer sweep F9, its answer to the surviving mutants F13 and F14, and
-  the top's missing clock gates F15. The interface
+  the top's clock gates F15. The interface
   specification gives the longest line, which markers a core reset hides,
   where the free-run count starts, the 12-cycle training bound at every
   EQ_CYCLES, when LINE_STATUS changes, that the bank pass flags mean
@@ -147,15 +131,22 @@ Closed:
   an assertion in control_registers, since a zero-delay run cannot show it
   at the ports.
 - The top's crossing waivers: the qualified entry is split in two, each
-  with a reason that is true of every bus it lists, and the unused entry
-  for scan_out is gone; sign-off's crossings check passes in run 76.
+  with a reason that is true of every bus it lists, and the static entry
+  for scan_out, whose chains may end on pixel or ring registers, comes
+  ahead of them; sign-off's crossings check passes in run 81 (14 of 14).
+- The top's clock gates: synthesis reads the top's constraints in their
+  mode synthesis, which times each reset port to its own clock and
+  test_mode to the core clock, and puts 257 clock gates on 1,439 bits of
+  the top's registers (tools/README.rst); the top's power is 147.48 mW
+  against the goal of at most 150.0 mW (release 1.4: 152.76), and the
+  pending list is empty.
 - The top laid out again: the BIST controller's signature registers are
   fenced beside their readers (plan, section Lower band), the global route
-  has no gcell edge over the adjusted capacity, and the hold ECO sizes the
-  clock cells that sign-off's typical-corner bound at the registers needs.
-- Both levels rebuilt from the sources in run 76; the partition gives
-  SIGNOFF PASS, the top passes every check but its pending power goal, and
-  every own step passes (hold buffers, spares, IR for traffic,
+  is made again in full after the repair on its wires and has no gcell
+  edge over the adjusted capacity, and the hold ECO sizes the clock cells
+  that sign-off's typical-corner bound at the registers needs.
+- Both levels rebuilt from the sources in run 81; both give SIGNOFF PASS,
+  and every own step passes (hold buffers, spares, IR for traffic,
   shift and BIST, TopMetal2, flat timing, clock slew, SRAM clock lead, scan
   shift and capture runs, BIST runs, floorplan, four-state run, port
   bench, LOCK_LOST mutants, equivalence of both levels).
@@ -167,40 +158,27 @@ Closed:
 
 Open:
 
-- The top's power goal: 153.77 mW against 150.0 mW, pending in
-  signoff/pending (release 1.4: 152.76). Release 1.4's three attempts each
-  ended near 152.7 mW; its account showed that the data buffers' own power
-  is 2.2 mW in all and the rest of the top's own power is wire switching,
-  the clock tree, the registers and the SRAMs. Release 1.5's placement has
-  8% more wire capacitance (1,064 against 986 pF at the typical corner),
-  which adds 0.9 mW. Power that only RTL clock gating can save is left to a
-  later release. With the row pending, the top's verdict is SIGNOFF OPEN
-  and its release bars do not pass.
-- Clock gating at the top: synthesis puts no clock gate on the top's own
-  registers (the partition has 215 for 1,220 bits; tools/README.rst gives
-  the log lines), so only the RTL's gates in front of the bank output
-  registers and the SRAM write clock stop clocks there. In run 76's
-  workload the BIST controller's 575 registers and the control registers'
-  437 never switch, yet draw 3.13 mW and 2.40 mW at their clock pins. The
-  cause is the reset synchronizers' test-mode bypass, which synthesis
-  takes as neither a reset nor timed, so it keeps every enable's
-  multiplexer behind it; a trial with the port resets at the registers
-  gated 2,184 bits (design review F15).
+- Nothing that the requirements or the specification's limits ask for;
+  signoff/pending is gone.
 
 Weaknesses that stay:
 
-- The top's hold slack is +0.004 ns in run 76 (functional and BIST
-  modes, fast corner, on the partition's models and flat), against run
-  74's +0.038 ns: bank 7's BIST address register into its SRAM, whose
-  clock now comes behind the second pass's repeater on the SRAM root
-  branch; the pass repairs hold only at ends that miss.
+- The top's worst setup slack is +0.032 ns in run 81, a recovery check
+  at the slow corner from the core reset synchronizer's last stage to a
+  bank's read-data register; its worst hold slack is +0.051 ns.
+- Synthesis times the top's reset ports and test_mode in a mode of the
+  constraints of its own, which the layout and sign-off modes do not: it
+  lets synthesis gate enables behind the synchronized clears. The gated
+  netlist is proved equal to the RTL and timed by sign-off in every mode.
+  The pixel and ring registers stay ungated (their clears see test_mode
+  timed to the core clock only).
 - The hold ECO routes about 2,000 touched nets again, and long wires in
   bank channel B can come back slower than sign-off read them before; the
   ECO strengthens or splits the long touched wires near the limit, and a
   second pass on sign-off's parasitics of the ECO's layout mends what is
-  left (one net in runs 74 and 76). A pass could in turn leave a wire over; the
-  release run's electrical check is the judge, and in run 76 the worst
-  data pin reads 0.798 ns, 2 ps under the limit.
+  left (three nets in run 81). A pass could in turn leave a wire over;
+  the release run's electrical check is the judge, and in run 81 the
+  worst data pin reads 0.770 ns.
 - The flow's own extraction reads some long wires faster than sign-off's,
   so the routed repairs cannot see them; the layout tool holds the routed
   repair's slew margin to about 8%.
@@ -213,7 +191,8 @@ Weaknesses that stay:
   behind buffers (eight in front of the pixel tree's root, three in front of the
   top's core tree and each partition's clock pin, the first a buf_16 and
   the rest buf_2), which adds latency; the top's clock skew reads
-  0.931 ns.
+  1.417 ns (0.931 ns before the clock gates), with no account of the
+  rise.
 - The repair session with test_mode free also times paths that exist in no
   mode; its rounds end without setup repair.
 - The clock-slew check reads the clock path only; gate enables and mux
@@ -231,7 +210,7 @@ Weaknesses that stay:
 - The top's own registers are held to the rule that unnamed bits read 0 by
   reading the RTL only; the bench checks it on the partition's registers.
 - Sign-off's mutant draw leaves survivors: at the top 29 of 30 and 19 of
-  20 are caught in run 77, in the partition 30 of 30 and 19 of 20. The two
+  20 are caught in run 81, in the partition 30 of 30 and 19 of 20. The two
   left at the top change no port, by reading of the RTL: a packet arbiter
   condition stuck at 1 shifts the gearbox once more after the last payload
   cycle has left, and a strobe clears the gearbox before it is read again;
@@ -273,9 +252,10 @@ Weaknesses that stay:
   less than 270 pixel cycles after that marker, its payload, and that of
   a line being sent at the assertion, can carry pixels of the line after
   the reset (interface specification, section Resets).
-- Which registers end the scan chains follows the placement; no chain ends
-  on a pixel or ring register now, so the crossing waiver for scan_out is
-  gone, and a layout whose chain ends on one needs it back.
+- Which registers end the scan chains follows the placement; four chains
+  end on pixel or ring registers in run 81, which the static crossing
+  entry for scan_out covers. On a layout where no chain ends on one, that
+  entry matches nothing and sign-off's crossings check fails on it.
 - The IR, flat timing and clock-slew faults run on the flow's own
   extraction and netlists, since sign-off's copy of the project keeps none
   of its own run's files; the checks themselves run on sign-off's.
