@@ -58,9 +58,9 @@ before the clock gates.
 ============================================  ===================================  ===================================
 Figure                                        Run 54 (release 1.4)                 Run 81 (release 1.5)
 ============================================  ===================================  ===================================
-Sign-off, partition and top                   partition SIGNOFF PASS, also with    partition and top SIGNOFF PASS;
-                                              --release; top SIGNOFF OPEN (power   top --release: SIGNOFF PASS
-                                              goal pending)
+Sign-off, partition and top                   partition SIGNOFF PASS, also with    partition and top SIGNOFF PASS,
+                                              --release; top SIGNOFF OPEN (power   both also with --release (runs 82
+                                              goal pending)                        and 83)
 Reset and crossing cases                      five fail                            all pass; crossings check passes
 Top standard-cell area                        617,339 um2                          610,152 um2 (goal at most 620,000)
 Top power, partitions included                152.76 mW                            147.48 mW (goal at most 150.0)
@@ -70,7 +70,7 @@ Setup slack at the slow corner                +2.498 ns partition, +0.105 ns top
 Hold slack, worst over modes and corners      +0.108 ns partition, +0.051 ns top   +0.108 ns partition, +0.051 ns top
 Worst data slew, top, slow corner             0.750 ns                             0.770 ns
 Worst clock-pin slew, top, slow corner        0.274 ns                             0.274 ns
-SRAM clock lead, nearest bound (slow, typ,    0.369, 0.271, 0.178 ns               0.421, 0.287 and 0.173 ns
+SRAM clock lead, nearest bound (slow, typ,    0.369, 0.271, 0.178 ns               0.421, 0.287, 0.173 ns
 fast)
 Hold cells, top                               1.386%                               1.180%
 Clock latency / skew, top                     3.908 / 1.314 ns                     3.850 / 1.417 ns
