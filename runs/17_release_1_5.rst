@@ -363,7 +363,11 @@ incremental update, in the crossbar channel and beside the line read: the
 update reroutes the touched nets in three rounds here, and stopped there.
 A higher round limit on the update changed nothing. Commit 2f83000 routes
 the whole repaired netlist again after the update, with the first route's
-30 rounds: no edge over, in under a second.
+30 rounds: no edge over, in under a second. Both route commands are
+written into the log, and the overflow check judges the route after the
+last one; on the same placement it failed with the update alone (the
+router's note of three edges over the adjusted capacity after the last
+route command) and passes with the full route.
 
 Run 79 takes these commits on the main build (the partition unchanged)
 through routing, the hold ECO and its second pass, with a partial
