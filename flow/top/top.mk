@@ -43,17 +43,21 @@ top-synth: $(TOP_NETLIST)
 
 # Inputs are judged by content, as for the partition. Each stage removes only
 # its own results, so that a stage whose output comes out unchanged leaves
-# the later stages' results standing.
+# the later stages' results standing. Synthesis reads the constraints in a
+# mode of its own (constraints/panel_tx.sdc, section Resets), which the
+# stamp holds as a setting.
+TOP_SYNTH_MODE := synthesis
+
 $(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl \
     $(PROJECT_ROOT)/tools/tools.mk FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOOL_THREADS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOOL_THREADS) $(TOP_SYNTH_MODE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	mkdir -p $(TOP_BUILD)/synth
 	SYNTH_TOP=panel_tx \
 	SYNTH_RTL="$(TOP_RTL)" \
 	SYNTH_SDC=$(TOP_SDC) \
-	SIGNOFF_MODE=synthesis \
+	SIGNOFF_MODE=$(TOP_SYNTH_MODE) \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(TOP_BUILD)/synth \
 	SYNTH_BLACKBOXES=link_partition \
