@@ -46,11 +46,12 @@ record Release 1.5, design review section Release 1.5).
 
 The release note is "Panel-link transmitter: release 1.5"
 (doc/release_1.5.rst). After 0bd2054 the commits change documents, run
-records, pictures, the tools' README and runs/signoff.csv only. CI
-(`.ci/run`) passes from clean clones with an empty HOME of 0bd2054 (21
-minutes, beside the release runs) and of 1296e2b (15 minutes), "ci: 31
-passed, 0 failed" each; the commits after 1296e2b change the release
-note, the run record and this README only.
+records, pictures, the tools' README and runs/signoff.csv, and commit
+88a75b4 puts the synthesis mode of the constraints into the top's
+synthesis stamp (the netlist comes out the same). CI (`.ci/run`) passes
+from clean clones with an empty HOME of 0bd2054 (21 minutes, beside the
+release runs), 1296e2b and 88a75b4 (15 minutes each), "ci: 31 passed, 0
+failed" each; the commit after 88a75b4 changes this README only.
 
 ## Releases
 
